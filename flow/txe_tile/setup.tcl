@@ -1,0 +1,25 @@
+# ==============================================================================
+# setup.tcl : lane tile settings shared by every stage
+# ==============================================================================
+
+source flow/lib/stage.tcl
+
+set design   txe_tile
+set build    $::env(BUILD_DIR)
+set func_sdc constraints/txe_tile_func.sdc
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+# As in synthesis: no fractional drives, no flop without a scan twin, and the
+# instantiated clock gates stay as they are.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The tile owns M1 to M5. M1 carries the cells' pins and rails, so signals
+# route on M2 to M5 and the clock on the two upper layers.
+set signal_layers M2-M5
+set clock_layers  M4-M5

@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001_tile_first_placement,txe_tile,placement,56.0,0.0,-11.2,-,-,1216.0,6876,outline from measured area; hold with ideal clocks
+002_tile_check_faults,txe_tile,placement checks,56.0,0.0,-11.2,-,-,1216.0,6876,each check failed once on a damaged copy
+003_sdc_early_signoff,txe_tile txe_top,early sign-off,-,-,-,-,-,-,-,sdc passes with port entries in the configurations
+004_tile_rtl_update,txe_tile,placement,55.0,0.0,-10.0,-,-,1217.8,6895,later tile RTL (1801 flops and an LVT clock gate); all tile checks and early sign-off pass
