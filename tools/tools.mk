@@ -105,3 +105,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+# ------------------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------------------
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
