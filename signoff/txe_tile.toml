@@ -1,0 +1,47 @@
+# ==============================================================================
+# txe_tile.toml : sign-off configuration of the lane tile
+# ==============================================================================
+
+include = "signoff/txe_tile.limits.toml"
+design  = "designs/txe_tile.json"
+
+[files]
+synth = "build/txe_tile/1_synth.v"
+def   = "build/txe_tile/9_final.def"
+gds   = "build/txe_tile/9_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/txe_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txe_tile_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the tile, set by the implementation
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["op_*", "rst_n", "scan_en", "scan_in"]
+input_ns  = [0.0, 0.533]
+
+[[timing.port]]
+name      = ["dr_*", "scan_out"]
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name    = ["clk", "rst_n", "op_*", "dr_*", "scan_*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chain stitched by the layout flow"
