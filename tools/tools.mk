@@ -60,6 +60,13 @@ define simulate
 	$(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
+# $(call simulate_zero_delay,FILE_LIST,TOP,SEED,LOG)
+# Gate netlists run on the kit's cell models with their specify blocks off,
+# so every cell switches in zero time and registers start unknown.
+define simulate_zero_delay
+	$(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
