@@ -33,6 +33,8 @@ FORCE:
 
 include flow/tile.mk
 include flow/top.mk
+include flow/ci.mk
+include flow/own_checks.mk
 
 # ------------------------------------------------------------------------------
 # Help
@@ -40,6 +42,8 @@ include flow/top.mk
 .PHONY: help
 help:
 	@echo "synth-tile floorplan-tile pdn-tile scan-tile place-tile   tile stages"
+	@echo "cts-tile route-tile eco-tile final-tile                   tile stages after placement"
+	@echo "gds-tile views-tile modes-tile                            tile GDS, hand-off views, timing by mode"
 	@echo "constraints-tile check-tile equiv-tile early-tile         tile checks"
 	@echo "test-check-tile picture-tile                              floorplan check on bad input, picture"
 	@echo "ci-tile                                                   tile flow and checks for CI"

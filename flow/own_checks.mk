@@ -1,0 +1,268 @@
+# ==============================================================================
+# own_checks.mk : project sign-off scripts and the full sign-off run
+# ==============================================================================
+
+OWN_BUILD      := build/own_checks
+OWN_STAGE      ?= 9_final
+OWN_TILE_STAGE ?= $(OWN_STAGE)
+OWN_GATE_STAGE ?= 1_synth
+OWN_SEED       ?= 1
+OWN_DIR        := $(OWN_BUILD)/$(OWN_STAGE)
+
+OWN_LEF_DIR    := $(PLATFORM_DIR)/lef
+OWN_KIT_LEFS   := $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef \
+                  $(OWN_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(OWN_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(OWN_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+OWN_TOP_LEFS   := $(OWN_KIT_LEFS) $(SRAM_LEF) $(TILE_LEF)
+OWN_KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+OWN_SRAM_MODEL := rtl/macros/fakeram_256x128.v
+OWN_RTL        := $(sort $(TILE_RTL) $(TOP_RTL))
+
+OWN_TILE_NETLIST ?= $(TILE_BUILD)/$(OWN_TILE_STAGE).v
+OWN_TOP_NETLIST  ?= $(TOP_BUILD)/$(OWN_STAGE).v
+OWN_TILE_DB      ?= $(TILE_BUILD)/$(OWN_TILE_STAGE).odb
+OWN_TOP_DB       ?= $(TOP_BUILD)/$(OWN_STAGE).odb
+OWN_PENDING      ?= signoff/pending
+
+# Stages before routing have no wires to extract, so their parasitics are
+# estimated from the placement.
+own_parasitics = $(if $(filter 5_place 6_cts,$(1)),estimate,extract)
+
+# A check whose input is missing fails rather than rebuilding a stage.
+define own_need
+	@for file in $(1); do test -s $$file || { echo "FAIL missing $$file"; exit 1; }; done
+endef
+
+# $(call own_cell_models,OUTPUT,NETLISTS,CELLS)
+define own_cell_models
+	$(PYTHON) scripts/cell_models.py $(addprefix --netlist ,$(2)) $(addprefix --cell ,$(3)) \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) $(addprefix --kit-model ,$(OWN_KIT_MODELS)) --output $(1)
+endef
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+# $(call own_scan_shift,DIR,LEVEL,NETLISTS)
+# Chain lengths and inversions come from the netlists. Every chain then
+# shifts a random pattern, which must leave its scan output after exactly
+# that many clock edges.
+define own_scan_shift
+	rm -rf $(1) && mkdir -p $(1)
+	$(call own_cell_models,$(1)/cells.v,$(3),)
+	$(PYTHON) scripts/scan_chains.py --level $(2) $(addprefix --netlist ,$(3)) \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS) $(SRAM_LEF)) --package $(1)/chains.sv --summary $(1)/chains.json \
+	    | tee $(1)/chains.txt
+	printf '%s\n' $(OWN_KIT_MODELS) $(1)/cells.v $(OWN_SRAM_MODEL) $(3) $(1)/chains.sv \
+	    tb/scan/$(2)_scan_tb.sv > $(1)/files.f
+	$(call simulate_zero_delay,$(1)/files.f,$(2)_scan_tb,$(OWN_SEED),$(1)/simulation.log)
+	grep -E '^(chain|SCAN)' $(1)/simulation.log
+	grep -q '^SCAN PASS' $(1)/simulation.log
+endef
+
+.PHONY: scan-chains
+scan-chains:
+	$(call own_need,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST))
+	$(call own_scan_shift,$(OWN_DIR)/scan_tile,$(TILE),$(OWN_TILE_NETLIST))
+	$(call own_scan_shift,$(OWN_DIR)/scan_top,$(TOP),$(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST))
+
+# ------------------------------------------------------------------------------
+# Four-state run
+# ------------------------------------------------------------------------------
+# $(call own_xprop,DIR,SOURCES,NETLISTS,CELLS)
+define own_xprop
+	rm -rf $(1) && mkdir -p $(1)
+	$(call own_cell_models,$(1)/cells.v,$(3),$(4))
+	printf '%s\n' $(OWN_KIT_MODELS) $(1)/cells.v $(OWN_SRAM_MODEL) $(2) tb/xprop/txe_xprop_tb.sv > $(1)/files.f
+	$(call simulate_zero_delay,$(1)/files.f,txe_xprop_tb,$(OWN_SEED),$(1)/simulation.log)
+	grep -E '^(core|words|XPROP)|is [01xz]+$$' $(1)/simulation.log
+	grep -q '^XPROP PASS' $(1)/simulation.log
+endef
+
+# The RTL names its kit cells (the clock gate) itself.
+OWN_RTL_CELLS = $(sort $(shell grep -ohE '\b\w+_ASAP7_75t_[A-Z]+\b' $(OWN_RTL)))
+OWN_GATE_NETLISTS := $(TILE_BUILD)/$(OWN_GATE_STAGE).v $(TOP_BUILD)/$(OWN_GATE_STAGE).v
+
+.PHONY: xprop
+xprop:
+	$(call own_need,$(OWN_RTL) $(OWN_GATE_NETLISTS))
+	$(call own_xprop,$(OWN_BUILD)/xprop_rtl,$(OWN_RTL),,$(OWN_RTL_CELLS))
+	$(call own_xprop,$(OWN_BUILD)/xprop_$(OWN_GATE_STAGE),$(OWN_GATE_NETLISTS),$(OWN_GATE_NETLISTS),)
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# $(call own_parasitics_of,DB,SPEF,KIND,LOG)
+define own_parasitics_of
+	DB=$(1) SPEF=$(2) PARASITICS=$(3) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/level_parasitics.tcl \
+	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# Both modes are timed, each in its own session with the sign-off SDC, and
+# both run before the verdict.
+FLAT_SDC_func  ?= constraints/$(TOP)_func.sdc
+FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+
+.PHONY: flat-timing
+flat-timing:
+	$(call own_need,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_TILE_DB) $(OWN_TOP_DB))
+	mkdir -p $(OWN_DIR)/flat
+	$(call own_parasitics_of,$(OWN_TILE_DB),$(OWN_DIR)/flat/$(TILE).spef,$(call own_parasitics,$(OWN_TILE_STAGE)),$(OWN_DIR)/flat/$(TILE)_parasitics.log)
+	$(call own_parasitics_of,$(OWN_TOP_DB),$(OWN_DIR)/flat/$(TOP).spef,$(call own_parasitics,$(OWN_STAGE)),$(OWN_DIR)/flat/$(TOP)_parasitics.log)
+	status=0; \
+	for mode in func shift; do \
+	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
+	    MODE=$$mode SDC=$$sdc REPORT=$(OWN_DIR)/flat/$$mode.txt $(if $(INSERTION_LIMIT_PS),INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS)) \
+	    TILE_NETLIST=$(OWN_TILE_NETLIST) TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	    TILE_SPEF=$(OWN_DIR)/flat/$(TILE).spef TOP_SPEF=$(OWN_DIR)/flat/$(TOP).spef THREADS=$(THREADS) \
+	    $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|FLAT|func |shift |ss |ff |corner )' $(OWN_DIR)/flat/$$mode.log \
+	        || { tail -20 $(OWN_DIR)/flat/$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Utilization, threshold share and abutment pins
+# ------------------------------------------------------------------------------
+.PHONY: utilization slvt-share edge-pins
+utilization:
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	$(PYTHON) scripts/utilization.py --level $(TILE) --def $(TILE_BUILD)/$(OWN_TILE_STAGE).def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) | tee $(OWN_DIR)/utilization_tile.txt || status=1; \
+	$(PYTHON) scripts/utilization.py --level $(TOP) --def $(TOP_BUILD)/$(OWN_STAGE).def \
+	    $(addprefix --lef ,$(OWN_TOP_LEFS)) | tee $(OWN_DIR)/utilization_top.txt || status=1; \
+	exit $$status
+
+slvt-share:
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	$(PYTHON) scripts/slvt_share.py --level $(TILE) --def $(TILE_BUILD)/$(OWN_TILE_STAGE).def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) | tee $(OWN_DIR)/slvt_tile.txt || status=1; \
+	$(PYTHON) scripts/slvt_share.py --level $(TOP) --def $(TOP_BUILD)/$(OWN_STAGE).def \
+	    $(addprefix --lef ,$(OWN_TOP_LEFS)) | tee $(OWN_DIR)/slvt_top.txt || status=1; \
+	exit $$status
+
+edge-pins:
+	mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/edge_pins.py --def $(TOP_BUILD)/$(OWN_STAGE).def | tee $(OWN_DIR)/edge_pins.txt
+
+# ------------------------------------------------------------------------------
+# All own checks
+# ------------------------------------------------------------------------------
+# Each check runs whatever the others gave. A failing check whose name stands
+# as a key in the pending list is counted as open, as sign-off does.
+OWN_CHECKS := scan-chains xprop flat-timing utilization slvt-share edge-pins
+
+# $(call own_steps,LOG_DIR,STEPS)
+define own_steps
+	@mkdir -p $(1)
+	@passed=""; open=""; failed=""; \
+	for step in $(2); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    verdict=$$(grep -h -o '^SIGNOFF [A-Z]*' $(1)/$$step.log | tail -1 || true); \
+	    case "$$verdict" in "SIGNOFF OPEN") result=OPEN;; "SIGNOFF PARTIAL"|"SIGNOFF ERROR") result=FAIL;; esac; \
+	    if [ $$result = FAIL ] && grep -q -E "^$$step([[:space:]]|$$)" $(OWN_PENDING) 2>/dev/null; then result=OPEN; fi; \
+	    echo "$$result $$step ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}"; \
+	    if [ $$result != PASS ]; then grep -h -E '^(FAIL|SIGNOFF)|\*\*\*' $(1)/$$step.log | head -8 | sed 's/^/    /' || true; fi; \
+	    case $$result in PASS) passed="$$passed $$step";; OPEN) open="$$open $$step";; *) failed="$$failed $$step";; esac; \
+	done; \
+	echo "SUMMARY passed:$${passed:- none}; open:$${open:- none}; failed:$${failed:- none}"; \
+	test -z "$$failed"
+endef
+
+.PHONY: own-checks
+own-checks:
+	$(call own_steps,$(OWN_DIR)/logs,$(OWN_CHECKS))
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the tile first because the top reads its
+# views. The stage stamps are removed first, so no stage is taken from an
+# earlier run (FRESH=0 keeps them). Sign-off runs one level at a time.
+FRESH          ?= 1
+SIGNOFF_LEVELS ?= $(TILE) $(TOP)
+SIGNOFF_STEPS  ?= rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+
+.PHONY: rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS))
+rebuild-tile: final-tile gds-tile views-tile
+rebuild-top: final-top gds-top
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+.PHONY: signoff
+signoff:
+	@if [ "$(FRESH)" = 1 ]; then rm -rf $(TILE_STAMP) $(TOP_STAMP); fi
+	$(call own_steps,$(OWN_BUILD)/signoff,$(SIGNOFF_STEPS))
+
+# ------------------------------------------------------------------------------
+# Checks on bad inputs
+# ------------------------------------------------------------------------------
+# Every own check must fail on an input with a known fault and name it. The
+# faulty netlist, RTL and constraints are made from the real ones here, the
+# small layouts stand in tests/cases.
+OWN_TEST := $(OWN_BUILD)/test
+
+# $(call own_expect_fail,LOG,PATTERN...) after a command that must have failed
+define own_expect_fail
+	for pattern in $(2); do \
+	    grep -q -- "$$pattern" $(1) || { echo "not found in $(1): $$pattern"; exit 1; }; \
+	done
+	echo "failed as expected: $(1)"
+endef
+
+.PHONY: test-own-checks
+test-own-checks:
+	rm -rf $(OWN_TEST) && mkdir -p $(OWN_TEST)
+
+# One tile flop that ignores scan_en breaks the chain
+	$(call own_need,$(OWN_TILE_NETLIST))
+	sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b0)/' $(OWN_TILE_NETLIST) > $(OWN_TEST)/tile_scan_cut.v
+	! $(MAKE) --no-print-directory own-scan-tile OWN_SCAN_NETLIST=$(OWN_TEST)/tile_scan_cut.v \
+	    OWN_SCAN_DIR=$(OWN_TEST)/scan > $(OWN_TEST)/scan.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/scan/simulation.log,"SCAN FAIL" "wrong")
+
+# A control output left unknown
+	mkdir -p $(OWN_TEST)/rtl
+	sed 's/assign scan_en_out = scan_en;/assign scan_en_out = 1'"'"'bx;/' rtl/$(TOP).v > $(OWN_TEST)/rtl/$(TOP).v
+	! cmp -s rtl/$(TOP).v $(OWN_TEST)/rtl/$(TOP).v
+	! $(MAKE) --no-print-directory own-xprop-rtl OWN_XPROP_DIR=$(OWN_TEST)/xprop \
+	    OWN_RTL="$(filter-out rtl/$(TOP).v,$(OWN_RTL)) $(OWN_TEST)/rtl/$(TOP).v" > $(OWN_TEST)/xprop.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/xprop/simulation.log,"XPROP FAIL" "scan_en_out is x")
+
+# A core clock too fast to meet, and an insertion limit of 1 ps
+	sed 's/-period 1066.7/-period 400/' constraints/$(TOP)_func.sdc > $(OWN_TEST)/$(TOP)_func_fast.sdc
+	! $(MAKE) --no-print-directory flat-timing FLAT_SDC_func=$(OWN_TEST)/$(TOP)_func_fast.sdc \
+	    INSERTION_LIMIT_PS=1 OWN_DIR=$(OWN_TEST) > $(OWN_TEST)/flat.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/flat/func.txt,"FAIL func setup slack at ss" "FAIL insertion delay" "FLAT TIMING FAIL")
+
+# A sparse tile with mostly SLVT cells, and misplaced abutment pins
+	! $(PYTHON) scripts/utilization.py --level $(TILE) --def tests/cases/own_checks_sparse_tile.def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) > $(OWN_TEST)/utilization.log
+	$(call own_expect_fail,$(OWN_TEST)/utilization.log,"FAIL utilization of $(TILE)")
+	! $(PYTHON) scripts/slvt_share.py --level $(TILE) --def tests/cases/own_checks_sparse_tile.def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) > $(OWN_TEST)/slvt.log
+	$(call own_expect_fail,$(OWN_TEST)/slvt.log,"FAIL SLVT share of $(TILE)")
+	! $(PYTHON) scripts/edge_pins.py --def tests/cases/own_checks_misplaced_pins.def > $(OWN_TEST)/edge_pins.log
+	$(call own_expect_fail,$(OWN_TEST)/edge_pins.log,"FAIL edge pins" "is on M5" "scan_out\[0\] spans")
+
+# Inputs that are missing
+	! $(PYTHON) scripts/utilization.py --level $(TILE) --def $(OWN_TEST)/none.def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) > $(OWN_TEST)/missing.log
+	$(call own_expect_fail,$(OWN_TEST)/missing.log,"FAIL utilization")
+	echo "every own check failed on its bad input"
+
+# Single runs for the bad inputs above
+OWN_SCAN_NETLIST ?= $(OWN_TILE_NETLIST)
+OWN_SCAN_DIR     ?= $(OWN_DIR)/scan_tile
+OWN_XPROP_DIR    ?= $(OWN_BUILD)/xprop_rtl
+
+.PHONY: own-scan-tile own-xprop-rtl
+own-scan-tile:
+	$(call own_scan_shift,$(OWN_SCAN_DIR),$(TILE),$(OWN_SCAN_NETLIST))
+
+own-xprop-rtl:
+	$(call own_xprop,$(OWN_XPROP_DIR),$(OWN_RTL),,$(OWN_RTL_CELLS))
