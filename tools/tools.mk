@@ -12,6 +12,7 @@ SIM   := poppy
 EQUIV := eqcheck
 
 PNR_FLAGS   := -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS   := tools/pnr_hooks.tcl
 EQUIV_FLAGS :=
 
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -48,7 +49,7 @@ endef
 # $(call place_and_route,BUILD,SCRIPT,LOG[,ENVIRONMENT])
 define place_and_route
 	mkdir -p $(1)/logs $(1)/reports
-	$(4) BUILD_DIR=$(1) $(PNR) $(PNR_FLAGS) $(2) > $(1)/logs/$(3).log 2>&1 \
+	$(4) BUILD_DIR=$(1) PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS) $(2) > $(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 $(1)/logs/$(3).log; exit 1; }
 endef
 
