@@ -22,24 +22,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txe_tb",
-    "files": ["rtl/macros/fakeram_256x128.v", "model/txe_model.sv", "tb/txe_tb.sv"],
+    "files": [
+      "rtl/macros/fakeram_256x128.v",
+      "model/txe_model.sv",
+      "tb/txe_tb_pkg.sv",
+      "tb/txe_tb_stream.sv",
+      "tb/txe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/txe_model.sv",
-  "macros": ["fakeram_256x128", "txe_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "txe_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/txe_top_func.sdc"]},
-  "goal": {"figure": "bench_vectors_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/txe_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vectors_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

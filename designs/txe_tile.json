@@ -38,6 +38,8 @@
       "rtl/txe_top.v",
       "rtl/macros/fakeram_256x128.v",
       "model/txe_model.sv",
+      "tb/txe_tb_pkg.sv",
+      "tb/txe_tb_stream.sv",
       "tb/txe_tb.sv"
     ],
     "inc": [],

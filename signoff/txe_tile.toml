@@ -45,3 +45,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chain stitched by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Unit bench
+# ------------------------------------------------------------------------------
+# Reference vectors from exact rational arithmetic reach the lane's special
+# cases that the top-level workload seldom makes.
+[[extra_bench]]
+top      = "txe_tile_tb"
+files    = ["tb/unit/txe_tile_tb.sv"]
+plusargs = ["+case=directed", "+case=random1", "+case=random2", "+case=rotation", "+case=reset"]

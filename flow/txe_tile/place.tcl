@@ -17,7 +17,11 @@ global_placement -timing_driven -routability_driven -density uniform
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
-# Slew, capacitance and fanout, which also builds the buffer tree of scan_en.
+# Every port but the clock gets a buffer of its own, so the load that the top
+# sees on a pin and the slew inside do not depend on the tile's wiring.
+# repair_design then fixes slew, capacitance and fanout, which also builds the
+# buffer tree of scan_en.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 connect_supplies

@@ -15,6 +15,10 @@ set func_sdc constraints/txe_tile_func.sdc
 # instantiated clock gates stay as they are.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
 set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
 
 # ------------------------------------------------------------------------------
 # Routing
