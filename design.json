@@ -58,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ops",
+      "+test=arith",
+      "+test=banks",
+      "+test=queues",
+      "+test=backtoback",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

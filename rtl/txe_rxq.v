@@ -119,9 +119,13 @@ module txe_rxq (
         wire       slot_clk;
         reg [31:0] word;
 
+        // The next free slot takes the pins every cycle and counts only
+        // once the push moves the pointer. Its gate is enabled by a register
+        // alone, because a gate clocked ahead of its flops cannot take the
+        // late arrival decode.
         txe_clock_gate u_slot_gate (
           .clk         (clk),
-          .enable      (rtr_rx_valid & match & write_select[slot]),
+          .enable      (write_select[slot]),
           .test_enable (test_enable),
           .gated_clk   (slot_clk)
         );
