@@ -3,25 +3,25 @@
 # ==============================================================================
 
 CI_BUILD := build/ci
-CI_JOBS  ?= 4
+CI_JOBS  ?= 6
 
 # ------------------------------------------------------------------------------
-# Steps
+# Function
 # ------------------------------------------------------------------------------
-# Bench, design rules and mutants of the top; lock and design of the tile.
+# Bench, coverage and mutants of the top; lock and design of both levels.
 .PHONY: ci-function ci-tile-design
 ci-function:
-	$(SIGNOFF) run signoff/txe_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/top_function
+	$(SIGNOFF) run signoff/txe_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_BUILD)/top_function
 
 ci-tile-design:
 	$(SIGNOFF) run signoff/txe_tile.toml --only lock,design --out $(CI_BUILD)/tile_design
 
-# The tile through placement with its checks, then early sign-off on it.
-.PHONY: ci-tile-flow
-ci-tile-flow: ci-tile
-	$(SIGNOFF) run signoff/txe_tile.toml --early $(TILE_BUILD)/5_place.def --out $(CI_BUILD)/tile_early
-
-# The top's synthesized netlist under early sign-off.
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The tile goes through placement with its checks and early sign-off
+# (ci-tile). Its routed views then let the top synthesize and place, and the
+# top's synthesized netlist goes through early sign-off.
 .PHONY: ci-top-early
 ci-top-early: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/txe_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_BUILD)/top_early
@@ -29,21 +29,38 @@ ci-top-early: $(TOP_BUILD)/1_synth.v
 # ------------------------------------------------------------------------------
 # All steps
 # ------------------------------------------------------------------------------
-# Each step runs on its own and leaves a log. A step that cannot run fails.
-CI_STEPS := check-tools ci-tile-design ci-function ci-tile-flow ci-top-early
+# Two lanes run side by side, each step on its own with a log. A step that
+# cannot run fails, and a failed step stops the rest of its lane.
+CI_FUNCTION_STEPS := ci-tile-design ci-function
+CI_LAYOUT_STEPS   := ci-tile views-tile ci-top-early ci-top
 
-.PHONY: ci
-ci:
-	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+define ci_lane
+	for step in $(1); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
-	        echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	        echo "PASS $$step ($$(( $$(date +%s) - start )) s)" >> $(CI_BUILD)/lanes.txt; \
 	    else \
-	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -40 $(CI_BUILD)/$$step.log; failed=$$((failed + 1)); \
+	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s)" >> $(CI_BUILD)/lanes.txt; \
+	        break; \
 	    fi; \
-	    grep -h '^SIGNOFF' $(CI_BUILD)/$$step.log || true; \
+	done
+endef
+
+.PHONY: ci
+ci: check-tools
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@( $(call ci_lane,$(CI_FUNCTION_STEPS)) ) & \
+	( $(call ci_lane,$(CI_LAYOUT_STEPS)) ) & \
+	wait
+	@passed=0; failed=0; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	    line=$$(grep " $$step " $(CI_BUILD)/lanes.txt || echo "FAIL $$step (not reached)"); \
+	    echo "$$line"; \
+	    grep -h '^SIGNOFF\|^figures' $(CI_BUILD)/$$step.log 2>/dev/null | cut -c1-300 || true; \
+	    case "$$line" in \
+	        PASS*) passed=$$((passed + 1)) ;; \
+	        *) failed=$$((failed + 1)); tail -40 $(CI_BUILD)/$$step.log 2>/dev/null || true ;; \
+	    esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
