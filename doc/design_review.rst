@@ -24,112 +24,121 @@ the architecture is reviewed in the same way.
 
 The findings are listed in the following table, serious ones first. A section
 cited as Design or Interface is one of the Sparrow-TXE Design Specification or
-the Sparrow-TXE Interface Specification. A bench run is named by its test name
-in the testbench. A finding stays open until the test or run that covers it has
-passed. The last two rows are suspicions that the reviewers could not show,
-which placed timing and the clock run will settle.
+the Sparrow-TXE Interface Specification. The fixes are given as they were built,
+so those of findings 1, 4, 6, 9, 14 and 15 follow the RTL and the measured
+floorplan rather than the first plan. A bench run is named by its test name in
+the testbench and was run on the RTL, and a run of the layout or of sign-off is
+named by its record in runs/. A finding is passed only when the test or run that
+covers it has passed, and stays open otherwise, with the figure measured so far.
+The last two rows are suspicions that the reviewers could not show.
 
-===  =========  ====================================  ==================================  ================================  ======
+===  =========  ====================================  ==================================  ================================  ==================================
 No.  Severity   Failing case                          Fix                                 Covered by                        Status
-===  =========  ====================================  ==================================  ================================  ======
-1    serious    A DRAIN to bank 1 rows R to R+7       Each bank counts its writes         ``banks``, DRAIN to memory then   open
-                issues in cycles d to d+7 and row R   pending from issue to landing, and  MACV and STORE of the same rows,
-                lands near d+11, so a STORE or MACV   a read of the bank waits while one  LOAD then a read of its last
-                of row R issued at d+8 reads the old  is pending. This costs about 21     row, bit-exact
-                row. The last row of a LOAD has the   cycles a drain and keeps the
-                same window.                          workload near 0.98 (Design 2.2,
+===  =========  ====================================  ==================================  ================================  ==================================
+1    serious    A DRAIN to bank 1 rows R to R+7       Each bank counts its writes         ``banks``, DRAIN to memory then   passed (bench run ``banks``)
+                issues in cycles d to d+7 and row R   pending from issue until they       MACV and STORE of the same rows,
+                lands near d+11, so a STORE or MACV   enter its write registers, and a    LOAD then a read of its last
+                of row R issued at d+8 reads the old  read of the bank waits while one    row, bit-exact
+                row. The last row of a LOAD has the   is pending. This costs about 20
+                same window.                          cycles a drain and keeps the
+                                                      workload near 0.98 (Design 2.2,
                                                       9.3).
-2    serious    A DRAIN to an output queue puts 8     A row token is a term of the ready  ``queues``, DRAIN to an output    open
+2    serious    A DRAIN to an output queue puts 8     A row token is a term of the ready  ``queues``, DRAIN to an output    passed (bench run ``queues``)
                 rows (128 words) into the one-row     decision, taken at issue and        queue and STORE with output
                 buffer in 8 cycles while the          returned when the row is written    credits withheld, every word
                 serializer sends one word a cycle,    or its last word queued (Interface  once and in order
                 so 112 words are overwritten. STORE   8.2).
                 overruns the same way.
-3    serious    With the entry count restarting at 0  p runs on across instructions and   ``lengths``, lengths 1, 2, 9 and  open
-                in every instruction, back-to-back    only DRAIN and reset zero it, so    33 back to back, issue rate and
-                MAC instructions of length 1 run at   dependent updates stay 8 issues     results, and ``workload`` with
-                0.33 vectors a cycle and of length    apart (Interface 6.2).              mixed lengths
+3    serious    With the entry count restarting at 0  p runs on across instructions and   ``backtoback``, lengths 1, 2, 9   passed (bench runs ``backtoback``,
+                in every instruction, back-to-back    only DRAIN and reset zero it, so    and 33 back to back, issue rate   1.000 vectors a cycle at every
+                MAC instructions of length 1 run at   dependent updates stay 8 issues     and results, and ``workload``     length, and ``workload``, 0.980)
+                0.33 vectors a cycle and of length    apart (Interface 6.2).              with mixed lengths
                 33 at 0.943, below 0.95 with
                 operands present.
-4    serious    A SETDESC of descriptor 0 followed    SETDESC is forwarded to a read of   ``ops``, SETDESC followed at      open
-                at once by a MACS that names it. The  the same index in the same cycle,   once by its use, and SETDESC of
-                MACS reads the descriptor before the  and waits while a started           a descriptor in use
-                write and streams the old rows        instruction uses the index
-                without an error.                     (Interface 8.2).
-5    serious    The router holds four credits on      The core reset is shared with the   ``resets`` and ``ring``, core     open
-                channel 3. A ring update maps         router's port logic, credits are    reset alone and ring update in
-                another queue, the element grants     granted and the mapping copied      mid-traffic, with the router
-                four more on every mapped queue, and  only when a core reset ends, and    model asserting at most four
-                eight words meet four entries, so     no queue has more than four         credits a channel and no drop
+4    serious    A SETDESC of descriptor 0 followed    A SETDESC waits while the current   ``backtoback`` and ``ops``,       passed (bench runs ``backtoback``
+                at once by a MACS that names it. The  or the next instruction names its   SETDESC followed at once by its   and ``ops``)
+                MACS reads the descriptor before the  index, and an instruction reads     use, and SETDESC of a descriptor
+                write and streams the old rows        its descriptors only when it        in use
+                without an error.                     becomes current, after every
+                                                      earlier SETDESC is written, so no
+                                                      forwarding is needed (Interface
+                                                      8.2).
+5    serious    The router holds four credits on      The core reset is shared with the   ``reset_core``, core reset alone  passed (bench run ``reset_core``)
+                channel 3. A ring update maps         router's port logic, credits are    and ring update in mid-traffic,
+                another queue, the element grants     granted and the mapping copied      with the router model asserting
+                four more on every mapped queue, and  only when a core reset ends, and    at most four credits a channel
+                eight words meet four entries, so     no queue has more than four         and no drop
                 four are dropped. A core reset alone  credits out (Interface 9.3, 11.5).
                 does the same.
-6    serious    A ring reset alone returns the        Both crossings are request and      ``resets`` and ``ring``, each     open
-                update toggle to 0 and the core       acknowledge handshakes, and each    domain reset alone during a
-                copies the defaults. A core reset     domain's synchronized reset clears  handshake with the mapping and
-                alone leaves the toggle's             that side's half of both            counters read back, and signoff
-                synchronizer disagreeing with the     (Interface 11.5).                   crossings
-                ring and gives a second update. A
-                reload outside the synchronizer can
+6    serious    A ring reset alone returns the        Both crossings are request and      ``reset_ring`` and                open. Both bench runs passed, but
+                update toggle to 0 and the core       acknowledge handshakes. A reset of  ``reset_core``, each domain       the crossing check of the top,
+                copies the defaults. A core reset     either domain clears the ring's     reset alone during a handshake    which holds the crossings, has not
+                alone leaves the toggle's             half of both, and a ring reset      with the mapping and counters     run.
+                synchronizer disagreeing with the     also the core's, each through a     read back, and the sign-off
+                ring and gives a second update. A     synchronizer where it crosses       crossing check
+                reload outside the synchronizer can   (Interface 11.5).
                 tear a channel number.
-7    serious    The kit's model of fakeram_256x128    The project's own pin-compatible    ``banks``, a row overwritten by   open
+7    serious    The kit's model of fakeram_256x128    The project's own pin-compatible    ``banks``, a row overwritten by   passed (bench run ``banks``)
                 ORs a write into the old row, so a    model replaces the row and is       a value with fewer ones and read
                 second DRAIN to the same rows reads   named as the macro's model (Design  back by STORE
                 back old OR new and no bit-exact      3).
                 check passes.
-8    serious    rst_n falls 300 ps into a cycle.      ins_ready, rtr_rx_credit and        ``resets``, rst_n falling         open
-                ins_ready, a synchronously reset      rtr_tx_valid are gated after their  mid-cycle with ins_valid high
-                register, stays 1 until the edge, so  registers by the synchronized       and credits due, no transfer at
-                the scalar core hands over an         reset, whose assertion is           that edge
+8    serious    rst_n falls 300 ps into a cycle.      ins_ready, rtr_rx_credit and        ``reset_core``, rst_n falling     passed (bench run ``reset_core``).
+                ins_ready, a synchronously reset      rtr_tx_valid are gated after their  mid-cycle with ins_valid high     The routed delay of the gating
+                register, stays 1 until the edge, so  registers by the synchronized       and credits due, no transfer at   path is not yet reported (Design
+                the scalar core hands over an         reset, whose assertion is           that edge                         8.8).
                 instruction that the edge clears,     asynchronous (Interface 12.1,
                 and a credit leaves for an entry      Design 8.8).
                 that the reset empties.
-9    serious    Rows in the 10-um pin channels and    The floorplan script places a tap   ``signoff run --early`` on the    open
-                the 6-um gaps are too short for the   in every row segment that can hold  placed top (tap rule)
-                stock tap command, so cells placed    a cell, and empty gaps are hard
-                there lie more than 30 um from a tap  placement blockages (Design 4.6).
-                and the tap rule fails at the first
+9    serious    Rows in the 10-um pin channels and    The floorplan script places taps    ``signoff run --early`` on the    open. The early sign-off of the
+                the 6-um gaps are too short for the   in every row segment, at most 50    placed top (tap rule)             placed top is not recorded. The
+                stock tap command, so cells placed    um apart, and the empty gaps                                          floorplan check found every cell
+                there lie more than 30 um from a tap  between tile columns are hard                                         within 25 um of a tap (runs/101,
+                and the tap rule fails at the first   placement blockages (Design 4.6).                                     runs/102).
                 placement.
-10   serious    The budgets left out skew,            The budgets are restated net of     placed timing at SS of both       open
-                clock-path OCV, setup and the 30-ps   these terms (Design 8).             levels on the trial netlist,
-                port register window. A                                                   within 5% of the period
-                register-to-register path has about
-                850 ps for logic, not 960, and a
+10   serious    The budgets left out skew,            The budgets are restated net of     placed timing at SS of both       passed (tile +56.0 ps in runs/001,
+                clock-path OCV, setup and the 30-ps   these terms (Design 8).             levels on the trial netlist,      top -21.2 ps in runs/101, within
+                port register window. A                                                   within 5% of the period           the 53 ps allowed). The router
+                register-to-register path has about                                                                         receive path takes 334.8 ps
+                850 ps for logic, not 960, and a                                                                            against its 285 ps (Design 8.2).
                 router port path about 285 ps, not
                 326.
-11   minor      Reset does not clear the              Each tile keeps a zero mark per     signoff gatesim from random and   open
-                accumulators, so a MAC right after    entry, set by reset and by DRAIN    all-ones starts, and ``resets``
-                reset adds onto unknown values and    (Design 2.3).                       with a MAC right after reset
-                gate-level runs from random starts
+11   minor      Reset does not clear the              Each tile keeps a zero mark per     signoff gatesim from random and   passed (gate-level simulation of
+                accumulators, so a MAC right after    entry, set by reset and by DRAIN    all-ones starts, and              the tile, runs/007, and bench run
+                reset adds onto unknown values and    (Design 2.3).                       ``reset_core`` with a MAC right   ``reset_core``)
+                gate-level runs from random starts                                        after reset
                 fail.
-12   minor      With 4 ns of outside delay on each    The constraints use 5 ns on the     signoff sdc check in both modes,  open
-                side, two abutted elements may each   ring and scan pins, tighter than    and the project's pin-offset
-                take 6 ns of a 10-ns ring or scan     the limit, so an abutted pair fits  script
+12   minor      With 4 ns of outside delay on each    The constraints use 5 ns on the     signoff sdc check in both modes,  passed (sdc check in both modes,
+                side, two abutted elements may each   ring and scan pins, tighter than    and the project's pin-offset      runs/003, and identical offsets in
+                take 6 ns of a 10-ns ring or scan     the limit, so an abutted pair fits  script                            the floorplan check, runs/102)
                 cycle, 12 ns in all.                  one cycle (Design 8.7).
-13   minor      A MACV whose rows step from 0x0FF to  Two reads of one bank take two      ``banks``, MACV with both         open
+13   minor      A MACV whose rows step from 0x0FF to  Two reads of one bank take two      ``banks``, MACV with both         passed (bench run ``banks``)
                 0x100 puts both reads on bank 1, and  issue cycles, row A first, and the  operands in one bank
                 no rule covered two reads of one      second counts as a bank stall
                 bank.                                 (Interface 8.2).
-14   minor      With the ready decision in the        The sequencer sits in the north     placed timing at SS of the top    open
-                spine, occupancy and credit come      strip beside the queues (Design 4,
-                from the north strip and the pops go  8.5).
-                back there, a round trip of 184 to
-                320 um in one cycle.
-15   minor      SRAM hold at FF needs 55 ps with      The SRAM clock pins are clocked     signoff hold at FF on the SRAM    open
-                derate plus 8 ps of uncertainty,      about 40 ps ahead of the registers  pins, with the count of hold
-                against about 30 ps of clock to       that drive them (Design 5, 8.4).    cells recorded
-                output from a register beside the
-                pins, so about 1,100 pins fail.
-16   minor      The locked cell count was a ceiling   The locked cells are twice the      signoff size check at the first   open
-                at the planned size, which a LANES    planned counts, and the planned     synthesis
+14   minor      With the ready decision in the        The sequencer sits beside the       placed timing at SS of the top    passed (decision to the queues
+                spine, occupancy and credit come      input queues, in the east edge                                        +89.6 ps over 132 um, runs/101)
+                from the north strip and the pops go  strip of the measured floorplan,
+                back there, a round trip of 184 to    with the receive pins over it
+                320 um in one cycle.                  (Design 4.3, 8.5).
+15   minor      SRAM hold at FF needs 55 ps with      The SRAM clock pins are clocked     signoff hold at FF on the SRAM    open. Sign-off has not run on the
+                derate plus 8 ps of uncertainty,      ahead of the registers that drive   pins, with the count of hold      top. The flow's extracted hold at
+                against about 30 ps of clock to       them, 14 to 30 ps at FF as built,   cells recorded                    FF is +5.3 ps with 2,255 hold
+                output from a register beside the     and hold repair covers the rest                                       cells (runs/104), an estimate.
+                pins, so about 1,100 pins fail.       (Design 5.2, 8.4).
+16   minor      The locked cell count was a ceiling   The locked cells are twice the      signoff size check at the first   open. Passed for the tile
+                at the planned size, which a LANES    planned counts, and the planned     synthesis                         (runs/007), not run on the top.
                 chosen for the nearest count would    counts stay estimates (Design 10).
                 break.
-17   minor      Dropped words were counted, but no    Ring bytes 16 and 17 hold the       ``ring``, a word on an unmapped   open
-                ring register held the count.         count of dropped words (Interface   channel, count read over the
-                                                      11.2).                              ring
-18   not shown  Back-to-back MACV may need a second   None until it is shown.             placed timing at SS of the trial  open
-                pair of row registers in both read                                        netlist
-                generators.
-19   not shown  Clock insertion at SS to the          None until it is shown.             clock run, insertion delay and    open
-                farthest tile registers may come                                          skew measured flat
-                near 595 ps.
-===  =========  ====================================  ==================================  ================================  ======
+17   minor      Dropped words were counted, but no    Ring bytes 16 and 17 hold the       ``queues``, a word on an          passed (bench run ``queues``)
+                ring register held the count.         count of dropped words (Interface   unmapped channel, count read
+                                                      11.2).                              over the ring
+18   not shown  Back-to-back MACV may need a second   None until it is shown.             placed timing at SS of the trial  passed (no address generator path
+                pair of row registers in both read                                        netlist                           among the top's failing ends in
+                generators.                                                                                                 runs/101, and MACV of length 1
+                                                                                                                            back to back at one vector a cycle
+                                                                                                                            in bench run ``backtoback``)
+19   not shown  Clock insertion at SS to the          None until it is shown.             clock run, insertion delay and    open. 328.6 ps with 82.3 ps of
+                farthest tile registers may come                                          skew measured flat                skew at SS on estimated wires
+                near 595 ps.                                                                                                (runs/103), not yet measured flat.
+===  =========  ====================================  ==================================  ================================  ==================================

@@ -68,6 +68,8 @@ every edge at which its valid is 1, and a credit at every edge at which
 rtr_rx_credit or rtr_tx_credit is 1. Every output is driven from a register,
 except scan_en_out and the three outputs ins_ready, rtr_rx_credit and
 rtr_tx_valid, which are their registers gated by the synchronized core reset.
+rtr_tx_data and rtr_rx_credit_channel are loaded only with a word or a credit,
+and hold their last values while rtr_tx_valid or rtr_rx_credit is 0.
 
 Scan chains 0 to 7 are on clk and chain 8 is on ring_clk. In func, scan_en must
 be 0, scan_in is ignored and scan_out has no defined value.
@@ -110,9 +112,9 @@ entry's zero mark at edge E+4. A MAC on a marked entry uses +0 as acc and clears
 the mark at its own write.
 
 The top guarantees that two operations on one entry are sampled at least 3 edges
-apart, and the tile has no hazard logic. rst_n sampled at 0 sets all eight zero
-marks and clears the valid pipeline, so no MAC write and no dr_valid follow it.
-The tile may register rst_n once more, which delays its reset by one cycle.
+apart, and the tile has no hazard logic. The tile uses rst_n without a register
+of its own. rst_n sampled at 0 at an edge sets all eight zero marks at that edge
+and clears the valid pipeline, so no MAC write and no dr_valid follow it.
 
 ==============
 4 Instructions
@@ -143,11 +145,15 @@ Bits     Field   Meaning
 [59:57]  index   descriptor written
 [56:48]  base    first row, bit 8 selects the bank
 [47:38]  stride  rows from one vector to the next, two's
-                 complement (-512 to +511)
+                 complement (-512 to +511), bit 47 ignored
 [37:22]  length  vectors or rows (0 to 65,535)
 [21:19]  target  table in section 4.3
 [18:0]           zero, ignored
 =======  ======  ============================================
+
+Rows wrap modulo 512 (section 5), so the stride's sign bit (bit 47) is not
+stored and a stride acts as its low nine bits. A stride of +256 and one of -256
+give the same rows.
 
 4.2 Opcodes
 -----------
@@ -264,8 +270,9 @@ and a DRAIN sets p to 0.
 6.3 Lengths
 -----------
 
-An instruction whose length is 0 has no effect. A MACS of length 0 pops nothing
-and leaves p unchanged. DRAIN ignores D.length and always drains 8 rows.
+An instruction whose length is 0 passes through with no effect. A MACS of
+length 0 pops nothing and leaves p unchanged. DRAIN ignores D.length and always
+drains 8 rows.
 
 6.4 Order
 ---------
@@ -408,13 +415,16 @@ issued in cycle t                  next cycle at the earliest, with no gap for
 word sampled at edge n             popped in cycle n+1 at the earliest
 pop in cycle m                     credit on rtr_rx_credit in cycle m+1
 credit sampled at edge n on        first word that it allows on rtr_tx_valid
-rtr_tx_credit                      in cycle n+2 or n+3 (free)
-last effect of the accepted work   ins_idle at 1 within 4 cycles
+rtr_tx_credit                      in cycle n+2 when its queue holds a word and
+                                   wins the port, later otherwise
+last effect of the accepted work   ins_idle at 1 within 2 cycles (section 10)
 =================================  ============================================
 
 Back-to-back MAC instructions of any length (1, 2, 9, 33 and so on) issue one
 vector per cycle while their operands are present, because p runs on across
-instructions.
+instructions. A SETDESC takes one cycle at the head of the instruction queue, so
+each SETDESC between two instructions can add up to one cycle between their
+steps.
 
 8.2 Waits
 ---------
@@ -438,14 +448,24 @@ SETDESC     an instruction that has started, or that is decoded for the next
 ==========  =====================================================================
 
 A write to memory (a DRAIN row to memory, or a LOAD row from its first word) is
-pending in its bank from issue until the SRAM write. The row buffer holds one
-row. A DRAIN row to an output queue, a LOAD row and a STORE row each take its
-token at issue and return it when the row is written to memory (LOAD) or its
-last word is pushed into the output queue (DRAIN, STORE). A MACV whose two rows
+pending in its bank from issue until it enters the bank's write registers, one
+edge before the SRAM write. A read that waited for it therefore reaches the SRAM
+at least one cycle after the write. The row buffer holds one row. A DRAIN row to
+an output queue, a LOAD row and a STORE row each take its token at issue. A LOAD
+returns it when the row enters the bank's write registers, and a DRAIN or STORE
+when the row's last word is pushed into the output queue. A MACV whose two rows
 lie in one bank reads row A in the first cycle and row B in the second. The
 tiles see one operation, whose accumulator update comes 9 cycles after the
-second. A SETDESC and a descriptor
-read of the same index in one cycle give the read the new value.
+second.
+
+Descriptors are not forwarded. A SETDESC is written at the edge that ends its
+cycle at the head of the instruction queue, and an instruction reads its
+descriptors only when it becomes the current one, which is always later, so
+every instruction sees every earlier SETDESC. A SETDESC whose index the current
+or the next instruction names waits, and every instruction behind it waits with
+it. A program that streams without a gap therefore sets the descriptors of the
+next instruction while the current one streams with other descriptors. A
+SETDESC of a descriptor that is still streaming costs the rest of that stream.
 
 8.3 Stall counters
 ------------------
@@ -534,19 +554,27 @@ than four credits for a queue.
 9.4 Output queues and credits
 -----------------------------
 
-There are two output queues of four 32-bit words. Each has a credit counter
-(0 to 15), loaded at the mapping copy with its credit start value from the ring
-(4 after a ring reset). The counter decrements for each word sent, and
-increments for each credit on rtr_tx_credit whose rtr_tx_credit_channel equals
-the queue's channel. If both queues have that channel, the credit goes to queue
-0. A credit on any other channel is ignored, as is a credit received before the
-mapping copy, and the counter saturates at 15. A credit that arrives in the
-cycle in which a word of its queue leaves is counted as well.
+There are two output queues of four 32-bit words. Each has a 4-bit credit
+counter, which is zero after a core reset and is loaded at the mapping copy
+with its credit start value from the ring (4 after a ring reset). The counter
+decrements for each word sent, and increments for each credit on rtr_tx_credit
+whose rtr_tx_credit_channel equals the queue's channel. If both queues have
+that channel, the credit goes to queue 0. A credit on any other channel is
+ignored. A credit that arrives in the cycle in which a word of its queue leaves
+is counted as well. The counter does not saturate. It counts modulo 16, so the
+router must never return more credits than the start value plus the words it
+has received.
 
-A queue may send when it holds a word and its counter is above 0. One word
-leaves per cycle on rtr_tx_valid and rtr_tx_data, with the queue's channel in
-bits [36:32]. When both queues can send they alternate. Words of one queue
-leave in order, and the order between the two queues is free.
+Words pushed into an output queue before the mapping copy wait for it. The
+router holds no credits of the element before the copy and must return none,
+because the copy loads the start values over whatever the counters hold.
+
+A queue may send when it holds a word and has a credit, and a returned credit
+can be spent at once (section 8.1). One word leaves per cycle on
+rtr_tx_valid and rtr_tx_data, with the queue's channel in bits [36:32]. When
+both queues can send they alternate, and queue 0 goes first after a core reset.
+Words of one queue leave in order, and the order between the two queues is
+free.
 
 ===================
 10 Instruction port
@@ -562,11 +590,12 @@ cycle in which ins_ready is 1 after a reset is accepted.
 ins_idle is 1 when the queue and skid buffer are empty, no instruction is
 executing, and every effect of every accepted instruction is complete. The
 effects are the accumulator updates, the memory writes, and the words pushed
-into and sent out of the output queues. ins_idle is 0 in every cycle after an
-edge at which an instruction is accepted, until that instruction's effects are
-complete. It is 1 within 4 cycles of the last effect, counting the edge of the
-last accumulator or SRAM write or the cycle of the last word on rtr_tx_valid,
-and it is 0 during a core reset.
+into and sent out of the output queues. ins_idle is a register. It is 0 in every
+cycle after an edge at which an instruction is accepted, until that
+instruction's effects are complete, while the value sampled at the accepting
+edge itself still shows the state before it. It is 1 within 2 cycles of the last
+effect, counting the edge of the last accumulator or SRAM write or the cycle of
+the last word on rtr_tx_valid, and it is 0 during a core reset.
 
 ========================
 11 Configuration ring
@@ -641,14 +670,19 @@ uses the copy from the last core reset.
 11.4 Counters
 -------------
 
-The stall counts and the dropped-word count (section 8.3) live in the core. The
-ring keeps a snapshot of all five, and CAPTURE loads that snapshot. All five
-values of one snapshot are taken at one edge of clk. The snapshot is refreshed
-at least once every 8 ring_clk cycles while both domains are out of reset, and
-each refresh holds the counts from no more than 4 ring_clk cycles before it. A
-counter is therefore read correctly by a CAPTURE 16 ring_clk cycles or more
-after its last event. A ring reset clears the snapshot, and the snapshot keeps
-its last value during a core reset.
+The stall counts and the dropped-word count (section 8.3) live in the core. An
+event reaches its counter 2 to 3 clk cycles after the cycle in which it occurs.
+The ring keeps a snapshot of all five counters, refreshed continuously while
+both domains are out of reset, and CAPTURE loads that snapshot. All five values
+of one snapshot are taken at one edge of clk. A CAPTURE in the cycle of a
+refresh takes the new copy, so the counts that a CAPTURE loads are at most 8
+ring_clk cycles old. A CAPTURE 10 ring_clk cycles or more after a counter's last
+event therefore reads its final value.
+
+A ring reset clears the snapshot, and a capture in the first ring_clk cycle
+after the ring reset ends may read 0 or the core's counts. A core reset also
+clears the snapshot while the ring sees it, so a CAPTURE during a long core
+reset reads zero counts.
 
 11.5 Crossings
 --------------
@@ -660,21 +694,40 @@ The mapping copy is requested by the core. When a core reset ends, the core
 waits until it sees the acknowledge at 0 and raises its request. The ring side
 copies C[0..7] into a hold register and acknowledges. The core copies the hold
 register into its mapping, its output channels and its credit start values,
-drops the request, and then grants credits. The first credit appears on
+drops the request, and then grants credits. The copy needs ring_clk running and
+the ring out of reset, and until it is made no credit is sent. When no
+handshake is open at the end of the core reset, the first credit appears on
 rtr_rx_credit within 4 ring_clk cycles plus 8 clk cycles after the core leaves
-reset, or after the ring leaves reset if that is later. A ring reset clears the
-ring side, so a request outstanding across it is answered with the default
-values once the ring reset ends.
+reset, or after the ring leaves reset if that is later. A request that was
+still open when a core reset began is completed without a copy and then raised
+again, which can take up to 10 ring_clk cycles plus 8 clk cycles.
 
 The counter snapshot is requested by the ring, continuously. The core copies the
 five counters into a hold register when it sees the request, holds them stable
 until it sees the acknowledge of the ring side, and the ring side then refreshes
 its snapshot from them.
 
-Each domain's synchronized reset is passed, synchronized, into the other domain
-and clears that side's half of both handshakes. A reset of either domain alone
-therefore never produces a false request or acknowledge, and never copies a
-torn value.
+The resets clear the handshakes as follows.
+
+* A ring reset clears the ring's half of both handshakes at once, and the
+  core's half through a synchronizer. A request outstanding across it is
+  answered with the default configuration once the ring reset ends.
+
+* A core reset clears the ring's half of both handshakes through a
+  synchronizer, and leaves the core's half alone.
+
+* The ring side keeps its half clear for one more ring_clk cycle after either
+  reset, so that a request that was withdrawn during the reset is not answered.
+
+A reset of either domain alone therefore never produces a false request or
+acknowledge, and never copies a torn value. When a ring reset races the mapping
+copy, the credits are granted on the old mapping or on the defaults, never on a
+mix of the two.
+
+The crossings rely on clk being much faster than ring_clk, as it is in func
+(1.0667 ns against 10 ns). The core completes the mapping copy within about
+3.2 ns of seeing the acknowledge, and the ring side changes its hold register
+no sooner than 10 ns later.
 
 =========
 12 Resets
@@ -700,9 +753,11 @@ The accesses in the first cycles after a reset are as follows.
 * ins_ready rises at one of the third to fifth edges of clk after rst_n rises,
   and an instruction offered in the first cycle in which it is 1 is accepted.
 
-* A word on rtr_rx before the first credit is dropped and counted.
+* A word on rtr_rx after the core leaves reset and before the mapping copy is
+  dropped and counted.
 
-* A credit on rtr_tx_credit before the mapping copy is ignored.
+* A credit on rtr_tx_credit before the mapping copy is not allowed (section
+  9.4).
 
 * A ring command at the third edge of ring_clk after ring_rst_n rises is
   carried out.
@@ -732,7 +787,7 @@ memory contents                 kept, except a write in     kept
                                 flight, which may or may
                                 not land (free)
 ring registers R and C          kept                        defaults
-counter snapshot                kept, not refreshed         zero, then refreshed
+counter snapshot                zero, then refreshed        zero, then refreshed
 ring_out_data, ring_out_cmd     kept, running               0x00 and IDLE
 ==============================  ==========================  =====================
 
@@ -772,12 +827,16 @@ two input queues mapped to one channel   only the lower-numbered queue is mapped
                                          the other gets no credits and no words
 two output queues on one channel         both send on that channel, and its
                                          credits go to queue 0
+more credits returned than words sent    the credit counter wraps modulo 16, which
+plus the start value                     the router must never cause
 both output queues able to send          they alternate, and the order between
                                          them is free
-SETDESC and a read of the same           the read gets the new value
-descriptor in one cycle
-SETDESC of a descriptor in use           the SETDESC waits until no started
-                                         instruction uses it
+SETDESC of a descriptor that the         the SETDESC waits, with every
+current or the next instruction names    instruction behind it, until neither
+                                         names it
+SETDESC followed by an instruction       the instruction reads the new value,
+that names its descriptor                because it reads its descriptors only
+                                         when it becomes current
 ring UPDATE during traffic               takes effect at the next core reset, and
                                          grants no extra credits
 CAPTURE while the counters change        the snapshot is from one clk edge

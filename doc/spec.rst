@@ -27,22 +27,33 @@ through the macro from west to east.
 1.1 Levels
 ----------
 
-The design has two levels, which are listed in the following table.
+The design has two levels, which are listed in the following table with their
+planned and measured cell counts.
 
-==========  ========  ======  ==================  ==============================
-Level       Module    Copies  Planned cells       Routing layers
-==========  ========  ======  ==================  ==============================
-txe_tile    txe_tile  8       26,500              M1 to M5
-txe_top     txe_top   1       18,000 and 8 SRAMs  M1 to M7, M8 and M9 for power
-==========  ========  ======  ==================  ==============================
+==========  ========  ======  ==================  ==========================  ==============================
+Level       Module    Copies  Planned cells       Measured cells              Routing layers
+==========  ========  ======  ==================  ==========================  ==============================
+txe_tile    txe_tile  8       26,500              8,133 routed (runs/006)     M1 to M5
+txe_top     txe_top   1       18,000 and 8 SRAMs  20,904 placed and 8 SRAMs   M1 to M7, M8 and M9 for power
+                                                  (runs/101)
+==========  ========  ======  ==================  ==========================  ==============================
 
 The tiles are the instances u_tile0 to u_tile7 of txe_top. A tile holds LANES
 BF16 lanes, where LANES is a parameter of txe_tile alone and is 4. A vector is
 8 x LANES = 32 elements, which is exactly one 512-bit row of a bank, and tile k
-takes bits [64k+63:64k] of every row. The requirements accept 3 or 4 lanes after
-trial synthesis with the throughput scaled to match. The tile is planned with 4,
-and only the measured size of the first synthesis can change that. The cell
-counts are estimates.
+takes bits [64k+63:64k] of every row. LANES = 4 is the largest value that the
+32-element vector allows, because four lanes already use all 64 bits of a
+tile's slice.
+
+The tile is about 8,100 cells, not the planned 26,500. Its synthesis gives
+6,738 cells, 1,801 of them registers (runs/007), and the routed tile holds
+8,133 cells of 1,327.2 um2 (runs/006). The planned count was an estimate, and
+of the 3 or 4 lanes that the requirements accept the tile already has the
+larger number. Nothing was padded to reach the planned size. The tile outline, the die, the channels
+and the clock tree are therefore derived from the measured areas (section 4).
+The top's own logic is 15,706 cells after synthesis (runs/100), close to the
+planned 18,000, so the macro places about 86,000 cells and eight SRAMs rather
+than the 230,000 cells first estimated.
 
 1.2 Clocks and modes
 --------------------
@@ -72,11 +83,11 @@ which is memory or one of the fabric queues.
 Three address generators stream rows. Two read generators (A and B) give the
 rows to be read, and one write generator (D) gives the rows that drained and
 loaded data are written to. In every cycle in which its operands are present,
-the sequencer issues one vector. The vector's row is read from a bank, each tile takes its 64-bit
-slice, and each lane adds a x b into one of its eight FP32 accumulator entries.
-MACS multiplies the row by a scalar popped from an input queue, and MACV by a
-second row, normally from the other bank. The entry rotates over the vectors, so the updates of one
-entry are eight issues apart. DRAIN rounds all eight entries of every lane to
+the sequencer issues one vector. The vector's row is read from a bank, each
+tile takes its 64-bit slice, and each lane adds a x b into one of its eight FP32
+accumulator entries. MACS multiplies the row by a scalar popped from an input
+queue, and MACV by a second row, normally from the other bank. The entry
+rotates over the vectors, so the updates of one entry are eight issues apart. DRAIN rounds all eight entries of every lane to
 BF16 and writes them as eight rows to memory or sends them as words to an output
 queue. LOAD and STORE move rows between the fabric queues and memory, and are
 the only path by which operands enter and leave the memory through the ports.
@@ -101,8 +112,9 @@ of its own.
 Unit                 Level  Role
 ===================  =====  ================================================
 txe_ins              top    skid buffer, instruction queue of four, decoder
-txe_desc             top    eight descriptors, SETDESC forwarding
-txe_seq              top    ready decision, accumulator interlock, bank
+txe_desc             top    eight descriptors and their read ports
+txe_seq              top    next and current instruction slots, ready
+                            decision, accumulator interlock, bank
                             reservation, row token, stall causes
 txe_agen (x3)        top    current and next row of one stream (A, B or D)
 txe_rxq              top    four input queues, mapping in use, credit grant,
@@ -146,23 +158,26 @@ written first.
 ----------
 
 One decision in stage C0 issues the next vector. The stages from issue to
-accumulator update are given in the following table.
+accumulator update are given in the following table, with the region of the
+floorplan (section 4.2) that holds each stage's registers.
 
-=====  ========================  ===============================================
-Stage  Place                     Work
-=====  ========================  ===============================================
-C0     north strip               ready decision, address advance, queue pop,
-                                 scalar register
-C1     pin channel of each bank  address and control registers drive the SRAMs
-C2     pin channel               read data registered beside the SRAMs
-C3     channel beside each tile  slice and scalar selection, registered
-C4     tile                      input registers
-C5     lane                      exact product
-C6     lane                      accumulator read, exponent compare, alignment
-C7     lane                      addition, leading-zero count
-C8     lane                      normalization, rounding, flush, accumulator
-                                 write at the end
-=====  ========================  ===============================================
+=====  ==============================  =========================================
+Stage  Place                           Work
+=====  ==============================  =========================================
+C0     east edge strip                 ready decision, address advance, queue
+                                       pop, scalar register
+C1     pin channels of each bank       address and control registers drive the
+                                       SRAMs
+C2     pin channels                    read data registered beside the SRAMs
+C3     channel between the tile rows   slice and scalar selection, registered
+C4     tile                            input registers
+C5     lane                            exact product
+C6     lane                            accumulator read, exponent compare,
+                                       alignment
+C7     lane                            addition, leading-zero count
+C8     lane                            normalization, rounding, flush,
+                                       accumulator write at the end
+=====  ==============================  =========================================
 
 Issue to accumulator update is 9 cycles, one less than the 10 that the
 requirements allow. An entry is read in C6 and written at the end of C8, so a
@@ -181,17 +196,25 @@ registers, the credit register and the issue register. It closes in one cycle,
 because any longer loop would lose a vector per cycle.
 
 A write to memory (a drained or a loaded row) reserves its bank at issue, and
-the bank counts it as pending until the write lands. A read of that bank waits
-while the count is not zero, so a read that follows a DRAIN or a LOAD of the
-same rows never returns the old row. The row buffer holds one row. A DRAIN row
-to an output queue, a LOAD row and a STORE row each take its token at issue and
-return it when the row is written or its last word is queued. A MACV whose two
-rows lie in one bank reads them in two cycles.
+the bank counts it as pending until it enters the bank's write registers, one
+edge before the SRAM write. A read of that bank waits while the count is not
+zero, so it reaches the SRAM at least one cycle after the write, and a read that
+follows a DRAIN or a LOAD of the same rows never returns the old row. The row
+buffer holds one row. A DRAIN row to an output queue, a LOAD row and a STORE row
+each take its token at issue and return it when the row enters the bank's write
+registers or its last word is queued. A MACV whose two rows lie in one bank
+reads them in two cycles.
 
-An instruction's descriptors are read while the previous instruction streams,
-so instructions follow each other without a gap. A SETDESC is forwarded to a
-descriptor read of the same index in the same cycle, and it waits while an
-instruction that has started still names that descriptor.
+Behind the instruction queue an instruction passes through two slots. In the
+next slot it is decoded and the indices of its descriptors are kept. It moves
+into the current slot, and reads its descriptors, in the cycle in which the
+instruction before it issues its last step, so instructions follow each other
+without a gap. Descriptors are not forwarded. A SETDESC is written at the edge
+that ends its cycle at the head of the queue, which is always before an
+instruction behind it reads its descriptors, and it waits while the current or
+the next instruction names its index. Programs that stream without a gap
+therefore set the descriptors of the next instruction while the current one
+streams with others.
 
 2.3 Accumulators
 ----------------
@@ -203,7 +226,10 @@ instruction lengths, and the interlock stalls only a DRAIN that follows fewer
 than 3 MAC vectors. Each tile keeps one bit per entry that marks it as holding
 zero, set by reset and by a drain. A MAC on a marked entry adds to +0, so the
 accumulators need no reset of their own and gate-level simulation from any
-start state gives the same results.
+start state gives the same results. The C6 read select is registered at the end
+of C5 from the marks as they will stand in C6, to keep the decode off the
+accumulator read path. A drain passes through the adder as acc + (-0), which
+leaves every value unchanged before its BF16 rounding.
 
 ========
 3 Memory
@@ -218,8 +244,8 @@ The kit's behavioural model of the macro ORs a write into the old row. The
 project writes its own pin-compatible model, in which a write replaces the row,
 and names it as the macro's model in simulation and sign-off. The macro's
 Liberty is typical only, with 218 ps clock to output and 50 ps setup and hold.
-It is derated by 10% at every corner, and every figure that rests on it is an
-estimate.
+It is derated by 10% at every corner, and every figure in this document that
+rests on it is marked as an estimate.
 
 The macro is 16.72 x 84 um. Its 267 signal pins lie on one 84-um edge on M4,
 and its supply stripes run across it on M4.
@@ -229,159 +255,272 @@ and its supply stripes run across it on M4.
 ===========
 
 The die is a west quad of tiles 0 to 3, a memory column, and an east quad of
-tiles 4 to 7. The sequencer sits in the north strip of the column beside the
-router port's queues, because the credit loop and the ready decision both run
-through the queues' occupancy. All figures in this section are first cuts. They
-are replaced by the measured areas after the first synthesis, and the outline is
-fixed at RTL freeze from those areas.
+tiles 4 to 7. The sizes below are derived from the measured areas of each
+level and replace the first cut, which assumed tiles of 60 x 113 um and a die of
+351 x 234 um from the planned cell counts. A figure with a run beside it
+(runs/NNN) was measured in that run, and a derived figure is computed from
+measured ones.
 
 4.1 Die size
 ------------
 
-The first cut assumes 0.15 um2 a cell in the tile and 0.18 um2 at the top, where
-registers are a larger share, after scan and the clock tree. The sizes follow in
-four steps.
+The tile outline is sized from the synthesized area so that the routed tile
+stands at 58%, as derived in the following table.
 
-1. The memory column holds each bank as four macros side by side with two pin
-   channels of 10 um, which gives 4 x 16.72 + 2 x 10 = 86.9 um, rounded to 87 um.
+=========================================  ==================  ===========
+Term                                       Value               Source
+=========================================  ==================  ===========
+Synthesized cell area                      1,058.5 um2         runs/004
+Scan growth, 1,801 flops x 0.0729 um2      131.3 um2           derived
+Allowance for clock tree and repair        10%                 estimate
+Cell area with allowance                   1,308.7 um2         derived
+Core at 58% with taps, aspect 113 to 60    34.88 x 65.88 um    derived
+Die, 0.54-um margin                        35.964 x 66.960 um  runs/006
+Routed cells, without taps and fill        8,133, 1,327.2 um2  runs/006
+Routed utilization, with taps              58.5%               runs/006
+=========================================  ==================  ===========
 
-2. The tiles hold 8 x 26,500 x 0.15 = 31,800 um2 of cells, which need
-   54,800 um2 at 58%. The top holds 18,000 x 0.18 = 3,240 um2 of cells and
-   8 x 1,404.5 = 11,236 um2 of SRAM, which need 27,840 um2 at 52%. The sum,
-   82,700 um2 at 1.5:1, gives about 352 x 235 um.
+The plan's aspect of 113 to 60 is kept, so that two rows and two columns of
+tiles keep the quads, and with them the die, at 1.5:1. The allowance came out
+at 11.5%, half a point over the target, and the outline was kept because the
+top is derived from it.
 
-3. The height is two tile rows and one horizontal channel of 8 um, and the
-   width is four tile columns, two vertical channels of 6 um inside the quads,
-   two gaps of 6 um beside the column, and the column. A tile of 60 x 113 um
-   gives a die of 351 x 234 um (82,134 um2), exactly 1.5:1.
+The top's die is sized so that its utilization is 52%, as derived in the
+following table.
 
-4. The resulting utilizations are 3,975 / 6,780 = 58.6% in the tile and
-   (3,240 + 11,236) / (82,134 - 8 x 6,780) = 14,476 / 27,894 = 51.9% at the
-   top.
+=========================================  ====================  ===========
+Term                                       Value                 Source
+=========================================  ====================  ===========
+Top cell area after synthesis              2,760.1 um2           runs/100
+Flops swapped for scan, 0.0729 um2 each    6,590                 runs/100
+Growth in placement (port buffers, repair  18%                   runs/101
+and taps)
+Top cell area at placement                 3,823.8 um2           derived
+SRAMs, 8 x 16.72 x 84 um                   11,235.8 um2          macro
+Tile footprints, 8 tiles                   19,265.2 um2          runs/006
+Core outside the tiles at 52%              28,961 um2            derived
+Die height for that area at 1.5:1          180.21 um             derived
+Die height for the bank stack              178.26 um             derived
+Die, height rounded up to two rows         270.540 x 180.360 um  runs/100
+Core outside the tiles, as built           29,043.6 um2          runs/100
+Top utilization, planned                   51.9%                 runs/100
+Top utilization, placed                    51.8%                 runs/101
+=========================================  ====================  ===========
 
-Top utilization is the area of the top's standard cells and SRAMs over the core
-outside the tile footprints, and tile utilization is the tile's cell area over
-its core.
+Top utilization is the area of the top's standard cells, taps and SRAMs over the
+core outside the tile footprints, and tile utilization is the tile's cell area
+with its taps over its core. The core keeps a margin of 0.54 um on each side,
+and the die height is a multiple of two rows (0.54 um), so that the width is a
+whole number of sites. The banks stand one above the other, so the die can be
+no lower than two SRAMs, their two 0.54-um halos, the channel between the tile
+rows and the margins (178.26 um). At the measured areas the area bound is the
+larger by 2 um, so the banks fill the core's height.
 
 4.2 Regions
 -----------
 
-The regions are given in the following table, with their distance from the
-north edge where it matters.
+The regions of the die are given in the following table, in um, with x from the
+west edge and y from the south edge (runs/100).
 
-================  ============  ==============================================
-Region            Size (um)     Content
-================  ============  ==============================================
-Die               351 x 234     82,134 um2, 1.5:1
-Tile              60 x 113      3,975 um2 of cells at 58.6%
-Quad              126 x 234     2 x 2 tiles, vertical channel 6 um,
-                                horizontal channel 8 um (113 to 121)
-Memory column     87 x 234      6 um from each quad
-North strip       87 x 38       router port registers, queues, credits,
-                                descriptors, sequencer, address generators
-                                (0 to 38)
-Bank 0            87 x 84       S0 pins east, channel 10 um, S1 and S2 back
-                                to back, channel 10 um, S3 pins west, address
-                                and control at the north end (38 to 122)
-Spine             87 x 16       drain collection, row buffer, ring, feed to
-                                the horizontal channels (122 to 138)
-Bank 1            87 x 84       as bank 0 (138 to 222)
-South strip       87 x 12       instruction queue and decoder (222 to 234)
-================  ============  ==============================================
+================================  ================  ================  ===============================================
+Region                            x                 y                 Content
+================================  ================  ================  ===============================================
+West quad                         0.86 to 75.28     19.17 to 161.19   tiles 0 to 3 in two columns
+Memory column                     75.28 to 195.26   0.54 to 179.82    both banks, pin channels, spine, edge strips
+East quad                         195.26 to 269.68  19.17 to 161.19   tiles 4 to 7 in two columns
+Channel between the tile rows     whole width       86.13 to 94.23    C3 registers, tile pins, ring and scan pins
+Spine                             memory column     85.12 to 95.27    row buffer, ring and counters, distribution
+Bank 0                            memory column     95.81 to 179.81   four SRAMs, north of the spine
+Bank 1                            memory column     0.58 to 84.58     four SRAMs, south of the spine
+Pin channels, two a bank          about 10 wide     bank height       address, control, write and read data registers
+Edge strips, west and east        16.51 wide        full height       the plan's north and south strip logic (4.3)
+Bands above and below the quads   quad width        18.63 high        free core, open to placement
+================================  ================  ================  ===============================================
 
-Tiles in the north row are mirrored (MX), so that the pins of every tile face
-the horizontal channel at mid-height. That channel reaches the memory column
-through the 6-um gaps, where it meets the spine. Each SRAM pin channel serves
-the facing pin edges of two macros.
+The tile positions and orientations are given in the following table. The
+origin is the lower left corner of the placed tile, in um.
+
+========  =========  ========  ========  ===========
+Tile      Row        x         y         Orientation
+========  =========  ========  ========  ===========
+u_tile0   north      0.864     94.230    MX
+u_tile1   south      0.864     19.170    R0
+u_tile2   north      39.312    94.230    MX
+u_tile3   south      39.312    19.170    R0
+u_tile4   north      195.264   94.230    MX
+u_tile5   south      195.264   19.170    R0
+u_tile6   north      233.712   94.230    MX
+u_tile7   south      233.712   19.170    R0
+========  =========  ========  ========  ===========
+
+Tile k stands in column k/2 from the west, in the north row for even k. The
+north row is mirrored (MX), so that the pin edge of every tile faces the channel
+between the rows. Tile origins are kept on a 0.432-um grid, common to the sites
+and to the M3 and M5 tracks, so the tiles' pins stay on the top's tracks.
+
+The SRAM positions are given in the following table. Bank 0 stands at
+y = 95.808 um and bank 1 at y = 0.576 um.
+
+====  ========  ===========  ====================================
+SRAM  x (um)    Orientation  Pin edge
+====  ========  ===========  ====================================
+S0    91.800    MY           east, facing the west pin channel
+S1    118.530   R0           west, facing the west pin channel
+S2    135.250   MY           east, facing the east pin channel
+S3    162.054   R0           west, facing the east pin channel
+====  ========  ===========  ====================================
+
+SRAM j of each bank holds the slices of tiles 2j and 2j+1 and stands in column
+j from the west. S1 and S2 stand back to back and abut exactly, because the
+20 nm that snapping both to the sites left between them broke the M4 spacing
+rule (runs/104). Every SRAM has its address and control pins at its north end, so
+bank 1's lie beside the spine and bank 0's at the north edge. Macros have halos
+of 1.08 um in x and 0.54 um in y.
 
 4.3 Top logic by region
 -----------------------
 
-The top's registers are counted from the widths of its units, at about
-0.42 um2 each (a kit flip-flop of 0.29 um2 and its scan multiplexer). The
-estimate is given in the following table.
+The plan placed the router port's queues, the credits, the descriptors, the
+sequencer and the address generators in a north strip of the memory column, and
+the instruction queue and decoder in a south strip. At the measured areas the
+banks fill the core's height, so neither strip has room (runs/100). Keeping them
+would take a die of 321.6 x 214.4 um at about 31% utilization, a case that was
+computed and not run. The flow keeps the required 52% instead, and the logic of
+both strips places in the edge strips beside the banks.
 
-=======================  =========  =========  ===========================================
-Region                   Area um2   Registers  Main content
-=======================  =========  =========  ===========================================
-North strip              3,306      1,300      input queues 512, output queues 256,
-                                               descriptors 304, address generators 102,
-                                               port and sequencer registers
-Pin channel (x4)         840        532        write data, address and control 2 x 138,
-                                               read data 2 x 128
-Spine                    1,392      1,320      drain collection 512, row buffer 512,
-                                               ring, crossings and counters
-South strip              1,044      360        skid buffer and queue 5 x 64, decoder
-Horizontal channel (x2)  1,008      532        C3 registers, 4 x 133
-=======================  =========  =========  ===========================================
+No region is fenced. The control path (instruction queue, descriptors,
+sequencer and input queues) places up the east edge strip, so the receive side
+of the router port and the instruction port have their pins over that strip,
+and the sequencer stays beside the queues whose occupancy its decision reads.
+The output queues place in the west edge strip under the transmit pins, next to
+the row buffer's serializer in the spine (runs/101).
 
-The top holds about 6,200 registers, about 2,600 um2 of the 3,240 um2 estimated
-for all its cells, so the top's estimate is the one most likely to move at the
-first synthesis. The spine is the fullest region, with about 40% of its area in
-registers.
+The top holds 6,590 flops (runs/100), against the plan's estimate of about
+6,200 registers. After placement it has 20,904 cells of 3,710.9 um2 without the
+2,966 taps (runs/101).
 
 4.4 Channels
 ------------
 
-Every channel is within the 12-um limit. Each 10-um SRAM pin channel holds the
-532 registers of its two macros in 27% of its area, beside 2 x 267 pins at a
-0.31-um pitch on M4, and the rest is left for the pin escape and the buffers of
-the read data. The 8-um horizontal channel holds the C3 registers of the four
-tiles of its quad in 22% of its area, next to the tile pins they drive. The 6-um
-vertical channels carry no registers. They keep the tiles apart by a row segment
-that can hold taps and the scan and clock buffers, and the top routes across
-them and over the tiles on M6 and M7.
+Every channel is within the 12-um limit. The channel between the tile rows is
+8.1 um high and crosses the whole die. It holds the C3 registers against the
+tile pins that they drive, and in the memory column it continues as the spine.
+The channel between the two tile columns of a quad is 2.48 um (2.16 um rounded
+up to the 0.432-um grid of the tile origins). It carries only wires and is a
+hard placement blockage. The quads abut the memory column, whose edge strips
+take the place of the plan's 6-um gaps. Each bank's two pin channels are about
+10 um wide (10.01 and 10.08 um), and each serves the facing pin edges of two
+SRAMs.
 
 4.5 Pins
 --------
 
-The pin placement is given in the following table.
+The pin placement of the top is given in the following table (runs/101).
 
-=========================================  =====  =====  =========================
-Pins                                       Edge   Layer  Placement
-=========================================  =====  =====  =========================
-rtr_rx_*, rtr_tx_*                         north  M5     beside the north strip
-clk, rst_n, ring_clk, ring_rst_n           north  M5     clk at the centre
-ins_*                                      south  M5     beside the south strip
-ring_in_*, scan_in, scan_en                west   M6     same offsets as east
-ring_out_*, scan_out, scan_en_out          east   M6     same offsets as west
-=========================================  =====  =====  =========================
+==================================================  =====  =====  ==========================================
+Pins                                                Edge   Layer  Placement
+==================================================  =====  =====  ==========================================
+clk, rst_n, ring_clk, ring_rst_n                    north  M5     centre of the edge, clk at x = 135.276 um
+rtr_rx_valid, rtr_rx_data, rtr_rx_credit,           north  M5     centred over the east edge strip, 0.576-um
+rtr_rx_credit_channel                                             pitch
+rtr_tx_valid, rtr_tx_data, rtr_tx_credit,           north  M5     centred over the west edge strip, 0.576-um
+rtr_tx_credit_channel                                             pitch
+ins_valid, ins_data, ins_ready, ins_idle            south  M5     centred under the east edge strip, 0.576-um
+                                                                  pitch
+ring_in_data, ring_in_cmd, scan_in, scan_en         west   M6     channel between the tile rows
+ring_out_data, ring_out_cmd, scan_out, scan_en_out  east   M6     same offsets as the matching west pins
+==================================================  =====  =====  ==========================================
 
-The ring and scan pins sit at identical offsets on the west and east edges, so
-abutted elements connect without routing. The clocks and resets are distributed
-by the array from the router row and are not abutment pins. All tile signal pins
-lie on the tile edge that faces the horizontal channel.
+The 20 ring and scan pins of each side are 0.32 um apart, ten below and ten above
+the M6 supply pair that runs along the middle of the channel, and each output on
+the east edge has the same y as its input on the west edge, so abutted elements
+connect without routing. The clocks and resets are distributed by the array from
+the router row and are not abutment pins.
+
+Every signal pin of the tile is on its north edge, on M3, which faces the
+channel between the tile rows in both rows. Lanes run from west to east, each
+with its bits of op_a, op_b and dr_data together. The clock and control pins are
+in the middle, scan_in is at the west end and scan_out at the east end. The pins
+are fixed, because the top's C3 registers are placed against them.
 
 4.6 Rows and taps
 -----------------
 
-Rows in the pin channels, in the gaps beside the memory column and beside the
-macros are too short for the stock tap command. The floorplan script places a
-tap in every row segment that can hold a cell, and gaps that hold no logic are
-hard placement blockages.
+The top's rows are cut at the macro halos, and many segments beside the SRAMs,
+in the pin channels and in the edge strips are too short for the stock tap
+command. The floorplan script places taps in every row segment, at most 50 um
+apart and centred, so that no cell is more than 25 um from a tap in its row
+(2,966 taps on the die of runs/100). The gaps between the tile columns hold no logic and are
+hard placement blockages. The tile has no macro, and the stock tap command
+serves its rows at 25 um.
 
 ==========
 5 Clocking
 ==========
 
-The clk pin is at the centre of the north edge. The top's tree runs down the
-memory column to the spine and along the horizontal channels to each tile's
-clock pin, about 130 um down the column and up to 145 um along a channel. The tile's tree is built first,
-and its measured insertion delay is used as the tile clock pin's latency at the
-top, so that tile and top registers are balanced together. Insertion delay from
-the clk pin is at most 595 ps and skew at most 100 ps over every register and
-SRAM clock pin, measured flat by the project's own script, so that the router
-and abutting elements see a known latency.
+5.1 Tree
+--------
 
-The SRAM clock pins are clocked about 40 ps ahead of the registers that drive
-them. This covers the SRAM's input hold at the fast corner without delay cells
-on the 8 x 138 data, address and control inputs (section 8.4). The advance counts
-within the 100-ps skew.
+The clk pin is at the centre of the north edge. The top's tree runs down the
+memory column to the spine and along the channel between the tile rows to each
+tile's clock pin. The tile's tree is built first, and its measured insertion
+delay is used as the tile clock pin's latency at the top, so that tile and top
+registers are balanced together. Insertion delay from the clk pin is at most
+595 ps and skew at most 100 ps over every register and SRAM clock pin, measured
+flat by the project's own script, so that the router and abutting elements see a
+known latency.
+
+The tile's tree is built from a BUFx12 root with BUFx4 to BUFx12 buffers and a
+skew bound of 20 ps. Its insertion delay, from the tile's clock pin without a
+port driver and on extracted wires, is given in the following table (runs/006).
+With the BUFx4 port driver of the constraints the mean at SS is 161.4 ps.
+
+======  ========  =========  ========  =========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+======  ========  =========  ========  =========
+SS      140.7     149.7      156.6     15.9
+TT      102.1     111.0      116.4     14.4
+FF      80.4      89.2       94.1      13.7
+======  ========  =========  ========  =========
+
+The top's tree was measured on estimated wires, over every register, SRAM clock
+pin and tile register, as given in the following table (runs/103).
+
+====================================  ===============
+Figure at SS                          Value
+====================================  ===============
+Insertion delay                       328.6 ps
+Skew                                  82.3 ps
+Tile clock pins                       144 ps
+Tile registers                        285 to 315 ps
+Top registers                         290 to 329 ps
+====================================  ===============
+
+Both figures are well within their limits. The routes of the clock nets move
+the branches by up to 40 ps against each other, so the flow evens the tree out
+on the global routes before repair (runs/104). The routed tree has not yet been
+measured by the flat timing script (section 11).
+
+5.2 SRAM clock lead
+-------------------
+
+The SRAM clock pins are clocked ahead of the registers that drive them, which
+covers most of the SRAM's input hold at FF without delay cells on the 8 x 138
+data, address and control inputs (section 8.4). The pins are taken off the tree
+while it is built and hung on it afterwards, each through a BUFx12f of its own.
+The lead is set at FF, where the SRAM's hold is checked, against the earliest
+register that drives the SRAM, and a tree net that would put the pin more than
+60 ps ahead at SS is passed over, to keep the skew within 100 ps. The lead
+measured 14 to 30 ps at FF and 35 to 47 ps at SS (runs/103), against the 40 ps
+first planned.
+
+5.3 Ring clock and clock gates
+------------------------------
 
 ring_clk has a small tree of its own to the ring registers in the spine and the
-ring pins. Clock gates are the kit's integrated clock gate behind
-txe_clock_gate, on every register group with an enable (pipeline valid,
-accumulator entry, queue entry, descriptor, row buffer).
+ring pins. Clock gates are the kit's ICGx1_ASAP7_75t_L behind txe_clock_gate, on
+every register group with an enable (pipeline valid, accumulator entry, queue
+entry, descriptor, row buffer).
 
 ======
 6 Scan
@@ -392,22 +531,57 @@ near tile k and through tile k's one chain, and chain 8 holds the ring registers
 on ring_clk, so no chain mixes clocks. scan_in[k] and scan_out[k] are chain k.
 Scan flops have no asynchronous reset, so every core and ring register has a
 synchronous reset from its synchronized reset, except the accumulators, which
-have none. Only the two-register reset synchronizers are reset asynchronously. The clock gates take scan_en as their
-test enable. scan_en passes through a buffer to scan_en_out at the same offset,
-so the array can chain it along a row.
+have none. Only the flops of the two reset synchronizers are reset
+asynchronously, and they have no scan twin and stay out of the chains. The
+clock gates take scan_en as their test enable. scan_en passes through a buffer
+to scan_en_out at the same offset, so the array can chain it along a row.
 
-The RTL ties scan_out to 0 and the flow stitches the chains after the first
-global placement, by location. The chains are checked by the project's scan
-shift simulation through every chain.
+The RTL ties scan_out to 0. The flow swaps flops for their SDFH twins after the
+floorplan and stitches the chains by location after a first global placement.
+Chain k runs from scan_in[k] through tile k's chain of 1,801 flops and then
+through the top's core flops of its group to scan_out[k]. The groups are four
+columns of equal flop count from west to east, each split into a northern half
+(tile 2c) and a southern half (tile 2c+1). A synchronizer's first and second
+stage are kept together, the second taking its scan input from the net on its
+own D pin, so no chain ends on a first stage. Once the clock tree stands, every
+chain keeps its flops and ends and is ordered again by the tree's leaves, so
+that most shift hops share their clock path down to the last buffer (runs/103).
+Chains 0 to 7 hold 783 to 786 top flops each besides their tile, and chain 8
+holds the 323 ring_clk flops (runs/101). The chains are checked by the project's
+scan shift simulation through every chain.
 
 =======
 7 Power
 =======
 
 The tile's supply pins are its M5 straps. The top has M5 straps over its own
-regions, M6 straps across the die that reach the tile M5 pins and, through M5,
-the SRAM M4 stripes, and M7, M8 and M9 above them. The M9 straps are the macro's
-supply pins.
+rows and over every SRAM, M6 straps across the die that reach the tile M5 pins
+and, through M5, the SRAM M4 stripes, and M7, M8 and M9 above them. The M9
+straps are the macro's supply pins. The grids of both levels are given in the
+following table, in um.
+
+=====  ======  ==========================  ========================================
+Level  Layer   Width, pair spacing, pitch  Extent and connections
+=====  ======  ==========================  ========================================
+tile   M1, M2  0.018 rails on every row    rows, to M5 through the via stacks
+tile   M5      0.120, 0.072, 5.4           whole tile, VDD straps from x = 2.022 +
+                                           5.4k and VSS from x = 1.830 + 5.4k
+                                           (k = 0 to 6), the tile's supply pins
+top    M1, M2  0.018 rails on every row    rows, to M5 through the via stacks
+top    M5      0.120, 0.072, 5.4           the top's rows, cut at the tiles
+top    M5      0.120, 0.072, 2.7           over each SRAM, 1 um inside its long
+                                           edges, to the SRAM's M4 stripes
+top    M6      0.288, 0.096, 10.8          whole core, one pair on the centre line
+                                           of the channel, to tile M5 and top M5
+top    M7      0.544, 0.160, 21.6          whole core, V6 cut pitch 0.078
+top    M8      1.600, 1.000, 21.6          whole core, V7 cut pitch 0.078
+top    M9      1.600, 1.000, 21.6          whole core, V8 cut pitch 0.114, the
+                                           macro's supply pins
+=====  ======  ==========================  ========================================
+
+V6 and V7 need 45 nm between cuts and V8 57 nm, wider than the generated via
+arrays, hence the cut pitches. The M8 and M9 straps of a pair keep 1 um apart,
+as long parallel runs need.
 
 The static IR-drop limit of 2.5% per rail covers the path from the M9 pins to
 every cell. The drops of the two levels add, so the limit is shared as 1.0% in
@@ -415,9 +589,15 @@ the tile, measured from its M5 pins, and 1.5% at the top, measured to the tile
 pins and to the top's own cells and SRAMs. The top takes the larger share
 because it carries the current of the whole macro, including the SRAMs, through
 the via stacks from M9, while a tile's current crosses at most half an M6 strap
-pitch on M5. Each SRAM counts 4 mW at full rate.
+pitch on M5. Each SRAM counts 4 mW at full rate. The tile measured 0.14%
+(0.95 mV) at 2.52 mW of workload power (runs/007). The top's drop has not been
+analysed yet.
 
 LVT is the main threshold. SLVT is at most 28% of the cells at each level.
+Synthesis and the layout flow map only to the kit's LVT cells, because the SLVT
+libraries are not read and RVT cells are excluded, so neither level is expected
+to hold an SLVT cell. The project's script counts the share on each level's
+final layout.
 
 ================
 8 Timing budgets
@@ -446,7 +626,9 @@ Data path before derate (892.7 / 1.05)                 850
 =====================================================  ========
 
 A register-to-register path has about 850 ps of clock to output, logic and wire,
-of which about 795 ps remain after the clock to output.
+of which about 795 ps remain after the clock to output. The tile's worst path,
+the exponent sum of the product in C5, has 44.5 ps of slack at SS on extracted
+wires (runs/006).
 
 8.2 Router port
 ---------------
@@ -470,11 +652,20 @@ Path before derate                          285       297
 ==========================================  ========  ========
 
 The input path runs from the pins into a queue entry, through the channel
-compare against the mapping and the write enable of 16 entries. The output path
-runs from the credit or output register through the reset gate to the pin. These
-paths cannot be pipelined, because a further register on the credit loop would
-cost throughput (section 9.2), so the queues and the credit logic sit in the
-north strip against the pins.
+compare against the mapping and the write enable of the entries. The output
+path runs from the credit or output register through the reset gate to the pin.
+These paths cannot be pipelined, because a further register on the credit loop
+would cost throughput (section 9.2), so the queues and the credit logic sit in
+the east edge strip under the receive pins.
+
+At placement the receive path took 334.8 ps from rtr_rx_data[32] through 12
+gates to the write selects and the count of input queue 1, against its 285 ps,
+and the top missed setup by 21.2 ps (runs/101). Routed, the top missed by
+23.0 ps on the flow's extracted timing, on the same path into the clock gates
+of the input queue slots, which sit about 150 ps ahead of their registers in the
+tree (runs/104). Each slot's gate is now enabled by a register alone, the next
+free slot taking the pins in every cycle and a push only moving the pointer.
+That change has not yet been through a recorded run.
 
 8.3 Instruction port
 --------------------
@@ -482,15 +673,16 @@ north strip against the pins.
 The instruction port has 480 ps of outside delay in each direction. On the
 same terms as the router port, an input has 1,066.7 - 480 - 32 - 30 - 12 =
 512.7 ps at 5% derate, which is 488 ps of path, and an output has 524.7 ps at
-derate, which is 500 ps of path. The skid buffer and the queue sit in the south
-strip against the pins, so the paths are short.
+derate, which is 500 ps of path. The skid buffer and the queue place in the east
+edge strip, at whose south end the instruction pins lie, so the paths are
+short.
 
 8.4 SRAM paths
 --------------
 
 The SRAM's figures after the 10% derate are 240 ps clock to output, 55 ps setup
-and 55 ps hold. Its clock is about 40 ps ahead of the registers around it. The
-resulting paths are given in the following table.
+and 55 ps hold. Its clock was planned 40 ps ahead of the registers around it.
+The resulting paths are given in the following table.
 
 ==============================  ======================================  ===========
 Path                            Budget                                  Margin
@@ -505,31 +697,37 @@ C1 register to SRAM input       needs 55 + 8 = 63 ps, has about         5 to 7 p
 
 Without the early clock the hold check would miss by about 33 ps on each of the
 1,104 SRAM inputs. The advance costs the input setup path 40 ps, which it has
-to spare, and gives the read path 40 ps. The hold margin is small, so the clock
-step sets the advance from the measured hold and records the count of any hold
-cells that the repair still inserts.
+to spare, and gives the read path 40 ps. The lead that the tree achieves at FF
+is 14 to 30 ps (section 5.2), so hold repair covers the rest. The routed top
+met hold at FF with 5.3 ps of slack on the flow's extracted timing, with 2,255
+hold cells inserted on the global routes for the whole top (runs/104). These
+figures rest on the SRAM's typical-only model and are estimates.
 
 8.5 Ready decision
 ------------------
 
-The ready decision is a register-to-register path within one cycle (850 ps). Its
-farthest registers are up to 110 um away inside the north strip and 130 um away
-at bank 1's address and control registers, at the north end of bank 1. This is
-why the sequencer sits in the north strip rather than the spine, where the round
-trip to the queues would be 184 to 320 um.
+The ready decision is a register-to-register path within one cycle (850 ps). It
+reads the occupancy of the input queues and drives their pops, so the sequencer
+places in the east edge strip beside the queues, rather than in the spine, where
+the round trip would have been 184 to 320 um. At placement the path from the
+decision to the queues spanned 132 um with 89.6 ps of slack (runs/101). The
+decision also reaches the C1 registers of both banks, at the north end of each
+bank.
 
 8.6 Tile ports
 --------------
 
 Every tile input is registered at the tile's first stage (C4) and every tile
 output comes from a register. Each tile input and output gets 50% of the period
-(533 ps) as outside delay. The implementation may change this split. On the
-same terms as the router port, a tile input has 533.3 - 32 - 30 - 12 = 459 ps at
-derate, 437 ps of path, for a buffer and at most about 60 um of wire to an input
-register placed against the pin edge. An output has 471 ps at derate, 449 ps of
-path, for a clock to output and a short wire. On the top's side the C3 registers
-sit in the channel against the tile pins. Each side needs about 150 ps of the
-437 to 449 ps that it has, so the budgets are easy to meet. Because the tile's measured insertion delay is used as its clock
+(533 ps) as outside delay, driven by a BUFx4 with 5 fF of load in the tile's
+constraints. On the same terms as the router port, a tile input has 533.3 - 32 -
+30 - 12 = 459 ps at derate, 437 ps of path, for a buffer and at most about 60 um
+of wire to an input register placed against the pin edge. An output has 471 ps
+at derate, 449 ps of path, for a clock to output and a short wire. On the top's
+side the C3 registers sit in the channel against the tile pins. Each side needs
+about 150 ps of the 437 to 449 ps that it has, so the budgets are easy to meet,
+and the tile met them in its sign-off with 9.6 ps of skew at its port registers
+(runs/007). Because the tile's measured insertion delay is used as its clock
 latency at the top, the flat path from a C3 register to a tile input register is
 an ordinary register-to-register path (section 8.1), and hold across the
 boundary is checked on the flat top.
@@ -552,14 +750,19 @@ array's.
 ------------------------
 
 rst_n and ring_rst_n are asynchronous inputs and are released through
-two-register synchronizers. The assertion path from rst_n through the core reset
-synchronizer to the gated outputs ins_ready, rtr_rx_credit and rtr_tx_valid is
-bounded by a maximum delay of 250 ps in the constraints. With the instruction
-port's 480 ps, a reset that falls in the first 337 ps of a cycle blocks the
-transfer at the next edge. The router's port logic is reset by the same rst_n,
-so a transfer at that edge on the router port is cleared on both sides. Every
-signal that crosses between clk and ring_clk passes through txe_sync, and the
-crossings carry only the handshakes and the data that those hold stable.
+two-register synchronizers. The constraints bound every path from rst_n to one
+core period, and every path from ring_rst_n to one ring period, with the reset
+taken at the clock edge and no hold check, because the synchronizers absorb the
+release. The bound covers the assertion path through the core reset synchronizer
+to the gated outputs ins_ready, rtr_rx_credit and rtr_tx_valid, which also carry
+their port budgets. How late in a cycle rst_n may fall and still block the
+transfer at the next edge follows from the routed delay of that path, which has
+not been reported yet. The router's port logic is reset by the same rst_n, so a
+transfer at that edge on the router port is cleared on both sides.
+
+Every signal that crosses between clk and ring_clk passes through txe_sync, and
+the crossings carry only the handshakes and the data that those hold stable.
+Each crossing path is bounded to one core period and has no hold check.
 
 ============
 9 Throughput
@@ -570,7 +773,9 @@ crossings carry only the handshakes and the data that those hold stable.
 
 The engine issues one 32-element vector per cycle whenever its operands are
 present, across instruction boundaries and for any instruction length. The
-sustained workload must measure at least 0.95 vectors per cycle.
+sustained workload must measure at least 0.95 vectors per cycle. The
+testbench's back-to-back run measured one vector a cycle for MACV instructions
+of lengths 1, 2, 9 and 33 and for MACS instructions of lengths 1 and 33.
 
 9.2 Credit loop
 ---------------
@@ -580,20 +785,21 @@ that its pop frees leaves from a register in the next cycle. From a word's
 launch to the first launch on its credit, the loop is 3 cycles (Interface
 Specification, section 9.2). Against 4 entries, one queue therefore sustains one
 word per cycle with one cycle to spare. No further register may be added on
-this loop.
+this loop. The testbench's queue run measured one word a cycle on one queue.
 
 9.3 Drain cost and the workload
 -------------------------------
 
-A DRAIN to memory stops the vector stream for about 21 cycles, made up as in the
-following table.
+A DRAIN to memory stops the vector stream for about 20 cycles, made up as in
+the following table.
 
 =========================================================  ======
 Cause                                                      Cycles
 =========================================================  ======
 Interlock, first drain row 3 cycles after the last MAC     2
 Eight drain rows                                           8
-Pending writes, last row issue to landing (about)          11
+Pending writes, last row issue to its bank's write         10
+registers
 =========================================================  ======
 
 The pending-write wait applies when the next vector reads the bank that was
@@ -602,11 +808,16 @@ of MACS and MACV with a DRAIN to memory every 1,024 vectors, and keeps the input
 queues fed at the credit rate. Its figure is the vectors issued over the cycles
 from the first issue to the last accumulator update. With three drains inside
 that window and the 8 cycles of pipeline after the last issue, it is 4,096 /
-(4,096 + 3 x 21 + 8) = 0.98, above the 0.95 required.
+(4,096 + 3 x 20 + 8) = 0.98, above the 0.95 required. The testbench measured
+0.980 on the RTL. Its window is wider than the true one, so that figure is a
+floor.
 
 ===================
 10 Sign-off targets
 ===================
+
+10.1 Targets
+------------
 
 The targets are given in the following table.
 
@@ -646,3 +857,125 @@ sign-off configuration includes. The hand-off views are the GDS, the LEF
 abstract, the netlist, the three Liberty models and the measured insertion
 delay. The findings of the design review that preceded this design, and the run
 that covers each one, are kept in the Sparrow-TXE Design Review.
+
+10.2 Results
+------------
+
+The results measured so far are given in the following table. The top's timing
+rests on the SRAM's typical-only model and is an estimate. The design is not
+signed off.
+
+============================  ===================================  =======================================
+Target                        txe_tile                             txe_top
+============================  ===================================  =======================================
+Setup at SS, func             +49.8 ps, sign-off (runs/007)        -23.0 ps, the flow's extraction
+                                                                   (runs/104)
+Hold at FF, func              +4.9 ps, sign-off (runs/007)         +5.3 ps, the flow's extraction
+                                                                   (runs/104)
+Shift mode                    passed in sign-off (runs/007)        not run
+Port budgets                  met in sign-off (runs/007)           router receive path 334.8 ps against
+                                                                   285 ps at placement (runs/101)
+Cells                         6,738 synthesized, size check        15,706 synthesized (runs/100), size
+                              passed (runs/007)                    check not run
+Insertion delay at SS         149.7 ps mean (runs/006)             328.6 ps, estimated wires (runs/103)
+Skew                          16.6 ps, sign-off (runs/007)         82.3 ps at SS, estimated wires
+                                                                   (runs/103)
+Outline                       35.964 x 66.960 um (runs/006)        270.540 x 180.360 um, 1.5:1
+                                                                   (runs/100)
+Utilization                   58.5% (runs/006)                     51.8% placed (runs/101)
+Channels                                                           2.48 and 8.1 um (runs/100)
+Routing                       M1 to M5, no violation, sign-off     M1 to M7, no router violation
+                              (runs/007)                           (runs/104), sign-off not run
+DRC and LVS                   passed in sign-off (runs/007)        not run
+Static IR drop                0.14% (runs/007)                     not analysed
+Ring and scan pins                                                 identical offsets, floorplan check
+                                                                   (runs/102)
+Throughput                                                         0.980 vectors a cycle, testbench
+                                                                   workload run on the RTL
+Issue to accumulator update                                        9 cycles in the RTL, not visible at
+                                                                   the ports
+SLVT share                    not recorded                         not recorded
+Timing models                 views written (runs/006), not        not compared
+                              compared with flat timing
+============================  ===================================  =======================================
+
+=================
+11 Project checks
+=================
+
+The project's own scripts cover the targets that the sign-off command does not
+measure. They are run by flow/own_checks.mk, with make own-checks on the final
+databases of both levels, and are listed in the following table.
+
+===========================  ================================  ==================================================
+Check (make target)          Files                             Passes when
+===========================  ================================  ==================================================
+Scan shift (scan-chains)     scripts/scan_chains.py,           every chain of both levels, with its length and
+                             tb/scan/                          inversions taken from the netlist, shifts a random
+                                                               pattern out after exactly that many edges
+Four-state run (xprop)       tb/xprop/txe_xprop_tb.sv          no control output is unknown after reset, on the
+                                                               RTL and on the synthesized netlists, in the
+                                                               simulator's four-state mode
+Flat timing (flat-timing)    scripts/flat_timing.tcl,          the top with the tile netlists linked in and each
+                             scripts/level_parasitics.tcl      level's parasitics meets setup and hold at SS and
+                                                               FF in func and shift, every endpoint is
+                                                               constrained, and insertion delay and skew are
+                                                               within 595 ps and 100 ps
+Utilization (utilization)    scripts/utilization.py            the tile is within 2 points of 58% and the top
+                                                               within 2 points of 52%, as defined in section 4.1
+SLVT share (slvt-share)      scripts/slvt_share.py             at most 28% of the cells of each level are SLVT
+Edge pins (edge-pins)        scripts/edge_pins.py              all 20 west and east pairs are on M6, each pair
+                                                               with one shape at one offset
+Floorplan and scan targets   scripts/check_tile_floorplan.py,  the placed level keeps its utilization, keep-outs,
+(ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains, tap distance
+                                                               and routing layers
+===========================  ================================  ==================================================
+
+make test-own-checks runs every check of the table but the floorplan checks
+once on an input with a known fault (a chain cut, an unknown output, a clock too
+fast to meet, a sparse tile of SLVT cells and misplaced abutment pins, among
+them those in tests/cases) and requires it to fail and name the fault. The
+floorplan checks were seen to fail on damaged layouts in runs/002 and runs/102,
+and passed on the placed tile and top. The other checks have not yet been
+recorded on the routed design. The comparison of the tile's timing models with
+flat extracted timing, within 10 ps on every boundary path, has no script yet.
+
+=============
+12 Sign-off
+=============
+
+Each level has a sign-off configuration in signoff/, which includes the level's
+locked limits file and adds what the implementation decides. The additions are
+given in the following table.
+
+=============  ===========================================  ===========================================
+Entry          txe_tile                                     txe_top
+=============  ===========================================  ===========================================
+Views          synthesized netlist, final DEF and GDS       synthesized netlist, final DEF and GDS
+Modes          func and shift, with the tile's constraints  func and shift, with the top's constraints
+Port budgets   op_*, rst_n, scan_en and scan_in in, dr_*    scan ports 0 to 533 ps in func, router
+               and scan_out out, 0 to 533 ps, a BUFx4       ports 693 ps and instruction ports 480 ps
+               driver and 5 fF on every port                in shift
+Macros         none                                         fakeram_256x128 with the project's model,
+                                                            txe_tile with its LEF, GDS and SS, TT and
+                                                            FF Liberty views
+Scan           one chain, inserted by the layout flow,      nine chains, inserted by the layout flow,
+               with scan_en held at 0                       with scan_en held at 0
+Testbench      the top-level testbench with the tile as     the top-level testbench, eleven runs
+               dut.u_tile0, and the tile's unit testbench
+=============  ===========================================  ===========================================
+
+make signoff rebuilds both levels from a clean checkout to GDS, the tile first
+because the top reads its views, runs the sign-off command on each level and
+then the project's checks. A check that fails while its name stands in
+signoff/pending is counted as open. The design is signed off when one such run
+gives SIGNOFF PASS at both levels and the project's checks pass. CI runs the
+testbench, coverage and mutants of the top, takes the tile through placement
+with its floorplan check, equivalence and early sign-off, runs early sign-off on
+the top's synthesized netlist, and takes the top through placement with its
+floorplan check.
+
+The tile has had one whole sign-off run (runs/007). Every layout, timing, deck
+and logic check passed, and coverage (86.7% of branches) and mutants (20 of 30
+caught) failed on the testbench of that time. The top has not yet been through a
+whole run.
