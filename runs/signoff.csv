@@ -1,4 +1,15 @@
 name,figure,value
+txe_tile,bench_issue_rate_macs_length1,1
+txe_tile,bench_issue_rate_macs_length33,1
+txe_tile,bench_issue_rate_macv_length1,1
+txe_tile,bench_issue_rate_macv_length2,1
+txe_tile,bench_issue_rate_macv_length33,1
+txe_tile,bench_issue_rate_macv_length9,1
+txe_tile,bench_rx_words_per_cycle_load,0.883
+txe_tile,bench_rx_words_per_cycle_queue2,1
+txe_tile,bench_vectors_per_cycle,0.98
+txe_tile,bench_workload_end_ns,7062.8
+txe_tile,bench_workload_start_ns,2599.4
 txe_tile,cell_area_um2,1327.23
 txe_tile,core_area_um2,2298.16
 txe_tile,die_area_um2,2408.15
@@ -6,6 +17,7 @@ txe_tile,excepted_endpoints,0
 txe_tile,exceptions,1
 txe_tile,hold_slack_ns,0.004942
 txe_tile,period_ns,1.0667
+txe_tile,power_mw,2.52297
 txe_tile,setup_slack_ns,0.049815
 txe_tile,synth_cells,6738
 txe_tile,timed_endpoints,9275
