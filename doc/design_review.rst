@@ -142,3 +142,73 @@ No.  Severity   Failing case                          Fix                       
                 farthest tile registers may come                                          skew measured flat                skew at SS on estimated wires
                 near 595 ps.                                                                                                (runs/103), not yet measured flat.
 ===  =========  ====================================  ==================================  ================================  ==================================
+
+==================================================
+2 Review of the changes after the first layout
+==================================================
+
+The changes made after the first layout of the top were reviewed in the same
+way. The reviewers had no part in the changes and worked from the specification
+alone, the Sparrow-TXE Design Specification and the Sparrow-TXE Interface
+Specification as they stood with the changes. The changes were the pin and strip
+floorplan, the two instruction slots with the SETDESC wait, the pending-write
+count and the row token, the handshakes of the two clock domains under reset,
+and the output credit counters. The reviewers reported two serious and two
+minor faults and one case that the documents did not settle, which are listed
+in the following table with the same columns as the table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+1    serious    A ring_rst_n pulse of 5 ns between    None needed. The fault does not     ``reset_ring``, pulses 2 to 9 ns  passed (bench run ``reset_ring``,
+                two ring_clk edges, just after the    occur in the implementation,        wide between two ring_clk edges,  13 points kept the old mapping and
+                ring side acknowledges the mapping    because the core sees the ring      falling at 20 points 75 ps apart  7 took the defaults, none mixed).
+                request. If the core released its     reset through a synchronizer of     after the acknowledging edge,     The crossing check stays open
+                half straight from ring_rst_n, it     the ring's own synchronized reset,  with the mapping checked by its   under finding 6.
+                could take that acknowledge at the    so it releases its half only after  credits, by where words land and
+                ring_clk edge that resets the hold    the ring side's acknowledge has     by the credit starts
+                register, load a mix of old and       been cleared at two ring_clk
+                default channel bits (7 and 0 give    edges, and the mapping hold has no
+                5), and grant four credits on a       reset. The Interface Specification
+                channel that no queue uses.           was made precise: how each reset
+                                                      is seen, what each half clears and
+                                                      when, and that neither reset has a
+                                                      minimum low time in clock cycles
+                                                      (Interface 11.5, 12.1).
+2    serious    The receive path from rtr_rx_*        Timing closure of the receive       placed and routed timing of the   open. -23.0 ps routed on the
+                through the channel compare and the   path, which the layout owns. The    top at SS, with slack of at       flow's extracted timing
+                push misses its 285 ps. Driving the   push is to become the last select,  least 0 on every endpoint         (runs/104). The change to the slot
+                slot clock-gate enables from          with the next pointer and count     reached from rtr_rx_*             clock gates has not been through a
+                registers removes only the            prepared for both outcomes, so                                        recorded run.
+                clock-gate endpoints, and the         that the pin path is the 5-bit
+                pointer, count and drop registers of  compare, an AND with valid and a
+                the input queues stay behind the      2:1 select.
+                same path.
+3    minor      MACV(A=d0, B=d1), SETDESC d0,         None in the RTL, because the wait   ``backtoback``, a SETDESC of A,   passed (bench run ``backtoback``,
+                MACV(A=d2, B=d3). The SETDESC waits   costs cycles only when a program    of B and of a descriptor of the   3 cycles in all three cases)
+                for the current slot, although the    rewrites a descriptor that is in    waiting instruction between MACV
+                current instruction never reads d0    use. The measured 3 cycles are      streams, bit-exact, with the
+                again, so the second MACV starts 4    given, and both specifications now  cycles measured
+                cycles after the last step of the     say "uses" (Interface 8.1, 8.2,
+                first, where Interface 8.1 allowed    Design 2.2).
+                up to one cycle. The documents also
+                said "names" in some places and
+                "uses" in others.
+4    minor      MACS(A=d0) with d0 of length 0, then  None in the RTL. An instruction     ``backtoback``, a MACS and a      passed (bench run ``backtoback``,
+                MACV(A=d2, B=d3), then SETDESC d0.    with no step leaves the current     STORE of length 0 between two     2 cycles for the pair, ins_idle
+                An instruction moves into the         slot at the edge after it enters,   MACV streams with a SETDESC of    back in cycle t+4)
+                current slot when the one ahead of    which adds one cycle, and holds a   their descriptor behind them,
+                it issues its last step, which an     SETDESC back only in the next       and ins_idle after each lone
+                instruction with no step never does,  slot. SETDESC, NOP and opcodes 7    instruction with no effect
+                so read literally the MACV never      to 15 enter neither slot
+                starts and the SETDESC waits for      (Interface 6.3, 8.2, 10).
+                ever.
+5    not shown  DRAIN(D.base = 0x040) followed at     None needed. A DRAIN row carries    ``banks``, DRAIN to memory        passed (bench run ``banks``)
+                once by LOAD(D.base = 0x180). The     its memory row from issue to        followed at once by a LOAD with
+                LOAD reloads D at the DRAIN's last    write, and a LOAD row takes its     another D, by a DRAIN with
+                step, while rows 1 to 7 are still on  row when its 16th word issues       another D and by a SETDESC of D,
+                their way to the write registers,     (Interface 8.2).                    every row read back by STORE
+                and the documents did not say where
+                a row keeps its memory row.
+===  =========  ====================================  ==================================  ================================  ==================================
+

@@ -270,9 +270,9 @@ and a DRAIN sets p to 0.
 6.3 Lengths
 -----------
 
-An instruction whose length is 0 passes through with no effect. A MACS of
-length 0 pops nothing and leaves p unchanged. DRAIN ignores D.length and always
-drains 8 rows.
+An instruction whose length is 0 passes through with no effect and issues no
+step (section 8.2). A MACS of length 0 pops nothing and leaves p unchanged.
+DRAIN ignores D.length and always drains 8 rows.
 
 6.4 Order
 ---------
@@ -422,9 +422,23 @@ last effect of the accepted work   ins_idle at 1 within 2 cycles (section 10)
 
 Back-to-back MAC instructions of any length (1, 2, 9, 33 and so on) issue one
 vector per cycle while their operands are present, because p runs on across
-instructions. A SETDESC takes one cycle at the head of the instruction queue, so
-each SETDESC between two instructions can add up to one cycle between their
-steps.
+instructions. The instructions in the following table add cycles without a step
+between the last step of the instruction ahead of them and the first step of
+the one behind them (section 8.2).
+
+==========================================  ====================================
+Instruction between two others              Cycles without a step
+==========================================  ====================================
+SETDESC that does not wait, NOP, opcodes    at most 1 each
+7 to 15
+instruction with no step (length 0)         exactly 1 each
+SETDESC of an index that an instruction     exactly 3, the next step coming in
+ahead of it uses                            cycle t+4
+==========================================  ====================================
+
+In the last row, t is the cycle of the last step of the last instruction ahead
+of the SETDESC that uses its index, or the cycle in which an instruction with no
+step that uses it leaves the next slot.
 
 8.2 Waits
 ---------
@@ -443,29 +457,46 @@ DRAIN row   the first row is less than 3 cycles after the last MAC vector, or,
 LOAD word   input queue q is empty, or, for the first word of a row, the row
             token is taken
 STORE row   A's bank has a pending write, or the row token is taken
-SETDESC     an instruction that has started, or that is decoded for the next
-            slot, uses its index
+SETDESC     the instruction in the current slot or the one in the next slot uses
+            its index
 ==========  =====================================================================
 
 A write to memory (a DRAIN row to memory, or a LOAD row from its first word) is
 pending in its bank from issue until it enters the bank's write registers, one
 edge before the SRAM write. A read that waited for it therefore reaches the SRAM
-at least one cycle after the write. The row buffer holds one row. A DRAIN row to
-an output queue, a LOAD row and a STORE row each take its token at issue. A LOAD
-returns it when the row enters the bank's write registers, and a DRAIN or STORE
-when the row's last word is pushed into the output queue. A MACV whose two rows
-lie in one bank reads row A in the first cycle and row B in the second. The
-tiles see one operation, whose accumulator update comes 9 cycles after the
-second.
+at least one cycle after the write. A DRAIN row takes its memory row from D when
+it issues and carries it to its write, and a LOAD row takes its memory row from
+D when its 16th word issues. The instruction behind them reloads the address
+generators at their last step, while rows are still on their way to memory, and
+moves none of them. The row buffer holds one row. A DRAIN row to an output
+queue, a LOAD row and a STORE row each take its token at issue. A LOAD returns
+it when the row enters the bank's write registers, and a DRAIN or STORE when the
+row's last word is pushed into the output queue. A MACV whose two rows lie in
+one bank reads row A in the first cycle and row B in the second. The tiles see
+one operation, whose accumulator update comes 9 cycles after the second.
+
+Behind the instruction queue an instruction passes through two slots. In the
+next slot it is decoded and waits. It enters the current slot, and reads its
+descriptors, at the edge that ends the cycle of the last step of the instruction
+ahead of it, or at the next edge when the current slot is empty, and it issues
+its steps from the current slot. An instruction with no step (a MACS, MACV, LOAD
+or STORE of length 0) enters the current slot in the same way and leaves it at
+the next edge, so it adds one cycle between the instructions around it. SETDESC,
+NOP and opcodes 7 to 15 enter neither slot. Each leaves the head of the
+instruction queue in one cycle.
 
 Descriptors are not forwarded. A SETDESC is written at the edge that ends its
 cycle at the head of the instruction queue, and an instruction reads its
-descriptors only when it becomes the current one, which is always later, so
-every instruction sees every earlier SETDESC. A SETDESC whose index the current
-or the next instruction names waits, and every instruction behind it waits with
-it. A program that streams without a gap therefore sets the descriptors of the
-next instruction while the current one streams with other descriptors. A
-SETDESC of a descriptor that is still streaming costs the rest of that stream.
+descriptors only when it enters the current slot, which is always later, so
+every instruction sees every earlier SETDESC. A SETDESC waits while the
+instruction in the current slot or the one in the next slot uses its index, as
+section 4.2 lists the descriptors that each operation uses, and every
+instruction behind it waits with it. An index in a field that the operation does
+not use holds nothing back, and an instruction with no step holds a SETDESC back
+only while it is in the next slot. When the wait ends, the SETDESC is written in
+the next cycle, and section 8.1 gives the cycles that this costs. A program that
+streams without a gap therefore sets the descriptors of the next instruction
+while the current one streams with other descriptors.
 
 8.3 Stall counters
 ------------------
@@ -595,7 +626,10 @@ cycle after an edge at which an instruction is accepted, until that
 instruction's effects are complete, while the value sampled at the accepting
 edge itself still shows the state before it. It is 1 within 2 cycles of the last
 effect, counting the edge of the last accumulator or SRAM write or the cycle of
-the last word on rtr_tx_valid, and it is 0 during a core reset.
+the last word on rtr_tx_valid, and it is 0 during a core reset. An instruction
+with no effect that is accepted at edge t, with the engine otherwise idle,
+brings ins_idle back to 1 in cycle t+3 for a SETDESC, a NOP or opcodes 7 to 15,
+and in cycle t+4 for an instruction with no step.
 
 ========================
 11 Configuration ring
@@ -707,22 +741,55 @@ five counters into a hold register when it sees the request, holds them stable
 until it sees the acknowledge of the ring side, and the ring side then refreshes
 its snapshot from them.
 
-The resets clear the handshakes as follows.
+Each reset is seen in the other domain through a two-register synchronizer,
+which takes the other domain's synchronized reset rather than its pin. The
+intervals in which each domain sees each reset are given in the following table.
 
-* A ring reset clears the ring's half of both handshakes at once, and the
-  core's half through a synchronizer. A request outstanding across it is
-  answered with the default configuration once the ring reset ends.
+==========  ======================================  ======================================
+Reset       Seen by the core                        Seen by the ring side
+==========  ======================================  ======================================
+rst_n       from the fall of rst_n to the second    from the second ring_clk edge after the
+            clk edge after rst_n rises              first clk edge in core reset to the
+                                                    second ring_clk edge after the first
+                                                    clk edge out of it
+ring_rst_n  from the second clk edge after          from the fall of ring_rst_n to the
+            ring_rst_n falls to the second clk      second ring_clk edge after ring_rst_n
+            edge after the ring leaves reset        rises
+==========  ======================================  ======================================
 
-* A core reset clears the ring's half of both handshakes through a
-  synchronizer, and leaves the core's half alone.
+A core reset shorter than one ring_clk period may therefore pass unseen by the
+ring side. The halves of the two handshakes, and what clears them, are given in
+the following table. A cleared register is held at 0 at every edge of its clock
+while the reset is seen.
 
-* The ring side keeps its half clear for one more ring_clk cycle after either
-  reset, so that a request that was withdrawn during the reset is not answered.
+===========  ===================================  ===============================================
+Half         Registers                            Cleared
+===========  ===================================  ===============================================
+ring side    mapping acknowledge, counter         while the ring side sees either reset, and at
+             request                              one more ring_clk edge after both have ended
+core side    mapping request, counter             while the core sees the ring reset. A core
+             acknowledge                          reset leaves them alone.
+holds        mapping hold (ring side), counter    never. Each is loaded only when its side
+             hold (core)                          answers a request.
+===========  ===================================  ===============================================
+
+The core copies the mapping only while it does not see a ring reset, and an
+acknowledge that it takes before it sees one completes the copy with the
+configuration from before the ring reset. Otherwise the core withdraws its
+request, raises it again once it no longer sees the ring reset and the
+acknowledge is 0, and the ring side answers with the configuration that it then
+holds, which is the default. The first credit then appears within 4 ring_clk
+cycles plus 8 clk cycles after the ring leaves reset. The core stops seeing a
+ring reset only after the ring side's acknowledge has been cleared at two
+ring_clk edges, so it never takes an acknowledge that was raised before the ring
+reset, and the mapping hold does not change while the core may copy it. The ring
+side keeps its half clear for the one extra edge so that a request that was
+withdrawn during a reset, and is still in the synchronizer, is not answered.
 
 A reset of either domain alone therefore never produces a false request or
 acknowledge, and never copies a torn value. When a ring reset races the mapping
-copy, the credits are granted on the old mapping or on the defaults, never on a
-mix of the two.
+copy, the credits are granted on the mapping from before the reset or on the
+defaults, never on a mix of the two.
 
 The crossings rely on clk being much faster than ring_clk, as it is in func
 (1.0667 ns against 10 ns). The core completes the mapping copy within about
@@ -746,7 +813,15 @@ every input of the core is ignored while it is in reset. The Sparrow-TXE Design
 Specification, section 8.8, gives how early in the cycle rst_n must fall for
 this to hold in silicon. The core leaves reset two edges of clk after rst_n
 rises, and it acts on its inputs from the third edge after rst_n rises. The ring
-behaves in the same way on ring_clk with ring_rst_n.
+behaves in the same way on ring_clk with ring_rst_n. ins_idle, which is a
+register, falls at the first edge of clk after rst_n falls.
+
+Neither reset has a minimum low time in cycles of its clock. Its synchronizer
+asserts the reset when the pin falls and releases it at the second edge after
+the pin rises, so a pulse that contains no edge of the clock still resets the
+domain at two edges. The pulse must only meet the minimum pulse width of the
+clear pin of the synchronizer's registers, about 40 ps at SS in the kit's
+Liberty for an input slew up to 40 ps. Section 11.5 gives how each domain sees the other's reset.
 
 The accesses in the first cycles after a reset are as follows.
 
@@ -832,11 +907,15 @@ plus the start value                     the router must never cause
 both output queues able to send          they alternate, and the order between
                                          them is free
 SETDESC of a descriptor that the         the SETDESC waits, with every
-current or the next instruction names    instruction behind it, until neither
-                                         names it
+current or the next instruction uses     instruction behind it, until neither
+                                         uses it, which costs 3 cycles
+                                         (section 8.1)
 SETDESC followed by an instruction       the instruction reads the new value,
-that names its descriptor                because it reads its descriptors only
+that uses its descriptor                 because it reads its descriptors only
                                          when it becomes current
+DRAIN or LOAD to memory followed at      every row is written to the memory row
+once by an instruction that reloads D    of its own instruction (section 8.2)
+or by a SETDESC of D
 ring UPDATE during traffic               takes effect at the next core reset, and
                                          grants no extra credits
 CAPTURE while the counters change        the snapshot is from one clk edge

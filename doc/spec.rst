@@ -209,10 +209,11 @@ Behind the instruction queue an instruction passes through two slots. In the
 next slot it is decoded and the indices of its descriptors are kept. It moves
 into the current slot, and reads its descriptors, in the cycle in which the
 instruction before it issues its last step, so instructions follow each other
-without a gap. Descriptors are not forwarded. A SETDESC is written at the edge
+without a gap. An instruction with no step (length 0) leaves the current slot
+after one cycle. Descriptors are not forwarded. A SETDESC is written at the edge
 that ends its cycle at the head of the queue, which is always before an
 instruction behind it reads its descriptors, and it waits while the current or
-the next instruction names its index. Programs that stream without a gap
+the next instruction uses its index. Programs that stream without a gap
 therefore set the descriptors of the next instruction while the current one
 streams with others.
 
