@@ -67,3 +67,50 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the nine chains stitched by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ins_data[18]", "ins_data[17]", "ins_data[16]", "ins_data[15]", "ins_data[14]", "ins_data[13]", "ins_data[12]", "ins_data[11]", "ins_data[10]", "ins_data[9]", "ins_data[8]", "ins_data[7]", "ins_data[6]", "ins_data[5]", "ins_data[4]", "ins_data[3]", "ins_data[2]", "ins_data[1]", "ins_data[0]", "ins_data[47]"]
+reason = "bits 18 to 0 are reserved as zero in every instruction format, and bit 47, the stride's sign, has no effect because rows wrap modulo 512"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring.u_ring_reset_sync.first_stage", "u_ring.u_ring_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_reset_launch", "u_ring.u_ring_reset_sync.second_stage"]
+reason = "each domain's synchronized reset is passed as a level through a two-stage synchronizer into the other domain, where it clears that side's half of the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.map_request", "u_ring.map_acknowledge", "u_ring.count_request", "u_ring.count_acknowledge"]
+reason = "four-phase request and acknowledge levels of the mapping copy and the counter copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.map_hold"]
+to     = ["u_ring.map_channel", "u_ring.map_enable", "u_ring.tx_channel", "u_ring.tx_credit_start"]
+reason = "the ring holds the mapping copy from before its acknowledge until the request falls, and the core loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.count_hold"]
+to     = ["u_ring.frame", "u_ring.snapshot"]
+reason = "the core holds its counter copy from before its acknowledge until the request falls, and the ring loads it only on the synchronized acknowledge"
