@@ -9,13 +9,16 @@ TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_ag
              rtl/txe_rxq.v rtl/txe_txq.v rtl/txe_bank.v rtl/txe_sram.v rtl/txe_dist.v \
              rtl/txe_row.v rtl/txe_ring.v rtl/txe_sync.v rtl/txe_reset_sync.v rtl/txe_clock_gate.v
 TOP_SDC   := constraints/txe_top_func.sdc
-TOP_SETUP := flow/lib/stage.tcl $(TOP_FLOW)/setup.tcl
+TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
+TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl
 TOP_STAMP := $(TOP_BUILD)/stamps
 
 # The tile is a hardened block at the top: its abstract and timing views.
 TILE_LEF    ?= build/txe_tile/views/txe_tile.lef
 TILE_LIB_SS ?= build/txe_tile/views/txe_tile_ss.lib
 TILE_LIB_FF ?= build/txe_tile/views/txe_tile_ff.lib
+TILE_LIB_TT ?= build/txe_tile/views/txe_tile_tt.lib
+TILE_GDS    ?= build/txe_tile/9_final.gds
 SRAM_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB    := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -23,6 +26,7 @@ TOP_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 $(TOP_BUILD)/%: export TILE_LEF    := $(TILE_LEF)
 $(TOP_BUILD)/%: export TILE_LIB_SS := $(TILE_LIB_SS)
 $(TOP_BUILD)/%: export TILE_LIB_FF := $(TILE_LIB_FF)
+$(TOP_BUILD)/%: export TILE_LIB_TT := $(TILE_LIB_TT)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -54,12 +58,41 @@ $(TOP_BUILD)/5_place.odb: $(TOP_STAMP)/5_place.sha
 	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/place.tcl,5_place)
 	grep -A4 '^setup at ss' $(TOP_BUILD)/reports/5_place_timing.txt
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top
+$(TOP_STAMP)/6_cts.sha: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl flow/lib/scan.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/6_cts.odb: $(TOP_STAMP)/6_cts.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/cts.tcl,6_cts)
+	cat $(TOP_BUILD)/reports/6_cts_sram_lead.txt $(TOP_BUILD)/reports/6_cts_clock.txt
+	grep -A8 '^== after repair$$' $(TOP_BUILD)/reports/6_cts_timing.txt
+
+$(TOP_STAMP)/7_route.sha: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/7_route.odb: $(TOP_STAMP)/7_route.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/route.tcl,7_route)
+	cat $(TOP_BUILD)/reports/7_route_summary.txt
+
+$(TOP_STAMP)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/eco.tcl,8_eco)
+	cat $(TOP_BUILD)/reports/8_eco_summary.txt
+
+$(TOP_STAMP)/9_final.sha: $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/9_final.odb: $(TOP_STAMP)/9_final.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/final.tcl,9_final)
+	cat $(TOP_BUILD)/reports/9_final_summary.txt
+
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top final-top
 synth-top:     $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top:       $(TOP_BUILD)/3_pdn.odb
 scan-top:      $(TOP_BUILD)/4_scan.odb
 place-top:     $(TOP_BUILD)/5_place.odb
+cts-top:       $(TOP_BUILD)/6_cts.odb
+route-top:     $(TOP_BUILD)/7_route.odb
+eco-top:       $(TOP_BUILD)/8_eco.odb
+final-top:     $(TOP_BUILD)/9_final.odb
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -93,14 +126,74 @@ early-top: $(TOP_BUILD)/5_place.odb
 ci-top: place-top check-top check-top-bad
 
 # ------------------------------------------------------------------------------
-# Views
+# Hand-off views
 # ------------------------------------------------------------------------------
-doc/images/txe_top_placed.png: export TILE_LEF := $(TILE_LEF)
+# The kit's cells stay instances under the platform's layer map, the tile's
+# GDS is copied under its cell, and the SRAM, which has no layout in the kit,
+# stays an empty cell.
+# The reader takes LEF paths from the DEF's folder, so they are absolute.
+TOP_LEFS := $(abspath $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF))
+
+$(TOP_STAMP)/9_final_gds.sha: $(TOP_BUILD)/9_final.odb $(TILE_GDS) flow/lib/stream_gds.py FORCE
+	$(stamp)
+$(TOP_BUILD)/9_final.gds: $(TOP_STAMP)/9_final_gds.sha
+	$(PYTHON) flow/lib/stream_gds.py --def $(TOP_BUILD)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --block txe_tile=$(TILE_GDS) \
+	    --black-box fakeram_256x128 --output $@ \
+	    > $(TOP_BUILD)/logs/9_final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_final_gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/9_final_gds.log
+
+# One session for each corner, so that no view takes another corner's delays.
+TOP_CORNERS := ss tt ff
+TOP_LIBS    := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_$(corner).lib)
+
+$(TOP_STAMP)/9_final_%_view.sha: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/views.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_STAMP)/9_final_%_view.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/views.tcl,9_final_view_$*,CORNER=$*)
+$(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/9_final.odb
+.SECONDARY: $(foreach corner,$(TOP_CORNERS),$(TOP_STAMP)/9_final_$(corner)_view.sha)
+
+.PHONY: gds-top views-top
+gds-top:   $(TOP_BUILD)/9_final.gds
+views-top: $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
+	cat $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt)
+
+# Everything that chip integration takes, in one folder.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(TOP_BUILD)/9_final.v $(HANDOFF)/$(TOP).v
+	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(HANDOFF)/
+	cp $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_$(corner).spef) $(HANDOFF)/
+	cp $(TOP_MODES) $(HANDOFF)/
+	cat $(TOP_BUILD)/reports/9_final_clock.txt $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt) \
+	    > $(HANDOFF)/$(TOP)_insertion_delay.txt
+	ls -l $(HANDOFF)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# $(call top_picture,DEF,PICTURE,MICRONS_PER_PIXEL,ROUTING,LOG)
+define top_picture
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(1) PICTURE=$(abspath $(2)) \
+	PICTURE_RESOLUTION=$(3) PICTURE_ROUTING=$(4) \
+	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
+
 doc/images/txe_top_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/picture.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/5_place.def PICTURE=$(abspath $@) \
-	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/5_place_picture.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/5_place_picture.log; exit 1; }
+	$(call top_picture,$(TOP_BUILD)/5_place.def,$@,0.25,0,$(TOP_BUILD)/logs/5_place_picture.log)
+
+doc/images/txe_top_routed.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,$(TOP_BUILD)/9_final.def,$@,0.25,1,$(TOP_BUILD)/logs/9_final_picture.log)
+
+# About 600 pixels wide, for the README.
+doc/images/txe_top_small.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,$(TOP_BUILD)/9_final.def,$@,0.45,0,$(TOP_BUILD)/logs/9_final_picture_small.log)
 
 .PHONY: picture-top
-picture-top: doc/images/txe_top_placed.png
+picture-top: doc/images/txe_top_placed.png doc/images/txe_top_routed.png doc/images/txe_top_small.png

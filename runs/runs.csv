@@ -3,6 +3,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 002_tile_check_faults,txe_tile,placement checks,56.0,0.0,-11.2,-,-,1216.0,6876,each check failed once on a damaged copy
 003_sdc_early_signoff,txe_tile txe_top,early sign-off,-,-,-,-,-,-,-,sdc passes with port entries in the configurations
 004_tile_rtl_update,txe_tile,placement,55.0,0.0,-10.0,-,-,1217.8,6895,later tile RTL (1801 flops and an LVT clock gate); all tile checks and early sign-off pass
+005_tile_clock_tree,txe_tile,clock tree,34.2,0.0,10.0,-,-,1359.2,-,hold margin 10 ps padded 1082 ends with 1290 buffers; 60% utilization; margin cut to 5 ps
+006_tile_route,txe_tile,final,44.5,0.0,4.8,0,0,1327.2,8133,hold margin 5 ps at the tree only; layer adjustments from the congestion; ECO found nothing; views written
+007_tile_first_signoff,txe_tile,sign-off,49.8,0.0,4.9,-,0,1327.2,8133,layout timing decks and logic pass; coverage 86.7% branches and mutants 20 of 30 fail on the bench; record written
 100_top_outline,txe_top,floorplan,-,-,-,-,-,3823.8,15706,die 270.54 x 180.36 um from measured areas; banks fill the core height
 101_top_first_placement,txe_top,placement,-21.2,-53.3,-1.2,0.0997,-,3710.9,20904,tile view from its placed database; 51.8% placed; receive pins east; SRAM clock lead before the tree
 102_top_check_faults,txe_top,placement checks,-21.2,-53.3,-1.2,-,-,3710.9,20904,each of four injected faults failed the floorplan check
+103_top_clock_tree,txe_top,clock tree,-37.8,-1044.3,-3.2,-,-,-,-,SRAM lead set at FF against the earliest driver through a BUFx12f; chains ordered by clock leaf; 314 hold cells; 328.6 ps insertion and 82.3 ps skew at SS
+104_top_route,txe_top,route,-23.0,-641.9,5.3,20,0,-,-,electrical repair only on failing limits; full reroute after repair; tree evened out on global routes; S1 and S2 abut; 2255 hold cells at global route
+105_top_scan_order_fault,txe_top,sign-off,-24.3,-554.2,7.2,-,-,4001.8,24447,clock-order step moved a shared repair buffer and its loads to the new chain end; equiv and gatesim failed; end buffer now feeds the port alone
+106_top_skew_and_grid,txe_top,final,-17.1,-165.0,5.9,32,0,3972.5,23619,horizontal layers keep back less; SRAM pins within 80 ps of the latest register; scan output buffers without brackets; port buffers kept; M5 2.7 and M7 10.8 um; flow drop 1.73 to 0.83%
+107_top_signoff,txe_top,sign-off,-2.7,-7.2,5.6,32,0,3972.5,23619,25 checks pass; slack fails on the receive path; structure crossings levels and record are configuration or other levels; drop 1.19%; 81.75 mW

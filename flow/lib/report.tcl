@@ -9,7 +9,13 @@
 # corner.
 proc count_violations {check} {
     tee -variable text -quiet [list report_check_types -$check -violators]
-    return [regexp -all -line {\(VIOLATED\)} $text]
+    set count [regexp -all -line {\(VIOLATED\)} $text]
+
+    # Setup and hold are listed as a path group and a slack per endpoint.
+    if {$check in {max_delay min_delay}} {
+        incr count [regexp -all -line {^\S+\s+-\d+(\.\d+)?\s*$} $text]
+    }
+    return $count
 }
 
 # Setup and hold slack at every corner, limit violations and the worst paths,

@@ -144,3 +144,202 @@ proc scan_write_chain {chain file} {
     }
     close $out
 }
+
+# ------------------------------------------------------------------------------
+# Order by clock branch
+# ------------------------------------------------------------------------------
+# Flops whose scan input is on the net of a given driver, looking through
+# buffers on the way, and through inverters, which stand between a
+# synchronizer's first stage (QN only) and its second stage's D and SI.
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[scan_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+# The flops of one chain in shift order, from the net that feeds the first.
+# A synchronizer's second stage sits on the same net as its first stage's
+# functional load, and follows it.
+proc scan_trace {start} {
+    set chain {}
+    set net $start
+    while {1} {
+        set loads [scan_loads $net]
+        set next {}
+        foreach inst $loads {
+            if {[lsearch -exact $chain $inst] < 0} {
+                lappend next $inst
+            }
+        }
+        if {![llength $next]} break
+        if {[llength $next] > 1} {
+            error "scan_trace: [llength $next] scan inputs on [$net getName]"
+        }
+        lappend chain [lindex $next 0]
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    return $chain
+}
+
+# The chain's flops keep their places and their chain, and are taken in a new
+# order from the net on the first flop's scan input (behind any port buffer): the flops on one clock net (a leaf of the tree) one after another, so
+# that most shift hops share their clock path to the last buffer and need no
+# hold cell, and the leaves in nearest-neighbour order from the chain's start.
+# Returns the new chain.
+proc scan_reorder_by_clock {source end_driver} {
+    set chain [scan_trace $source]
+    set start [[[lindex $chain 0] findITerm SI] getNet]
+
+    # Units: a synchronizer pair stays together, first stage first.
+    set units {}
+    foreach inst $chain {
+        set scan_in [[$inst findITerm SI] getNet]
+        if {$scan_in eq [[$inst findITerm D] getNet] && [llength $units]} {
+            lset units end [concat [lindex $units end] [list $inst]]
+        } else {
+            lappend units [list $inst]
+        }
+    }
+
+    # Leaves in nearest-neighbour order, flops inside a leaf likewise.
+    set leaves {}
+    foreach unit $units {
+        dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set here [scan_net_place $start]
+    set order {}
+    while {[dict size $leaves]} {
+        set best ""
+        set best_distance Inf
+        dict for {leaf members} $leaves {
+            foreach unit $members {
+                set distance [scan_distance $here [lindex $unit 0]]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+        set members [dict get $leaves $best]
+        dict unset leaves $best
+        while {[llength $members]} {
+            set pick 0
+            set pick_distance Inf
+            set index 0
+            foreach unit $members {
+                set distance [scan_distance $here [lindex $unit 0]]
+                if {$distance < $pick_distance} {
+                    set pick $index
+                    set pick_distance $distance
+                }
+                incr index
+            }
+            set unit [lindex $members $pick]
+            set members [lreplace $members $pick $pick]
+            lappend order $unit
+            set here [scan_centre [lindex $unit end]]
+        }
+    }
+
+    # Restitch: only the scan inputs move. The second stage of a pair keeps
+    # the net on its own D pin.
+    set previous $start
+    foreach unit $order {
+        [[lindex $unit 0] findITerm SI] connect $previous
+        set previous [[[lindex $unit end] findITerm QN] getNet]
+    }
+    [$end_driver findITerm A] connect $previous
+    return [concat {*}$order]
+}
+
+proc scan_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_distance {place inst} {
+    lassign $place x y
+    lassign [scan_centre $inst] ux uy
+    return [expr {abs($ux - $x) + abs($uy - $y)}]
+}
+
+# Where a net is driven: its output pin or its port.
+proc scan_net_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# Buffers left driving nothing after a restitch are taken out.
+proc scan_remove_idle_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+# The buffer nearest the last flop on the way to a scan output port that
+# feeds that port alone. A repair buffer that also drives the flop's own
+# functional loads is not it, because the chain's new end must not take them.
+proc scan_end_driver {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set driver [scan_net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        error "scan_end_driver: no buffer drives $port"
+    }
+    while {1} {
+        set input [[$driver findITerm A] getNet]
+        set source [scan_net_driver $input]
+        if {$source eq ""} {
+            error "scan_end_driver: nothing drives the buffer before $port"
+        }
+        if {[string match SDF* [[$source getMaster] getName]]} {
+            return $driver
+        }
+        set alone [expr {[llength [$input getITerms]] == 2 && [llength [$input getBTerms]] == 0}]
+        if {![regexp {^(BUF|HB)} [[$source getMaster] getName]] || !$alone} {
+            return $driver
+        }
+        set driver $source
+    }
+}
+
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}

@@ -48,7 +48,9 @@ def main():
     for lef in args.lef:
         with open(lef) as source:
             macros.update(re.findall(r"^\s*MACRO\s+(\S+)", source.read(), re.MULTILINE))
-    cells = placed & macros
+    blocks = {entry.split("=", 1)[0] for entry in args.block}
+    cells = {name for name in placed & macros if name not in blocks
+             and not any(fnmatch.fnmatch(name, pattern) for pattern in args.black_box)}
 
     kit = set()
     for gds in args.gds:
@@ -60,6 +62,12 @@ def main():
         sys.exit(f"stream_gds: no layout in the kit for {', '.join(missing)}")
     for name in cells:
         layout.cell(name).clear()
+
+    # A macro without layout stays an empty cell, as the kit gives it. The pin
+    # and supply shapes that the reader took from its LEF are no layout.
+    for name in placed & macros:
+        if any(fnmatch.fnmatch(name, pattern) for pattern in args.black_box):
+            layout.cell(name).clear()
 
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
@@ -73,24 +81,28 @@ def main():
     # --------------------------------------------------------------------------
     # Hardened blocks
     # --------------------------------------------------------------------------
-    # A block's own GDS is copied under its cell. Its kit cells and vias map by
-    # name onto those already in the layout, so every kit cell stays one
-    # instance of the kit's layout.
+    # A block's own GDS takes the place of its abstract. Cells that the layout
+    # already holds (the kit's cells and the vias) are kept and the block's
+    # copies skipped, so every kit cell stays one instance of the kit's layout.
     for entry in args.block:
         name, path = entry.split("=", 1)
         if name not in placed:
             sys.exit(f"stream_gds: block {name} is not placed in {top.name}")
-        source = db.Layout()
-        source.read(path)
-        if not source.has_cell(name):
+        abstract = layout.cell(name)
+        abstract.name = f"{name}_abstract"
+        skip = db.LoadLayoutOptions()
+        skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+        layout.read(path, skip)
+        block = layout.cell(name)
+        if block is None or block.is_empty():
             sys.exit(f"stream_gds: {path} has no cell {name}")
-        target = layout.cell(name)
-        target.clear()
-        mapping = db.CellMapping()
-        mapping.from_names(layout, target.cell_index(), source, source.cell(name).cell_index())
-        mapping.create_missing_mapping(layout, target.cell_index(), source, source.cell(name).cell_index())
-        target.copy_tree_shapes(source.cell(name), mapping)
-        kit.add(name)
+        for instance in [instance for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]:
+            instance.cell_index = block.cell_index()
+        layout.delete_cell(abstract.cell_index())
+
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            layout.delete_cell_rec(cell.cell_index())
 
     empty = sorted(name for name in placed if layout.cell(name).is_empty()
                    and not any(fnmatch.fnmatch(name, pattern) for pattern in args.black_box))

@@ -188,12 +188,18 @@ set sram_x [list \
     [expr {$memory_left + $edge_strip + $sram_width + $pin_channel}] \
     [expr {$memory_left + $edge_strip + 2 * $sram_width + $pin_channel}] \
     [expr {$memory_left + $edge_strip + 3 * $sram_width + 2 * $pin_channel}]]
+set sram_x [lmap x $sram_x {snap $x $site_width}]
 set sram_orientation {MY R0 MY R0}
+
+# S1 and S2 abut exactly. Their obstructions cover M1 to M4 up to the edge,
+# and the gap that snapping both to the sites leaves (20 nm) is below the M4
+# spacing.
+lset sram_x 2 [expr {[lindex $sram_x 1] + $sram_width}]
 foreach inst $srams {
     if {![regexp {u_bank(\d)} [$inst getName] -> bank] || ![regexp {sram\\?\[(\d)} [$inst getName] -> index]} {
         error "floorplan: cannot tell bank and index of [$inst getName]"
     }
-    set x [snap [lindex $sram_x $index] $site_width]
+    set x [lindex $sram_x $index]
     set y [expr {$bank ? $bank1_y : $bank0_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $sram_orientation $index]
 }

@@ -22,7 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+# Static drop at SS came to 1.73% of VDD with M5 at a 5.4 um pitch and M7 at
+# 21.6 um, of which M5, M6 and M7 took 0.4 to 0.6 points each. At the pitches
+# below it is 0.83%, within the top's 1.5% share.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 
 # One M6 pair runs along the middle of the channel between the tile rows, where
 # it feeds the channel's rails. The ring and scan pins sit on either side of it.
@@ -32,7 +35,7 @@ set m6_pitch    10.8
 set m6_pair     [expr {2 * 0.288 + 0.096}]
 set m6_offset   [expr {fmod($middle_y - $core_bottom - $m6_pair / 2.0, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [format %.3f $m6_offset]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 6.000
 

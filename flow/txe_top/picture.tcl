@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : placed top picture from its DEF
+# picture.tcl : top layout picture from its DEF
 # ==============================================================================
 
 set kit_lef $::env(PLATFORM_DIR)/lef
@@ -10,8 +10,9 @@ read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Display controls only work once the layout viewer runs, so the drawing is
-# handed to it. Supplies and wires are hidden, so that cells, macros and pins
-# show.
+# handed to it. Supplies are hidden, so that cells, macros, pins and, where
+# asked, the signal wires show.
+set routing [expr {$::env(PICTURE_ROUTING) ? "true" : "false"}]
 gui::show [subst -nocommands {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -20,10 +21,11 @@ gui::show [subst -nocommands {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible $routing
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.25 $::env(PICTURE)
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
 }] false

@@ -27,6 +27,7 @@ global_placement -timing_driven -routability_driven -density 0.62
 # and fanout, which also builds the buffer tree of scan_en.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+keep_port_buffers
 repair_design
 connect_supplies
 

@@ -190,9 +190,11 @@ proc stitch {chain input output} {
         }
     }
 
+    # The buffer's name keeps no brackets of the port's, which the extracted
+    # parasitics would read as a bus bit.
     set output_net [[$block findBTerm $output] getNet]
     scan_remove_drivers $output_net
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${output}_driver]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [string map {[ _ ] {}} $output]_driver]
     [$driver findITerm A] connect $previous
     [$driver findITerm Y] connect $output_net
     $driver setLocation {*}[[lindex $chain end] getLocation]

@@ -1,0 +1,146 @@
+# ==============================================================================
+# route.tcl : top global route, fill and detailed route
+# ==============================================================================
+
+source flow/txe_top/setup.tcl
+
+set ::clock_tree_built 1
+load_top_modes 6_cts
+puts "port buffers kept: [keep_port_buffers]"
+set_dont_use $dont_use
+set_wire_rc -clock -layer M5
+
+set summary       $build/reports/7_route_summary.txt
+set timing_report $build/reports/7_route_timing.txt
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# The layer adjustments are set with the congestion map in setup.tcl.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 $route_adjustment(M2)
+set_global_routing_layer_adjustment M3 $route_adjustment(M3)
+set_global_routing_layer_adjustment M4 $route_adjustment(M4)
+set_global_routing_layer_adjustment M5 $route_adjustment(M5)
+set_global_routing_layer_adjustment M6 $route_adjustment(M6)
+set_global_routing_layer_adjustment M7 $route_adjustment(M7)
+
+tee -variable global_log [list global_route \
+    -congestion_report_file $build/reports/7_route_congestion.rpt \
+    -verbose]
+set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $global_log] end]
+if {$overflow eq ""} {
+    error "global routing reported no overflow"
+}
+
+# ------------------------------------------------------------------------------
+# Timing at global route
+# ------------------------------------------------------------------------------
+# Detailed routing starts only once the global routes hold timing with the
+# wires that they will have.
+estimate_parasitics -global_routing
+report_top_timing $timing_report "global route"
+report_clock_tree $build/reports/7_route_clock.txt "global route" {ss ff} $tile_lib
+
+# The tree was built on estimated wires and is evened out on the routes'.
+balance_clock_tree $clock_max_skew
+estimate_parasitics -global_routing
+report_top_timing $timing_report "global route, clock tree balanced" -append
+report_clock_tree $build/reports/7_route_clock.txt "global route, balanced" {ss ff} $tile_lib -append
+
+# Electrical repair runs only where a limit fails. Run on every net, it
+# buffers the nets into and over the tiles for sharper edges, which no limit
+# asks for, and the buffers overflow the channels between the tile rows.
+# The repaired design is routed again from scratch: an incremental update
+# of the routes gives up on a die this full and routes every net anew
+# without the congestion passes.
+set electrical 0
+foreach check {max_slew max_capacitance max_fanout} {
+    incr electrical [count_violations $check]
+}
+if {$electrical > 0} {
+    repair_design
+}
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+connect_supplies
+tee -variable global_log [list global_route \
+    -congestion_report_file $build/reports/7_route_congestion.rpt \
+    -verbose]
+set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $global_log] end]
+
+estimate_parasitics -global_routing
+report_top_timing $timing_report "global route, repaired" -append
+
+# A run that has not converged stops here: hold misses beyond a few ps, which
+# the routes of the new cells can move and the ECO stage mends, or a setup
+# miss beyond the known receive path of the router port.
+foreach scene {ss ff shift_ss shift_ff} {
+    if {[worst_slack -min -scene $scene] < $route_hold_floor} {
+        error "hold misses by over [expr {-$route_hold_floor}] ps at global route in $scene, see [file tail $timing_report]"
+    }
+}
+if {[worst_slack -max -scene ss] < $route_setup_floor} {
+    error "setup misses by over [expr {-$route_setup_floor}] ps at global route, see [file tail $timing_report]"
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The kit's technology LEF states no antenna rule, so the check is expected
+# to find nothing, and any finding stops the stage.
+set antennas [check_antennas -report_file $build/reports/7_route_antenna.txt]
+if {$antennas > 0} {
+    error "$antennas antenna violations on the global routes"
+}
+
+# ------------------------------------------------------------------------------
+# Filler cells
+# ------------------------------------------------------------------------------
+# Every gap in every row is filled before detailed routing, so the router sees
+# the fillers' and decaps' metal.
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+# The time limit stops a route that does not converge, with its violations
+# left for the record.
+set route_command [list detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -droute_time_limit    $route_time_limit \
+    -output_drc           $build/reports/7_route_drc.rpt \
+    -verbose              1]
+tee -variable routing $route_command
+set drc_count [lindex [regexp -all -inline -line {Number of violations = (\d+)} $routing] end]
+if {$drc_count eq ""} {
+    error "the router reported no violation count"
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+save_stage 7_route
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_top_timing $timing_report "detailed route, extracted" -append
+report_clock_tree $build/reports/7_route_clock.txt "detailed route, extracted" {ss ff} $tile_lib -append
+
+set out [open $summary w]
+foreach scene {ss shift_ss} {
+    puts $out [format "%-26s %8.1f ps" "setup wns $scene" [worst_slack -max -scene $scene]]
+    puts $out [format "%-26s %8.1f ps" "setup tns $scene" [total_negative_slack -max -scene $scene]]
+}
+foreach scene {ff shift_ff} {
+    puts $out [format "%-26s %8.1f ps" "hold wns $scene" [worst_slack -min -scene $scene]]
+}
+puts $out [format "%-26s %8s" "global route overflow" $overflow]
+puts $out [format "%-26s %8d" "antenna violations" $antennas]
+puts $out [format "%-26s %8d" "router violations" $drc_count]
+close $out
