@@ -1,10 +1,21 @@
 name,figure,value
+txe_tile,bench_gap_length0_pair,2
+txe_tile,bench_gap_nop,1
+txe_tile,bench_gap_setdesc_a_in_use,3
+txe_tile,bench_gap_setdesc_b_in_use,3
+txe_tile,bench_gap_setdesc_behind_length0,3
+txe_tile,bench_gap_setdesc_next_in_use,3
+txe_tile,bench_gap_setdesc_other,1
+txe_tile,bench_gap_setdesc_unused_field,0
+txe_tile,bench_gap_undefined_opcode,1
 txe_tile,bench_issue_rate_macs_length1,1
 txe_tile,bench_issue_rate_macs_length33,1
 txe_tile,bench_issue_rate_macv_length1,1
 txe_tile,bench_issue_rate_macv_length2,1
 txe_tile,bench_issue_rate_macv_length33,1
 txe_tile,bench_issue_rate_macv_length9,1
+txe_tile,bench_ring_reset_sweep_defaults,7
+txe_tile,bench_ring_reset_sweep_kept,13
 txe_tile,bench_rx_words_per_cycle_load,0.883
 txe_tile,bench_rx_words_per_cycle_queue2,1
 txe_tile,bench_vectors_per_cycle,0.98
