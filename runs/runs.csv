@@ -14,3 +14,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 105_top_scan_order_fault,txe_top,sign-off,-24.3,-554.2,7.2,-,-,4001.8,24447,clock-order step moved a shared repair buffer and its loads to the new chain end; equiv and gatesim failed; end buffer now feeds the port alone
 106_top_skew_and_grid,txe_top,final,-17.1,-165.0,5.9,32,0,3972.5,23619,horizontal layers keep back less; SRAM pins within 80 ps of the latest register; scan output buffers without brackets; port buffers kept; M5 2.7 and M7 10.8 um; flow drop 1.73 to 0.83%
 107_top_signoff,txe_top,sign-off,-2.7,-7.2,5.6,32,0,3972.5,23619,25 checks pass; slack fails on the receive path; structure crossings levels and record are configuration or other levels; drop 1.19%; 81.75 mW
+010_tile_signoff_pass,txe_tile,sign-off,49.8,0.0,4.9,0,0,1327.2,8133,SIGNOFF PASS on commit ebcfa64; 27 checks pass
