@@ -74,5 +74,5 @@ DRC markers beyond stock rules      0
 Not checked
 ===========
 
-Nine RTL compare points of each lane's product fraction rest on 20,000 random
+Twenty-one of 5,468 RTL compare points, bits of the lanes' product fraction, rest on 20,000 random
 cycles rather than a proof, as the command notes. The kit has no antenna rules.
