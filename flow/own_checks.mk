@@ -122,6 +122,79 @@ flat-timing:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Timing models against flat timing
+# ------------------------------------------------------------------------------
+# Each level's Liberty view of each corner is timed in a wrapper of its own
+# ports and compared with the level's flat netlist and SPEF, the blocks
+# below it linked in as netlists. Every boundary slack must agree within the
+# limit.
+MODEL_BUILD    := build/models
+MODEL_LEVELS   ?= $(TILE) $(TOP)
+MODEL_CORNERS  ?= ss tt ff
+MODEL_LIMIT_PS ?= 10
+
+MODEL_LEVEL  ?= $(TILE)
+MODEL_CORNER ?= ss
+MODEL_RUN    ?= $(MODEL_BUILD)/$(MODEL_LEVEL)/$(MODEL_CORNER)
+MODEL_LIB    ?= build/$(MODEL_LEVEL)/views/$(MODEL_LEVEL)_$(MODEL_CORNER).lib
+MODEL_SPEF   ?= build/$(MODEL_LEVEL)/views/$(MODEL_LEVEL)_$(MODEL_CORNER).spef
+MODEL_SDC    ?= constraints/$(MODEL_LEVEL)_func.sdc
+
+MODEL_NETLISTS_$(TILE)    = $(TILE_BUILD)/9_final.v
+MODEL_NETLISTS_$(TOP)     = $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v
+MODEL_BLOCK_SPEFS_$(TOP)  = $(TILE) $(TILE_BUILD)/views/$(TILE)_$(MODEL_CORNER).spef
+MODEL_MACRO_LIBS_$(TOP)   = $(SRAM_LIB)
+
+# The resets' set_max_delay -ignore_clock_latency bounds cannot stand in a
+# Liberty arc, so their recovery checks are compared without them.
+MODEL_LIFTED_$(TOP)       = rst_n ring_rst_n
+
+MODEL_NETLISTS            = $(MODEL_NETLISTS_$(MODEL_LEVEL))
+MODEL_FLAT_INPUTS         = NETLISTS="$(MODEL_NETLISTS)" SPEF=$(MODEL_SPEF) \
+                            BLOCK_SPEFS="$(MODEL_BLOCK_SPEFS_$(MODEL_LEVEL))" MACRO_LIBS="$(MODEL_MACRO_LIBS_$(MODEL_LEVEL))"
+MODEL_VIEW_INPUTS         = MODEL_LIB=$(MODEL_LIB) WRAPPER=$(MODEL_RUN)/wrapper.v
+
+# $(call model_timing,SIDE,ENVIRONMENT)
+define model_timing
+	DESIGN=$(MODEL_LEVEL) CORNER=$(MODEL_CORNER) SIDE=$(1) SDC=$(MODEL_SDC) WORK=$(MODEL_RUN) \
+	LIFTED_INPUTS="$(MODEL_LIFTED_$(MODEL_LEVEL))" OUTPUT=$(MODEL_RUN)/$(1).csv THREADS=$(THREADS) $(2) \
+	    $(PNR) $(PNR_FLAGS) scripts/compare_models.tcl > $(MODEL_RUN)/$(1).log 2>&1 \
+	    || { tail -20 $(MODEL_RUN)/$(1).log; exit 1; }
+	tail -1 $(MODEL_RUN)/$(1).log
+endef
+
+.PHONY: compare-models compare-model
+compare-models:
+	status=0; \
+	for level in $(MODEL_LEVELS); do for corner in $(MODEL_CORNERS); do \
+	    $(MAKE) --no-print-directory compare-model MODEL_LEVEL=$$level MODEL_CORNER=$$corner || status=1; \
+	done; done; \
+	$(PYTHON) scripts/compare_models.py summary \
+	    $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_BUILD)/$(level)/$(corner)/report.txt)) \
+	    || status=1; \
+	exit $$status
+
+# The view and the flat netlist must come from one build, so a view older
+# than the netlist or its SPEF fails, as do inputs that change during the run.
+MODEL_INPUTS = $(MODEL_LIB) $(MODEL_SPEF) $(MODEL_SDC) $(MODEL_NETLISTS) $(filter %.spef,$(MODEL_BLOCK_SPEFS_$(MODEL_LEVEL)))
+
+compare-model:
+	rm -rf $(MODEL_RUN) && mkdir -p $(MODEL_RUN)
+	$(call own_need,$(MODEL_INPUTS))
+	for file in $(MODEL_NETLISTS) $(MODEL_SPEF); do \
+	    test $(MODEL_LIB) -nt $$file || { echo "FAIL $(MODEL_LIB) is older than $$file"; exit 1; }; \
+	done
+	sha256sum $(MODEL_INPUTS) > $(MODEL_RUN)/inputs.sha256
+	$(PYTHON) scripts/compare_models.py wrapper --netlist $(firstword $(MODEL_NETLISTS)) --module $(MODEL_LEVEL) \
+	    --output $(MODEL_RUN)/wrapper.v
+	$(call model_timing,flat,$(MODEL_FLAT_INPUTS))
+	$(call model_timing,model,$(MODEL_VIEW_INPUTS))
+	sha256sum --quiet --check $(MODEL_RUN)/inputs.sha256 || { echo "FAIL inputs changed during the comparison"; exit 1; }
+	$(PYTHON) scripts/compare_models.py judge --level $(MODEL_LEVEL) --corner $(MODEL_CORNER) --liberty $(MODEL_LIB) \
+	    --flat $(MODEL_RUN)/flat.csv --model $(MODEL_RUN)/model.csv --limit-ps $(MODEL_LIMIT_PS) \
+	    --report $(MODEL_RUN)/report.txt
+
+# ------------------------------------------------------------------------------
 # Utilization, threshold share and abutment pins
 # ------------------------------------------------------------------------------
 .PHONY: utilization slvt-share edge-pins
@@ -152,7 +225,7 @@ edge-pins:
 # ------------------------------------------------------------------------------
 # Each check runs whatever the others gave. A failing check whose name stands
 # as a key in the pending list is counted as open, as sign-off does.
-OWN_CHECKS := scan-chains xprop flat-timing utilization slvt-share edge-pins
+OWN_CHECKS := scan-chains xprop flat-timing compare-models utilization slvt-share edge-pins
 
 # $(call own_steps,LOG_DIR,STEPS)
 define own_steps
@@ -188,7 +261,7 @@ SIGNOFF_STEPS  ?= rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS
 
 .PHONY: rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS))
 rebuild-tile: final-tile gds-tile views-tile
-rebuild-top: final-top gds-top
+rebuild-top: final-top gds-top views-top
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
@@ -249,11 +322,24 @@ test-own-checks:
 	! $(PYTHON) scripts/edge_pins.py --def tests/cases/own_checks_misplaced_pins.def > $(OWN_TEST)/edge_pins.log
 	$(call own_expect_fail,$(OWN_TEST)/edge_pins.log,"FAIL edge pins" "is on M5" "scan_out\[0\] spans")
 
+# One setup arc of the tile's model moved by 15 ps
+	$(MAKE) --no-print-directory test-compare-models OWN_TEST=$(OWN_TEST)
+
 # Inputs that are missing
 	! $(PYTHON) scripts/utilization.py --level $(TILE) --def $(OWN_TEST)/none.def \
 	    $(addprefix --lef ,$(OWN_KIT_LEFS)) > $(OWN_TEST)/missing.log
 	$(call own_expect_fail,$(OWN_TEST)/missing.log,"FAIL utilization")
 	echo "every own check failed on its bad input"
+
+.PHONY: test-compare-models
+test-compare-models:
+	mkdir -p $(OWN_TEST)
+	$(call own_need,$(TILE_BUILD)/views/$(TILE)_ss.lib)
+	$(PYTHON) tests/cases/shift_model_arc.py --pin op_kind --timing setup_rising --table rise_constraint --ps 15 \
+	    $(TILE_BUILD)/views/$(TILE)_ss.lib $(OWN_TEST)/$(TILE)_ss_shifted.lib
+	! $(MAKE) --no-print-directory compare-model MODEL_LEVEL=$(TILE) MODEL_CORNER=ss \
+	    MODEL_LIB=$(OWN_TEST)/$(TILE)_ss_shifted.lib MODEL_RUN=$(OWN_TEST)/models > $(OWN_TEST)/models.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/models/report.txt,"FAIL setup" "op_kind rise" "MODEL COMPARISON FAIL")
 
 # Single runs for the bad inputs above
 OWN_SCAN_NETLIST ?= $(OWN_TILE_NETLIST)

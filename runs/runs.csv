@@ -6,6 +6,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 005_tile_clock_tree,txe_tile,clock tree,34.2,0.0,10.0,-,-,1359.2,-,hold margin 10 ps padded 1082 ends with 1290 buffers; 60% utilization; margin cut to 5 ps
 006_tile_route,txe_tile,final,44.5,0.0,4.8,0,0,1327.2,8133,hold margin 5 ps at the tree only; layer adjustments from the congestion; ECO found nothing; views written
 007_tile_first_signoff,txe_tile,sign-off,49.8,0.0,4.9,-,0,1327.2,8133,layout timing decks and logic pass; coverage 86.7% branches and mutants 20 of 30 fail on the bench; record written
+008_model_comparison,txe_tile txe_top,model comparison,-,-,-,-,-,-,-,views against flat slack at SS TT FF within 0.5 ps (tile) and 2.7 ps (top); resets' latency-free bounds lifted on both sides
 100_top_outline,txe_top,floorplan,-,-,-,-,-,3823.8,15706,die 270.54 x 180.36 um from measured areas; banks fill the core height
 101_top_first_placement,txe_top,placement,-21.2,-53.3,-1.2,0.0997,-,3710.9,20904,tile view from its placed database; 51.8% placed; receive pins east; SRAM clock lead before the tree
 102_top_check_faults,txe_top,placement checks,-21.2,-53.3,-1.2,-,-,3710.9,20904,each of four injected faults failed the floorplan check
