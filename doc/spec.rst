@@ -666,7 +666,16 @@ and the top missed setup by 21.2 ps (runs/101). Routed, the top missed by
 of the input queue slots, which sit about 150 ps ahead of their registers in the
 tree (runs/104). Each slot's gate is now enabled by a register alone, the next
 free slot taking the pins in every cycle and a push only moving the pointer.
-That change has not yet been through a recorded run.
+Sign-off then read a miss of 2.7 ps into the write selects (runs/107).
+
+The input budget counts from the late arrival of the reference register, and
+the receive registers capture on their early arrival, so 5% OCV on both sides
+of about 300 ps of tree takes some 40 ps of the path. The receive registers
+therefore use the port register window. The ECO stage moves the registers of
+every leaf net that captures a receive path with less than 15 ps of slack
+(51 registers on six leaves) behind a clock buffer of their own, which puts
+them 23 to 25 ps after the mean arrival at SS and 13 to 14 ps at FF. Sign-off
+reads +14.7 ps of setup at SS on the receive path (runs/110).
 
 8.3 Instruction port
 --------------------

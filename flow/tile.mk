@@ -7,7 +7,7 @@ TILE_BUILD := build/$(TILE)
 TILE_FLOW  := flow/$(TILE)
 TILE_RTL   := rtl/txe_tile.v rtl/txe_lane.v rtl/txe_acc.v rtl/txe_clock_gate.v
 TILE_SDC   := constraints/txe_tile_func.sdc
-TILE_SETUP := flow/lib/stage.tcl $(TILE_FLOW)/setup.tcl
+TILE_SETUP := flow/lib/stage.tcl $(TILE_FLOW)/setup.tcl $(PNR_HOOKS)
 TILE_LATE  := $(TILE_SETUP) flow/lib/report.tcl
 TILE_STAMP := $(TILE_BUILD)/stamps
 
@@ -146,7 +146,7 @@ TILE_TIMED := 6_cts 7_route 8_eco 9_final
 .PHONY: modes-tile
 modes-tile: $(TILE_BUILD)/9_final.odb
 	for stage in $(TILE_TIMED); do for mode in func shift; do \
-	    STAGE=$$stage MODE=$$mode BUILD_DIR=$(TILE_BUILD) $(PNR) $(PNR_FLAGS) $(TILE_FLOW)/modes.tcl \
+	    STAGE=$$stage MODE=$$mode BUILD_DIR=$(TILE_BUILD) PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS) $(TILE_FLOW)/modes.tcl \
 	        > $(TILE_BUILD)/logs/$${stage}_timing_$$mode.log 2>&1 \
 	        || { tail -20 $(TILE_BUILD)/logs/$${stage}_timing_$$mode.log; exit 1; }; \
 	done; done

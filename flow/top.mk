@@ -10,7 +10,7 @@ TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_ag
              rtl/txe_row.v rtl/txe_ring.v rtl/txe_sync.v rtl/txe_reset_sync.v rtl/txe_clock_gate.v
 TOP_SDC   := constraints/txe_top_func.sdc
 TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
-TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl
+TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl $(PNR_HOOKS)
 TOP_STAMP := $(TOP_BUILD)/stamps
 
 # The tile is a hardened block at the top: its abstract and timing views.
@@ -83,6 +83,18 @@ $(TOP_BUILD)/9_final.odb: $(TOP_STAMP)/9_final.sha
 	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/final.tcl,9_final)
 	cat $(TOP_BUILD)/reports/9_final_summary.txt
 
+# Final timing as sign-off takes it, one mode at one corner in each session,
+# so that the port budgets count from that corner's reference register.
+TOP_TIMED  := func_ss func_ff shift_ss shift_ff
+TOP_TIMING := $(foreach scene,$(TOP_TIMED),$(TOP_BUILD)/reports/9_final_timing_$(scene).txt)
+
+$(TOP_STAMP)/9_final_%_timing.sha: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/corner_timing.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/reports/9_final_timing_%.txt: $(TOP_STAMP)/9_final_%_timing.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/corner_timing.tcl,9_final_timing_$*,SCENE=$*)
+	head -4 $@
+.SECONDARY: $(foreach scene,$(TOP_TIMED),$(TOP_STAMP)/9_final_$(scene)_timing.sha)
+
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top final-top
 synth-top:     $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
@@ -92,7 +104,7 @@ place-top:     $(TOP_BUILD)/5_place.odb
 cts-top:       $(TOP_BUILD)/6_cts.odb
 route-top:     $(TOP_BUILD)/7_route.odb
 eco-top:       $(TOP_BUILD)/8_eco.odb
-final-top:     $(TOP_BUILD)/9_final.odb
+final-top:     $(TOP_BUILD)/9_final.odb $(TOP_TIMING)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -16,3 +16,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 106_top_skew_and_grid,txe_top,final,-17.1,-165.0,5.9,32,0,3972.5,23619,horizontal layers keep back less; SRAM pins within 80 ps of the latest register; scan output buffers without brackets; port buffers kept; M5 2.7 and M7 10.8 um; flow drop 1.73 to 0.83%
 107_top_signoff,txe_top,sign-off,-2.7,-7.2,5.6,32,0,3972.5,23619,25 checks pass; slack fails on the receive path; structure crossings levels and record are configuration or other levels; drop 1.19%; 81.75 mW
 010_tile_signoff_pass,txe_tile,sign-off,49.8,0.0,4.9,0,0,1327.2,8133,SIGNOFF PASS on commit ebcfa64; 27 checks pass
+108_tool_hooks,txe_tile,final,44.5,0.0,4.8,0,0,1327.2,8133,router options and messages moved into the hooks; tile rerun from the clock tree gives the same DEF netlist and views by MD5
+109_top_receive_clock,txe_top,final,7.2,0.0,4.8,27,0,3880.1,22440,constraints read again on extracted wires; six receive leaves 23 to 25 ps after the mean at SS; ECO hold repair only under 5 ps; OpenROAD reads +17.0 setup and +3.8 hold

@@ -19,11 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # clock pins well under the 60 ps limit at TT.
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis \
-    -root_buf      BUFx12_ASAP7_75t_L \
-    -buf_list      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew      20 \
-    -max_sink_slew 50
+build_clock_tree BUFx12_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} 20 50
 connect_supplies
 
 # ------------------------------------------------------------------------------

@@ -17,7 +17,7 @@ set timing_report $build/reports/8_eco_timing.txt
 # ------------------------------------------------------------------------------
 # Violations on extracted wires
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage_timing $timing_report "routed, extracted"
 
 set checks {max_delay min_delay max_slew max_capacitance max_fanout}
@@ -71,7 +71,7 @@ dict for {check count} $found {
 if {$to_fix == 0} {
     puts $out "nothing to repair, the routed database is kept as it is"
 } else {
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
     report_stage_timing $timing_report "after repair, extracted" -append
     foreach check $checks {
         puts $out [format "%-26s %8d" "$check after" [count_violations $check]]

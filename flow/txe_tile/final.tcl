@@ -25,7 +25,7 @@ write_sdc $build/views/${design}_func.sdc
 # The port drivers of the constraints are in these figures. The insertion
 # delay that the top balances to is the one of the timing views, which are
 # written without them.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing $build/reports/9_final_timing.txt "final, extracted"
 report_clock_summary $build/reports/9_final_clock.txt "final, extracted, port drivers of the constraints"
 

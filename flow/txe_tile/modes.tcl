@@ -13,7 +13,7 @@ load_stage $stage constraints/${design}_$mode.sdc
 
 # Routed stages are extracted, placed ones estimated.
 if {[string index $stage 0] >= 7} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -95,7 +95,7 @@ if {$drc_count eq ""} {
 # ------------------------------------------------------------------------------
 save_stage 7_route
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing $timing_report "detailed route, extracted" -append
 
 set out [open $summary w]

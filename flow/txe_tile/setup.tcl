@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/lib/stage.tcl
+source $::env(PNR_HOOKS)
 
 set design   txe_tile
 set build    $::env(BUILD_DIR)

@@ -45,6 +45,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef -corner $corner $spef
 
-write_timing_model -corner $corner -library_name ${design}_$corner $build/views/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $build/views/${design}_$corner.lib
 report_clock_summary $build/reports/9_final_clock_$corner.txt \
     "final, extracted, $corner, no port driver" "" [list $corner]

@@ -34,12 +34,8 @@ foreach name $srams {
 # own tree delay in their timing view, which the tree builder balances.
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis \
-    -root_buf      $clock_root \
-    -buf_list      $clock_buffers \
-    -max_skew      $clock_max_skew \
-    -max_sink_slew $clock_max_slew \
-    -sink_clustering_size 32 \
+build_clock_tree $clock_root $clock_buffers $clock_max_skew $clock_max_slew \
+    -sink_clustering_size         32 \
     -sink_clustering_max_diameter 50
 connect_supplies
 estimate_parasitics -placement

@@ -10,14 +10,21 @@ puts "port buffers kept: [keep_port_buffers]"
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 set summary       $build/reports/8_eco_summary.txt
 set timing_report $build/reports/8_eco_timing.txt
+set skew_report   $build/reports/8_eco_receive_clock.txt
 
 # ------------------------------------------------------------------------------
 # Violations on extracted wires
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $rules
+# The constraints pick the reference register of the port budgets when they
+# are read. Read before extraction they pick it on wires that are not there,
+# which put the reference 7 ps late, so they are read again.
+extract_for_timing $rules
+read_modes
 report_top_timing $timing_report "routed, extracted"
 
 set checks {max_delay min_delay max_slew max_capacitance max_fanout}
@@ -28,18 +35,108 @@ foreach check $checks {
 set to_fix [tcl::mathop::+ {*}[dict values $found]]
 
 # ------------------------------------------------------------------------------
+# Receive leaf nets
+# ------------------------------------------------------------------------------
+set receive_ports [get_ports {rtr_rx_valid rtr_rx_data[*]}]
+set leaves {}
+foreach path [find_timing_paths -from $receive_ports -path_delay max -scenes ss \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max $receive_slack] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact $leaves $net] < 0} {
+        lappend leaves $net
+    }
+}
+puts "receive leaf nets to delay: [llength $leaves]"
+set delayed {}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Only what fails on the extracted wires is repaired. The fillers make way,
-# the changed nets are routed again, and the rows are filled once more. The
-# clock tree and the SRAM clock branches stay as they are.
-if {$to_fix > 0} {
+# Only what fails on the extracted wires is repaired, after the receive
+# leaves are delayed. The fillers make way, the changed nets are routed
+# again, and the rows are filled once more. The rest of the clock tree and
+# the SRAM clock branches stay as they are.
+if {$to_fix > 0 || [llength $leaves] > 0} {
     set cells_before [lindex [logic_cells [list $tap_cell {*}$fill_cells]] 0]
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -skip_pin_swap
-    repair_timing -hold
+
+    # Each leaf's registers are moved onto a new net behind a buffer at
+    # their centre. Every candidate buffer is timed in turn and the one that
+    # brings the latest register nearest the aim is kept.
+    set means {}
+    foreach scene {ss ff} {
+        dict set means $scene [mean_clock_arrival clk $scene]
+    }
+    set index 0
+    foreach net $leaves {
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+        }]
+        set pins [lmap iterm $loads {
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set location [list [expr {double($x) / [llength $loads] / $units}] [expr {double($y) / [llength $loads] / $units}]]
+        set offsets {}
+        foreach pin $pins {
+            lappend offsets [expr {[clock_arrival [get_full_name $pin] clk ss] - [dict get $means ss]}]
+        }
+        set before [tcl::mathfunc::max {*}$offsets]
+
+        set buffer [insert_buffer -buffer_cell [lindex $receive_buffers 0] -load_pins $pins \
+            -location $location -buffer_name receive_clock_$index -net_name receive_clock_${index}_net]
+        set best ""
+        set best_error 1e9
+        foreach master $receive_buffers {
+            replace_cell $buffer $master
+            set worst {}
+            foreach scene {ss ff} {
+                set offsets {}
+                foreach pin $pins {
+                    lappend offsets [expr {[clock_arrival [get_full_name $pin] clk $scene] - [dict get $means $scene]}]
+                }
+                dict set worst $scene [tcl::mathfunc::max {*}$offsets]
+            }
+            if {max([dict get $worst ss], [dict get $worst ff]) > $receive_bound} continue
+            set error [expr {abs([dict get $worst ss] - $receive_skew)}]
+            if {$error < $best_error} {
+                set best [list $master [dict get $worst ss] [dict get $worst ff]]
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            error "eco: every buffer puts [$net getName] more than $receive_bound ps after the mean"
+        }
+        lassign $best master after_ss after_ff
+        replace_cell $buffer $master
+        set_dont_touch $buffer
+        lappend delayed [list [$net getName] [lmap pin $pins {get_full_name $pin}] $master $before $after_ss $after_ff]
+        incr index
+    }
+
+    # Electrical repair runs only where a limit fails, as on the global
+    # routes, because on every net it buffers the nets into the tiles.
+    set electrical 0
+    foreach check {max_slew max_capacitance max_fanout} {
+        incr electrical [dict get $found $check]
+    }
+    if {$electrical > 0} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    set_dont_use $hold_cells
     detailed_placement
     connect_supplies
     global_route -end_incremental
@@ -48,10 +145,9 @@ if {$to_fix > 0} {
     connect_supplies
     check_placement -verbose
 
-    set route_command [list detailed_route \
+    set route_command [list detailed_route_within $route_time_limit \
         -bottom_routing_layer M2 \
         -top_routing_layer    M7 \
-        -droute_time_limit    $route_time_limit \
         -output_drc           $build/reports/8_eco_drc.rpt \
         -verbose              1]
     tee -variable routing $route_command
@@ -70,16 +166,41 @@ set out [open $summary w]
 dict for {check count} $found {
     puts $out [format "%-26s %8d" "$check before" $count]
 }
-if {$to_fix == 0} {
+if {$to_fix == 0 && [llength $leaves] == 0} {
     puts $out "nothing to repair, the routed database is kept as it is"
 } else {
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
+    read_modes
     report_top_timing $timing_report "after repair, extracted" -append
     foreach check $checks {
         puts $out [format "%-26s %8d" "$check after" [count_violations $check]]
     }
     set cells_after [lindex [logic_cells [list $tap_cell {*}$fill_cells]] 0]
+    puts $out [format "%-26s %8d" "receive leaves delayed" [llength $leaves]]
     puts $out [format "%-26s %8d" "cells added" [expr {$cells_after - $cells_before}]]
     puts $out [format "%-26s %8d" "router violations" $drc_count]
+    puts $out [format "%-26s %8.1f ps" "setup wns ss" [worst_slack -max -scene ss]]
+    puts $out [format "%-26s %8.1f ps" "hold wns ff" [worst_slack -min -scene ff]]
+}
+close $out
+
+# Latest register of each delayed leaf after the mean arrival, before the
+# buffer, as chosen on the unrouted branch, and on the routed one.
+set out [open $skew_report w]
+puts $out [format "%-22s %5s %-18s %8s %8s %8s %8s %8s" \
+    leaf_net loads buffer ss_was ss_aim ff_aim ss_routed ff_routed]
+set means {}
+foreach scene {ss ff} {
+    dict set means $scene [mean_clock_arrival clk $scene]
+}
+foreach row $delayed {
+    lassign $row name pins master before aim_ss aim_ff
+    set routed {}
+    foreach scene {ss ff} {
+        set mean [dict get $means $scene]
+        dict set routed $scene [tcl::mathfunc::max {*}[lmap pin $pins {expr {[clock_arrival $pin clk $scene] - $mean}}]]
+    }
+    puts $out [format "%-22s %5d %-18s %8.1f %8.1f %8.1f %8.1f %8.1f" $name [llength $pins] $master \
+        $before $aim_ss $aim_ff [dict get $routed ss] [dict get $routed ff]]
 }
 close $out

@@ -24,8 +24,10 @@ write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 # ------------------------------------------------------------------------------
 # The port drivers of the constraints are in these figures. The insertion
 # delay handed off is the one of the timing views, which are written without
-# them.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# them. The constraints are read again on the extracted wires, so that the
+# port budgets count from the register that is nearest the mean on them.
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_modes
 report_top_timing $build/reports/9_final_timing.txt "final, extracted"
 lassign [report_clock_tree $build/reports/9_final_clock.txt "final, extracted" {ss ff} $tile_lib] insertion skew
 
@@ -48,7 +50,8 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Cells and area are the top's own, without the tiles, the SRAMs, taps and
 # fillers. Utilization is that of the top's cells, taps and SRAMs over the
-# core outside the tiles.
+# core outside the tiles. Slack is reported by corner_timing.tcl, a session
+# for each mode and corner.
 set cells 0
 set cell_area 0.0
 set tap_area 0.0
@@ -74,11 +77,6 @@ set core [$block getCoreArea]
 set free_core [expr {double([$core dx]) * [$core dy] / $units / $units - $tile_area}]
 
 set out [open $build/reports/9_final_summary.txt w]
-puts $out [format "%-30s %8.1f ps" "setup wns ss" [worst_slack -max -scene ss]]
-puts $out [format "%-30s %8.1f ps" "setup tns ss" [total_negative_slack -max -scene ss]]
-puts $out [format "%-30s %8.1f ps" "hold wns ff" [worst_slack -min -scene ff]]
-puts $out [format "%-30s %8.1f ps" "setup wns shift_ss" [worst_slack -max -scene shift_ss]]
-puts $out [format "%-30s %8.1f ps" "hold wns shift_ff" [worst_slack -min -scene shift_ff]]
 puts $out [format "%-30s %8.1f ps" "clock insertion delay ss" $insertion]
 puts $out [format "%-30s %8.1f ps" "clock skew ss" $skew]
 puts $out [format "%-30s %8.3f x %.3f um" "die" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]

@@ -25,10 +25,9 @@ set_global_routing_layer_adjustment M5 $route_adjustment(M5)
 set_global_routing_layer_adjustment M6 $route_adjustment(M6)
 set_global_routing_layer_adjustment M7 $route_adjustment(M7)
 
-tee -variable global_log [list global_route \
+set overflow [global_route_overflow \
     -congestion_report_file $build/reports/7_route_congestion.rpt \
     -verbose]
-set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $global_log] end]
 if {$overflow eq ""} {
     error "global routing reported no overflow"
 }
@@ -37,8 +36,10 @@ if {$overflow eq ""} {
 # Timing at global route
 # ------------------------------------------------------------------------------
 # Detailed routing starts only once the global routes hold timing with the
-# wires that they will have.
+# wires that they will have. The constraints are read again on those wires,
+# which moves the port budgets' reference register onto them.
 estimate_parasitics -global_routing
+read_modes
 report_top_timing $timing_report "global route"
 report_clock_tree $build/reports/7_route_clock.txt "global route" {ss ff} $tile_lib
 
@@ -67,10 +68,9 @@ repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 connect_supplies
-tee -variable global_log [list global_route \
+set overflow [global_route_overflow \
     -congestion_report_file $build/reports/7_route_congestion.rpt \
     -verbose]
-set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $global_log] end]
 
 estimate_parasitics -global_routing
 report_top_timing $timing_report "global route, repaired" -append
@@ -111,10 +111,9 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # The time limit stops a route that does not converge, with its violations
 # left for the record.
-set route_command [list detailed_route \
+set route_command [list detailed_route_within $route_time_limit \
     -bottom_routing_layer M2 \
     -top_routing_layer    M7 \
-    -droute_time_limit    $route_time_limit \
     -output_drc           $build/reports/7_route_drc.rpt \
     -verbose              1]
 tee -variable routing $route_command
@@ -128,7 +127,8 @@ if {$drc_count eq ""} {
 # ------------------------------------------------------------------------------
 save_stage 7_route
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_modes
 report_top_timing $timing_report "detailed route, extracted" -append
 report_clock_tree $build/reports/7_route_clock.txt "detailed route, extracted" {ss ff} $tile_lib -append
 

@@ -69,10 +69,7 @@ proc read_mode_constraints {mode sdc} {
     tee -variable messages -quiet [list read_sdc -mode $mode $sdc]
     set faults {}
     foreach line [regexp -all -inline -line {^.*\[(?:WARNING|ERROR)[^\]]*\].*$} $messages] {
-        # Going back to a mode of two scenes is reported, and so are tile
-        # pins that are tied or share a net once the tree times the design.
-        # These are expected.
-        if {![regexp {STA-1556|STA-3792|STA-3793} $line]} {
+        if {![expected_constraint_note $line]} {
             lappend faults $line
         }
     }
@@ -188,6 +185,20 @@ set sram_lead      30
 set sram_skew      80
 set sram_driver    BUFx12f_ASAP7_75t_L
 
+# The router port's inputs count their 693 ps from the late clock arrival of
+# the reference register, and the receive registers capture on their early
+# arrival, so 5% OCV on both sides of some 300 ps of tree takes about 40 ps
+# of the receive path. The ECO stage clocks each leaf net whose registers
+# capture a receive path with less than receive_slack of setup slack through
+# a buffer of its own. The buffer is chosen so that the leaf arrives nearest
+# receive_skew after the mean arrival at SS, and never more than
+# receive_bound from the mean at any corner, inside the 30 ps within which
+# registers on port paths must stand.
+set receive_slack   15
+set receive_skew    25
+set receive_bound   28
+set receive_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
@@ -197,6 +208,17 @@ set sram_driver    BUFx12f_ASAP7_75t_L
 # repaired in full on the global routes.
 set setup_margin 15
 set hold_margin  -10
+
+# The ECO stage repairs setup on extracted wires up to eco_setup_margin, so
+# that the sign-off timer, which reads the same paths a few ps faster, keeps
+# that much in hand.
+set eco_setup_margin 10
+
+# Hold repair in the ECO stage mends only the ends that miss eco_hold_margin.
+# Without that restriction it pads every end that meets hold narrowly, some
+# 770 cells for three failing ends. The margin covers the SRAM write data
+# inputs, which the sign-off timer reads up to 2 ps worse than the router.
+set eco_hold_margin 5
 
 # Hold repair may use the kit's delay cells, which give two to three times a
 # small buffer's delay in the same area. Scan shift hops across clock branches
