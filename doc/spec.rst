@@ -878,35 +878,33 @@ signed off.
 ============================  ===================================  =======================================
 Target                        txe_tile                             txe_top
 ============================  ===================================  =======================================
-Setup at SS, func             +49.8 ps, sign-off (runs/007)        -23.0 ps, the flow's extraction
-                                                                   (runs/104)
-Hold at FF, func              +4.9 ps, sign-off (runs/007)         +5.3 ps, the flow's extraction
-                                                                   (runs/104)
-Shift mode                    passed in sign-off (runs/007)        not run
-Port budgets                  met in sign-off (runs/007)           router receive path 334.8 ps against
-                                                                   285 ps at placement (runs/101)
-Cells                         6,738 synthesized, size check        15,706 synthesized (runs/100), size
-                              passed (runs/007)                    check not run
-Insertion delay at SS         149.7 ps mean (runs/006)             328.6 ps, estimated wires (runs/103)
-Skew                          16.6 ps, sign-off (runs/007)         82.3 ps at SS, estimated wires
-                                                                   (runs/103)
-Outline                       35.964 x 66.960 um (runs/006)        270.540 x 180.360 um, 1.5:1
-                                                                   (runs/100)
-Utilization                   58.5% (runs/006)                     51.8% placed (runs/101)
+Setup at SS, func             +49.8 ps, sign-off (runs/007)        +14.7 ps, sign-off (runs/110)
+Hold at FF, func              +4.9 ps, sign-off (runs/007)         +3.2 ps, sign-off (runs/110)
+Shift mode                    passed in sign-off (runs/007)        passed in sign-off (runs/110)
+Port budgets                  met in sign-off (runs/007)           met in sign-off, receive registers 23
+                                                                   to 25 ps after the mean (runs/110)
+Cells                         6,738 synthesized, size check        15,417 synthesized, 22,440 placed, size
+                              passed (runs/007)                    check passed (runs/110)
+Insertion delay at SS         149.7 ps mean (runs/006)             326.4 ps, extracted (runs/109)
+Skew                          16.6 ps, sign-off (runs/007)         85.9 ps at SS over registers, SRAMs and
+                                                                   tiles, extracted (runs/109)
+Outline                       35.964 x 66.960 um (runs/006)        270.540 x 180.360 um, 1.5:1 (runs/100)
+Utilization                   58.5% (runs/006)                     52.3% (runs/110)
 Channels                                                           2.48 and 8.1 um (runs/100)
-Routing                       M1 to M5, no violation, sign-off     M1 to M7, no router violation
-                              (runs/007)                           (runs/104), sign-off not run
-DRC and LVS                   passed in sign-off (runs/007)        not run
-Static IR drop                0.14% (runs/007)                     not analysed
+Routing                       M1 to M5, no violation, sign-off     M1 to M7, no violation, sign-off
+                              (runs/007)                           (runs/110)
+DRC and LVS                   passed in sign-off (runs/007)        passed in sign-off (runs/110)
+Static IR drop                0.14% (runs/007)                     1.19% of VDD, 1.14% of VSS, sign-off
+                                                                   (runs/110)
 Ring and scan pins                                                 identical offsets, floorplan check
                                                                    (runs/102)
 Throughput                                                         0.980 vectors a cycle, testbench
                                                                    workload run on the RTL
-Issue to accumulator update                                        9 cycles in the RTL, not visible at
-                                                                   the ports
-SLVT share                    not recorded                         not recorded
-Timing models                 views written (runs/006), not        not compared
-                              compared with flat timing
+Issue to accumulator update                                        9 cycles in the RTL, not visible at the
+                                                                   ports
+SLVT share                    0.0% (runs/110)                      0.0% (runs/110)
+Timing models                 within 10 ps of flat timing at SS,   within 10 ps of flat timing at SS, TT
+                              TT and FF (runs/110)                 and FF (runs/110)
 ============================  ===================================  =======================================
 
 =================

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 109 Top receive path closed by a later leaf
-==========================================
+===========================================
 
 The router receive path, the top's only sign-off miss in run 107, was read
 again on the run 107 database, and the ECO stage was tried four times on a

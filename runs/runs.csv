@@ -18,3 +18,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010_tile_signoff_pass,txe_tile,sign-off,49.8,0.0,4.9,0,0,1327.2,8133,SIGNOFF PASS on commit ebcfa64; 27 checks pass
 108_tool_hooks,txe_tile,final,44.5,0.0,4.8,0,0,1327.2,8133,router options and messages moved into the hooks; tile rerun from the clock tree gives the same DEF netlist and views by MD5
 109_top_receive_clock,txe_top,final,7.2,0.0,4.8,27,0,3880.1,22440,constraints read again on extracted wires; six receive leaves 23 to 25 ps after the mean at SS; ECO hold repair only under 5 ps; OpenROAD reads +17.0 setup and +3.8 hold
+110_top_signoff_pass,txe_top,sign-off,14.7,0.0,3.2,27,0,3880.1,22440,SIGNOFF PASS with 29 checks after a first run that failed only record; figures recorded; own checks pass but flat-timing (-7.6 ps inside the tiles on the coupled parasitics); 81.62 mW; drop 1.19%
