@@ -70,11 +70,11 @@ No.  Severity   Failing case                          Fix                       
                 eight words meet four entries, so     no queue has more than four         and no drop
                 four are dropped. A core reset alone  credits out (Interface 9.3, 11.5).
                 does the same.
-6    serious    A ring reset alone returns the        Both crossings are request and      ``reset_ring`` and                open. Both bench runs passed, but
-                update toggle to 0 and the core       acknowledge handshakes. A reset of  ``reset_core``, each domain       the crossing check of the top,
-                copies the defaults. A core reset     either domain clears the ring's     reset alone during a handshake    which holds the crossings, has not
-                alone leaves the toggle's             half of both, and a ring reset      with the mapping and counters     run.
-                synchronizer disagreeing with the     also the core's, each through a     read back, and the sign-off
+6    serious    A ring reset alone returns the        Both crossings are request and      ``reset_ring`` and                passed. Bench runs ``reset_ring``
+                update toggle to 0 and the core       acknowledge handshakes. A reset of  ``reset_core``, each domain       and ``reset_core`` pass, and
+                copies the defaults. A core reset     either domain clears the ring's     reset alone during a handshake    sign-off crossings passes, 8 of 8
+                alone leaves the toggle's             half of both, and a ring reset      with the mapping and counters     items on the routed top
+                synchronizer disagreeing with the     also the core's, each through a     read back, and the sign-off       (runs/110).
                 ring and gives a second update. A     synchronizer where it crosses       crossing check
                 reload outside the synchronizer can   (Interface 11.5).
                 tear a channel number.
@@ -90,11 +90,11 @@ No.  Severity   Failing case                          Fix                       
                 instruction that the edge clears,     asynchronous (Interface 12.1,
                 and a credit leaves for an entry      Design 8.8).
                 that the reset empties.
-9    serious    Rows in the 10-um pin channels and    The floorplan script places taps    ``signoff run --early`` on the    open. The early sign-off of the
-                the 6-um gaps are too short for the   in every row segment, at most 50    placed top (tap rule)             placed top is not recorded. The
-                stock tap command, so cells placed    um apart, and the empty gaps                                          floorplan check found every cell
-                there lie more than 30 um from a tap  between tile columns are hard                                         within 25 um of a tap (runs/101,
-                and the tap rule fails at the first   placement blockages (Design 4.6).                                     runs/102).
+9    serious    Rows in the 10-um pin channels and    The floorplan script places taps    ``signoff run --early`` on the    passed. Sign-off placement on the
+                the 6-um gaps are too short for the   in every row segment, at most 50    placed top (tap rule)             routed top finds every cell within
+                stock tap command, so cells placed    um apart, and the empty gaps                                          22.5 um of a tap, limit 30 um
+                there lie more than 30 um from a tap  between tile columns are hard                                         (runs/110).
+                and the tap rule fails at the first   placement blockages (Design 4.6).
                 placement.
 10   serious    The budgets left out skew,            The budgets are restated net of     placed timing at SS of both       passed (tile +56.0 ps in runs/001,
                 clock-path OCV, setup and the 30-ps   these terms (Design 8).             levels on the trial netlist,      top -21.2 ps in runs/101, within
@@ -121,15 +121,15 @@ No.  Severity   Failing case                          Fix                       
                 from the north strip and the pops go  strip of the measured floorplan,
                 back there, a round trip of 184 to    with the receive pins over it
                 320 um in one cycle.                  (Design 4.3, 8.5).
-15   minor      SRAM hold at FF needs 55 ps with      The SRAM clock pins are clocked     signoff hold at FF on the SRAM    open. Sign-off has not run on the
-                derate plus 8 ps of uncertainty,      ahead of the registers that drive   pins, with the count of hold      top. The flow's extracted hold at
-                against about 30 ps of clock to       them, 14 to 30 ps at FF as built,   cells recorded                    FF is +5.3 ps with 2,255 hold
-                output from a register beside the     and hold repair covers the rest                                       cells (runs/104), an estimate.
+15   minor      SRAM hold at FF needs 55 ps with      The SRAM clock pins are clocked     signoff hold at FF on the SRAM    passed. Sign-off hold at FF is
+                derate plus 8 ps of uncertainty,      ahead of the registers that drive   pins, with the count of hold      +3.2 ps, worst on an SRAM write
+                against about 30 ps of clock to       them, 14 to 30 ps at FF as built,   cells recorded                    data pin, after the ECO stage
+                output from a register beside the     and hold repair covers the rest                                       (runs/110).
                 pins, so about 1,100 pins fail.       (Design 5.2, 8.4).
-16   minor      The locked cell count was a ceiling   The locked cells are twice the      signoff size check at the first   open. Passed for the tile
-                at the planned size, which a LANES    planned counts, and the planned     synthesis                         (runs/007), not run on the top.
-                chosen for the nearest count would    counts stay estimates (Design 10).
-                break.
+16   minor      The locked cell count was a ceiling   The locked cells are twice the      signoff size check at the first   passed. Sign-off size passes at
+                at the planned size, which a LANES    planned counts, and the planned     synthesis                         both levels: tile (runs/010), top
+                chosen for the nearest count would    counts stay estimates (Design 10).                                    15,405 logic cells against 54,000
+                break.                                                                                                      (runs/110).
 17   minor      Dropped words were counted, but no    Ring bytes 16 and 17 hold the       ``queues``, a word on an          passed (bench run ``queues``)
                 ring register held the count.         count of dropped words (Interface   unmapped channel, count read
                                                       11.2).                              over the ring
@@ -138,9 +138,10 @@ No.  Severity   Failing case                          Fix                       
                 generators.                                                                                                 runs/101, and MACV of length 1
                                                                                                                             back to back at one vector a cycle
                                                                                                                             in bench run ``backtoback``)
-19   not shown  Clock insertion at SS to the          None until it is shown.             clock run, insertion delay and    open. 328.6 ps with 82.3 ps of
-                farthest tile registers may come                                          skew measured flat                skew at SS on estimated wires
-                near 595 ps.                                                                                                (runs/103), not yet measured flat.
+19   not shown  Clock insertion at SS to the          None until it is shown.             clock run, insertion delay and    passed. Flat over every register,
+                farthest tile registers may come                                          skew measured flat                SRAM clock pin and tile register:
+                near 595 ps.                                                                                                326.4 ps insertion and 86.0 ps
+                                                                                                                            skew at SS (runs/110).
 ===  =========  ====================================  ==================================  ================================  ==================================
 
 ==================================================
@@ -162,9 +163,9 @@ No.  Severity   Failing case                          Fix                       
 ===  =========  ====================================  ==================================  ================================  ==================================
 1    serious    A ring_rst_n pulse of 5 ns between    None needed. The fault does not     ``reset_ring``, pulses 2 to 9 ns  passed (bench run ``reset_ring``,
                 two ring_clk edges, just after the    occur in the implementation,        wide between two ring_clk edges,  13 points kept the old mapping and
-                ring side acknowledges the mapping    because the core sees the ring      falling at 20 points 75 ps apart  7 took the defaults, none mixed).
-                request. If the core released its     reset through a synchronizer of     after the acknowledging edge,     The crossing check stays open
-                half straight from ring_rst_n, it     the ring's own synchronized reset,  with the mapping checked by its   under finding 6.
+                ring side acknowledges the mapping    because the core sees the ring      falling at 20 points 75 ps apart  7 took the defaults, none mixed;
+                request. If the core released its     reset through a synchronizer of     after the acknowledging edge,     sign-off crossings passes,
+                half straight from ring_rst_n, it     the ring's own synchronized reset,  with the mapping checked by its   runs/110).
                 could take that acknowledge at the    so it releases its half only after  credits, by where words land and
                 ring_clk edge that resets the hold    the ring side's acknowledge has     by the credit starts
                 register, load a mix of old and       been cleared at two ring_clk
@@ -175,14 +176,14 @@ No.  Severity   Failing case                          Fix                       
                                                       when, and that neither reset has a
                                                       minimum low time in clock cycles
                                                       (Interface 11.5, 12.1).
-2    serious    The receive path from rtr_rx_*        Timing closure of the receive       placed and routed timing of the   open. -23.0 ps routed on the
-                through the channel compare and the   path, which the layout owns. The    top at SS, with slack of at       flow's extracted timing
-                push misses its 285 ps. Driving the   push is to become the last select,  least 0 on every endpoint         (runs/104). The change to the slot
-                slot clock-gate enables from          with the next pointer and count     reached from rtr_rx_*             clock gates has not been through a
-                registers removes only the            prepared for both outcomes, so                                        recorded run.
-                clock-gate endpoints, and the         that the pin path is the 5-bit
-                pointer, count and drop registers of  compare, an AND with valid and a
-                the input queues stay behind the      2:1 select.
+2    serious    The receive path from rtr_rx_*        The receive registers captured on   placed and routed timing of the   passed. Sign-off reads +14.7 ps of
+                through the channel compare and the   an early clock leaf against a       top at SS, with slack of at       setup on this path (runs/109,
+                push misses its 285 ps. Driving the   budget counted from the mean        least 0 on every endpoint         runs/110).
+                slot clock-gate enables from          arrival. The ECO stage puts them    reached from rtr_rx_*
+                registers removes only the            on clock leaves of their own, 25
+                clock-gate endpoints, and the         ps after the mean, inside the port
+                pointer, count and drop registers of  register window (Design 8.2). The
+                the input queues stay behind the      RTL is unchanged.
                 same path.
 3    minor      MACV(A=d0, B=d1), SETDESC d0,         None in the RTL, because the wait   ``backtoback``, a SETDESC of A,   passed (bench run ``backtoback``,
                 MACV(A=d2, B=d3). The SETDESC waits   costs cycles only when a program    of B and of a descriptor of the   3 cycles in all three cases)
