@@ -4,6 +4,7 @@
     "rtl/txe_clock_gate.v",
     "rtl/txe_sync.v",
     "rtl/txe_reset_sync.v",
+    "rtl/txe_lockup.v",
     "rtl/txe_acc.v",
     "rtl/txe_lane.v",
     "rtl/txe_tile.v",

@@ -63,34 +63,38 @@ set_output_delay {*}$core -min 0   [get_ports {ins_ready ins_idle}]
 # ------------------------------------------------------------------------------
 # Configuration ring
 # ------------------------------------------------------------------------------
-# 5 ns on each side, tighter than the 4 ns limit, so that the output of one
-# element and the input of its abutted neighbour fit one ring_clk cycle.
-set_input_delay  {*}$ring -max 5000 [get_ports {ring_in_data[*] ring_in_cmd[*]}]
+# ring_out leaves through lock-up latches that open at the falling edge, so
+# the abutted neighbour sees it change 5 ns after the edge that loaded it. An
+# output of 4 ns and an input of 6 ns add up to one ring_clk cycle, and the
+# pair keeps about half a cycle of hold margin against a clock offset.
+set_input_delay  {*}$ring -max 6000 [get_ports {ring_in_data[*] ring_in_cmd[*]}]
 set_input_delay  {*}$ring -min 0    [get_ports {ring_in_data[*] ring_in_cmd[*]}]
-set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data[*] ring_out_cmd[*]}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_data[*] ring_out_cmd[*]}]
 set_output_delay {*}$ring -min 0    [get_ports {ring_out_data[*] ring_out_cmd[*]}]
 
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# Chains 0 to 7 run on clk and chain 8 on ring_clk. Their ends are registers,
-# so in this mode they get half of their clock's period.
+# Chains 0 to 7 run on clk and chain 8 on ring_clk. Each chain ends in a
+# lock-up latch that opens at the falling edge. The scan ports carry no
+# function in this mode, so the inputs keep half of the core period and the
+# outputs, launched at the falling edge, keep 200 ps of outside delay.
 set_input_delay  {*}$core -max 533  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max 533  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 200  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$ring -max 5000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ring -min 0    [get_ports {scan_in[8]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[8]}]
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_n and ring_rst_n are asserted asynchronously and released through
-# reset synchronizers. Each is bounded to one period of its own clock, which
-# also bounds the reset gating of ins_ready, rtr_rx_credit and rtr_tx_valid,
-# and its hold check is removed because the synchronizer absorbs the release.
+# rst_n and ring_rst_n are asynchronous to their clocks, and both their
+# assertion and their release pass through reset synchronizers. Each is
+# bounded to one period of its own clock, and its hold check is removed
+# because the synchronizer absorbs both edges.
 set_input_delay  {*}$core 0 [get_ports rst_n]
 set_input_delay  {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1066.7 -ignore_clock_latency -from [get_ports rst_n]

@@ -24,6 +24,7 @@
     "files": [
       "rtl/txe_sync.v",
       "rtl/txe_reset_sync.v",
+      "rtl/txe_lockup.v",
       "rtl/txe_sram.v",
       "rtl/txe_bank.v",
       "rtl/txe_agen.v",

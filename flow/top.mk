@@ -7,7 +7,7 @@ TOP_BUILD := build/$(TOP)
 TOP_FLOW  := flow/$(TOP)
 TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_agen.v \
              rtl/txe_rxq.v rtl/txe_txq.v rtl/txe_bank.v rtl/txe_sram.v rtl/txe_dist.v \
-             rtl/txe_row.v rtl/txe_ring.v rtl/txe_sync.v rtl/txe_reset_sync.v rtl/txe_clock_gate.v
+             rtl/txe_row.v rtl/txe_ring.v rtl/txe_sync.v rtl/txe_reset_sync.v rtl/txe_lockup.v rtl/txe_clock_gate.v
 TOP_SDC   := constraints/txe_top_func.sdc
 TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
 TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl $(PNR_HOOKS)

@@ -1,5 +1,5 @@
 // =============================================================================
-// txe_reset_sync.v : asynchronous assert, synchronous release reset
+// txe_reset_sync.v : reset synchronizer, assertion and release
 // =============================================================================
 
 module txe_reset_sync (
@@ -8,17 +8,15 @@ module txe_reset_sync (
   output wire rst_n_out
 );
 
+  // Assertion is synchronized as well as release. Every register that the
+  // output resets, and every port gate behind it, then changes at one clock
+  // edge, so no register can take the reset while its neighbour still loads.
   reg first_stage;
   reg second_stage;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  always @(posedge clk) begin
+    first_stage  <= rst_n_in;
+    second_stage <= first_stage;
   end
 
   assign rst_n_out = second_stage;

@@ -7,8 +7,8 @@ module txe_ring (
   input  wire        ring_rst_n,
   input  wire [7:0]  ring_in_data,
   input  wire [1:0]  ring_in_cmd,
-  output reg  [7:0]  ring_out_data,
-  output reg  [1:0]  ring_out_cmd,
+  output wire [7:0]  ring_out_data,
+  output wire [1:0]  ring_out_cmd,
   input  wire        clk,
   input  wire        rst,
   input  wire        test_enable,
@@ -145,17 +145,29 @@ module txe_ring (
   wire capture = (ring_in_cmd == CMD_CAPTURE);
   wire update  = (ring_in_cmd == CMD_UPDATE);
 
+  reg [7:0] out_data;
+  reg [1:0] out_cmd;
+
   always @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_out_cmd  <= CMD_IDLE;
-      ring_out_data <= 8'd0;
+      out_cmd  <= CMD_IDLE;
+      out_data <= 8'd0;
     end else begin
-      ring_out_cmd <= ring_in_cmd;
+      out_cmd <= ring_in_cmd;
       if (shift) begin
-        ring_out_data <= frame[143:136];
+        out_data <= frame[143:136];
       end
     end
   end
+
+  // The outputs change half a cycle after the edge that loads them. The
+  // abutted neighbour samples them on its next rising edge, so the pair holds
+  // about 5 ns of setup and hold margin against a clock offset between them.
+  txe_lockup #(.WIDTH(10)) u_out_lockup (
+    .clk (ring_clk),
+    .d   ({out_cmd, out_data}),
+    .q   ({ring_out_cmd, ring_out_data})
+  );
 
   // Configuration registers
   reg  [39:0] config_q;

@@ -187,8 +187,8 @@ module txe_top (
   // Port gating
   // ===========================================================================
 
-  // The synchronized reset asserts asynchronously, so no transfer completes
-  // at the edge that follows rst_n falling.
+  // The gates and the core's registers take the synchronized reset at the
+  // same edge, so no transfer completes at an edge where the core resets.
   assign ins_ready     = ins_ready_q & core_rst_n;
   assign rtr_rx_credit = rx_credit_q & core_rst_n;
   assign rtr_tx_valid  = tx_valid_q & core_rst_n;

@@ -422,7 +422,7 @@ def check_chains(design, macros, report):
         return re.match(r"(BUF|INV|HB|CKINV|CKBUF)", components[instance]["master"]) is not None
 
     def output_net(instance):
-        for pin in ("Y", "GCLK"):
+        for pin in ("Y", "GCLK", "Q"):
             if (instance, pin) in pin_net:
                 return pin_net[(instance, pin)]
         return None
@@ -453,7 +453,7 @@ def check_chains(design, macros, report):
                     continue
                 master = components[instance]["master"]
                 following = None
-                if master.startswith("SDF") and pin == "CLK":
+                if (master.startswith("SDF") or master.startswith("DLL")) and pin == "CLK":
                     flops.add(instance)
                 elif master.startswith("ICG") and pin == "CLK":
                     following = pin_net.get((instance, "GCLK"))
@@ -468,16 +468,24 @@ def check_chains(design, macros, report):
     domains = {"clk": clock_flops("clk"), "ring_clk": clock_flops("ring_clk")}
     chained = defaultdict(int)
 
-    def chain_step(instance, pin):
-        master = components[instance]["master"]
-        return (master.startswith("SDF") and pin == "SI") or (master == "txe_tile" and pin == "scan_in")
+    # A chain ends in a lock-up latch, open while its clock is low, whose
+    # output reaches the chain's scan output. Other latches, such as those on
+    # ring_out, are functional loads and no chain step.
+    def chain_step_to(port_out):
+        def chain_step(instance, pin):
+            master = components[instance]["master"]
+            if master.startswith("DLL") and pin == "D":
+                latch_out = pin_net.get((instance, "Q"))
+                return latch_out is not None and ("PIN", port_out) in reach(latch_out, lambda i, p: False)
+            return (master.startswith("SDF") and pin == "SI") or (master == "txe_tile" and pin == "scan_in")
+        return chain_step
 
     for k in range(9):
         port_in, port_out = f"scan_in[{k}]", f"scan_out[{k}]"
         net = design["pins"].get(port_in, {}).get("net")
-        flops, tiles, problem, last = [], [], None, None
+        flops, tiles, latches, problem, last = [], [], [], None, None
         while problem is None:
-            following = [load for load in reach(net, chain_step) if load[0] != "PIN" or load[1] == port_out]
+            following = [load for load in reach(net, chain_step_to(port_out)) if load[0] != "PIN" or load[1] == port_out]
             if len(following) != 1:
                 problem = f"{len(following)} successors after {last or port_in}"
                 break
@@ -492,7 +500,16 @@ def check_chains(design, macros, report):
             if components[instance]["master"] == "txe_tile":
                 tiles.append(instance)
                 net = pin_net.get((instance, "scan_out"))
+            elif components[instance]["master"].startswith("DLL"):
+                if latches:
+                    problem = f"a second latch {instance}"
+                    break
+                latches.append(instance)
+                net = pin_net.get((instance, "Q"))
             else:
+                if latches:
+                    problem = f"{instance} after the lock-up latch"
+                    break
                 flops.append(instance)
                 net = pin_net.get((instance, "QN"))
             last = instance
@@ -509,6 +526,8 @@ def check_chains(design, macros, report):
                      + (f", {len(wrong_clock)} on another clock" if wrong_clock else ""))
         if flops:
             report.check("first_stage" not in flops[-1], f"chain {k} does not end on a synchronizer's first stage")
+        report.check(len(latches) == 1 and latches[0] in domains[domain],
+                     f"chain {k} ends in one lock-up latch on {domain} ({', '.join(latches) or 'none'})")
 
     missing = sorted(flop for flop in scan_flops if chained[flop] != 1)
     report.check(not missing, f"every scan flop in exactly one chain ({len(scan_flops)} scan flops, "

@@ -25,14 +25,15 @@ sdc  = ["constraints/txe_top_shift.sdc"]
 # ------------------------------------------------------------------------------
 # Port budgets in the modes that the limits leave open
 # ------------------------------------------------------------------------------
-# Scan ports in func run from registers at the core clock, so they take half
-# of its period. The router and instruction ports keep their functional
-# budgets in shift.
+# Scan ports carry no function in func. Inputs take half of the core period.
+# Outputs, which lock-up latches launch at the falling edge, keep 200 ps of
+# outside delay, which leaves them the rest of the cycle. The router and
+# instruction ports keep their functional budgets in shift.
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = ["rtr_*"]
@@ -82,16 +83,16 @@ reason = "bits 18 to 0 are reserved as zero in every instruction format, and bit
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to     = ["u_core_reset.first_stage"]
 modes  = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+reason = "core reset pin, asynchronous to clk; its assertion and release both pass through the two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring.u_ring_reset_sync.first_stage", "u_ring.u_ring_reset_sync.second_stage"]
+to     = ["u_ring.u_ring_reset_sync.first_stage"]
 modes  = ["func"]
-reason = "ring reset pin, asserted asynchronously and released through its reset synchronizer"
+reason = "ring reset pin, asynchronous to ring_clk; its assertion and release both pass through the two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,3 +115,11 @@ scheme = "qualified"
 from   = ["u_ring.count_hold"]
 to     = ["u_ring.frame", "u_ring.snapshot"]
 reason = "the core holds its counter copy from before its acknowledge until the request falls, and the ring loads it only on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Latches
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["u_ring.u_out_lockup.*", "scan_out*_lockup"]
+reason = "lock-up latches, open while their clock is low, on ring_out and at the end of each scan chain, so that abutted elements sample them half a cycle after they change"

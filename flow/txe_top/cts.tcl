@@ -177,14 +177,51 @@ set_dont_touch [get_cells sram_clock_*]
 # ------------------------------------------------------------------------------
 # Each chain keeps its flops and its ends and is taken again in the order of
 # the tree's leaves, so that shift hops share their clock path down to the
-# last buffer. A hop across branches needs a hold cell at FF.
+# last buffer. A hop across branches needs a hold cell at FF. The chain's end
+# is the buffer nearest the last flop on the way to its lock-up latch.
+proc lockup_end_driver {k} {
+    set latch [[ord::get_db_block] findInst scan_out_${k}_lockup]
+    if {$latch eq "NULL"} {
+        error "scan: no lock-up latch on scan_out\[$k\]"
+    }
+    # Placement repair can take out the buffer in front of the latch. A new
+    # one then goes at the latch, so the reorder moves only a buffer input
+    # and the last flop's functional loads stay where they are.
+    set block  [ord::get_db_block]
+    set tail   [[$latch findITerm D] getNet]
+    set driver [scan_net_driver $tail]
+    set alone  [expr {[llength [$tail getITerms]] == 2 && [llength [$tail getBTerms]] == 0}]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || !$alone} {
+        set net    [odb::dbNet_create $block scan_out_${k}_end]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_${k}_end_driver]
+        [$driver findITerm A] connect $tail
+        [$driver findITerm Y] connect $net
+        [$latch findITerm D] connect $net
+        $driver setLocation {*}[$latch getLocation]
+        $driver setPlacementStatus PLACED
+        return $driver
+    }
+    while {1} {
+        set input  [[$driver findITerm A] getNet]
+        set source [scan_net_driver $input]
+        if {$source eq "" || [string match SDF* [[$source getMaster] getName]]} {
+            return $driver
+        }
+        set alone [expr {[llength [$input getITerms]] == 2 && [llength [$input getBTerms]] == 0}]
+        if {![regexp {^(BUF|HB)} [[$source getMaster] getName]] || !$alone} {
+            return $driver
+        }
+        set driver $source
+    }
+}
+
 for {set k 0} {$k < 9} {incr k} {
     if {$k < 8} {
         set source [[[$block findInst u_tile$k] findITerm scan_out] getNet]
     } else {
         set source [[$block findBTerm "scan_in\[8\]"] getNet]
     }
-    set chain [scan_reorder_by_clock $source [scan_end_driver "scan_out\[$k\]"]]
+    set chain [scan_reorder_by_clock $source [lockup_end_driver $k]]
     scan_write_chain $chain $build/reports/6_cts_scan_chain_$k.txt
     puts "scan chain $k: [llength $chain] top flops in clock order"
 }

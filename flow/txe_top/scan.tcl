@@ -170,10 +170,14 @@ for {set column 0} {$column < 4} {incr column} {
 # Stitching
 # ------------------------------------------------------------------------------
 # Every scan flop takes scan_en. The chain starts on the net before it, and the
-# last QN drives the chain's scan_out through a buffer at the last flop.
+# last QN drives the chain's scan_out through a lock-up latch at the last flop.
+# The latch is open while the chain's clock is low, so scan_out changes half a
+# cycle after the shift edge and the abutted neighbour keeps about half a
+# cycle of hold margin. Its clock pin hangs on the clock port's net, so the
+# tree treats it as one more register.
 set enable_net [[$block findBTerm scan_en] getNet]
 
-proc stitch {chain input output} {
+proc stitch {chain input output clock} {
     set block [ord::get_db_block]
     set previous $input
     foreach inst $chain {
@@ -190,15 +194,25 @@ proc stitch {chain input output} {
         }
     }
 
-    # The buffer's name keeps no brackets of the port's, which the extracted
-    # parasitics would read as a bus bit.
+    # A buffer at the last flop feeds the latch, so the chain's end is a
+    # buffer input when the chains are reordered after the tree. The names
+    # keep no brackets of the port's, which the extracted parasitics would
+    # read as a bus bit.
+    set name       [string map {[ _ ] {}} $output]
     set output_net [[$block findBTerm $output] getNet]
     scan_remove_drivers $output_net
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [string map {[ _ ] {}} $output]_driver]
+    set latch_net [odb::dbNet_create $block ${name}_tail]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_driver]
+    set latch  [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] ${name}_lockup]
     [$driver findITerm A] connect $previous
-    [$driver findITerm Y] connect $output_net
-    $driver setLocation {*}[[lindex $chain end] getLocation]
-    $driver setPlacementStatus PLACED
+    [$driver findITerm Y] connect $latch_net
+    [$latch findITerm D] connect $latch_net
+    [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$latch findITerm Q] connect $output_net
+    foreach inst [list $driver $latch] {
+        $inst setLocation {*}[[lindex $chain end] getLocation]
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Chain k: scan_in[k], tile k's own chain, the top flops of group k, scan_out[k]
@@ -216,7 +230,7 @@ for {set k 0} {$k < 8} {incr k} {
     set box [$tile getBBox]
     set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$k % 2 ? [$box yMax] : [$box yMin]}]]
     set chain [nearest_order [dict get $groups $k] $start]
-    stitch $chain $tile_out "scan_out\[$k\]"
+    stitch $chain $tile_out "scan_out\[$k\]" clk
     scan_write_chain [concat [list $tile] $chain] $build/reports/4_scan_chain_$k.txt
     puts "scan chain $k: u_tile$k and [llength $chain] top flops"
 }
@@ -225,7 +239,7 @@ for {set k 0} {$k < 8} {incr k} {
 set input [[$block findBTerm "scan_in\[8\]"] getNet]
 set pin [[lindex [[$block findBTerm "scan_in\[8\]"] getBPins] 0] getBBox]
 set chain [nearest_order [units_of $ring_flops] [list [$pin xMax] [$pin yMin]]]
-stitch $chain $input "scan_out\[8\]"
+stitch $chain $input "scan_out\[8\]" ring_clk
 scan_write_chain $chain $build/reports/4_scan_chain_8.txt
 puts "scan chain 8: [llength $chain] ring flops"
 

@@ -12,6 +12,7 @@ FAULTS = [
     "ring and scan pins at identical offsets west and east",
     "chain 3:",
     "no cell in a hard blockage",
+    "chain 5 ends in one lock-up latch",
 ]
 
 
@@ -43,6 +44,10 @@ def main():
     text, count = re.subn(r"(- (?!TAP_)\S+ INVx1_ASAP7_75t_\w \+ (?:PLACED|FIXED) \( )-?\d+ -?\d+",
                           rf"\g<1>{x} {y}", text, count=1)
     assert count == 1, "no inverter to move"
+
+    # The lock-up latch of chain 5 made transparent while the clock is high
+    text, count = re.subn(r"(- scan_out_5_lockup )DLLx1_ASAP7_75t_L", r"\1DHLx1_ASAP7_75t_L", text)
+    assert count == 1, "scan_out_5_lockup not found"
 
     open(target, "w").write(text)
     print("\n".join(FAULTS))
