@@ -25,6 +25,20 @@ OWN_TILE_DB      ?= $(TILE_BUILD)/$(OWN_TILE_STAGE).odb
 OWN_TOP_DB       ?= $(TOP_BUILD)/$(OWN_STAGE).odb
 OWN_PENDING      ?= signoff/pending
 
+# Checks that read sign-off's results take them from OWN_SIGNOFF. Each level's
+# sign-off record must name the layout that the other own checks read, or the
+# figures would belong to an older build.
+OWN_SIGNOFF      ?= build/signoff
+OWN_TILE_LAYOUT  ?= $(OWN_TILE_DB:.odb=.def)
+OWN_TOP_LAYOUT   ?= $(OWN_TOP_DB:.odb=.def)
+
+# $(call own_signed_layout,LEVEL,LAYOUT)
+define own_signed_layout
+	recorded=$$(grep -o '"[^"]*\.def": *"[0-9a-f]*"' $(OWN_SIGNOFF)/$(1)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
+	test "$$recorded" = "$$(sha256sum < $(2) | cut -c1-64)" \
+	    || { echo "FAIL sign-off of $(1) in $(OWN_SIGNOFF) was run on another layout than $(2)"; exit 1; }
+endef
+
 # Stages before routing have no wires to extract, so their parasitics are
 # estimated from the placement.
 own_parasitics = $(if $(filter 5_place 6_cts,$(1)),estimate,extract)
@@ -92,11 +106,12 @@ xprop:
 # ------------------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------------------
-# $(call own_parasitics_of,DB,SPEF,KIND,LOG)
-define own_parasitics_of
-	DB=$(1) SPEF=$(2) PARASITICS=$(3) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/level_parasitics.tcl \
-	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
-endef
+# Flat timing reads the netlists and parasitics that sign-off wrote for each
+# level, per corner.
+FLAT_CORNERS ?= SS TT FF
+FLAT_INPUTS   = $(foreach level,$(TILE) $(TOP),$(OWN_SIGNOFF)/$(level)/report.json \
+                    $(OWN_SIGNOFF)/$(level)/layout/final.v \
+                    $(foreach corner,$(FLAT_CORNERS),$(OWN_SIGNOFF)/$(level)/parasitics/$(corner).spef))
 
 # Both modes are timed, each in its own session with the sign-off SDC, and
 # both run before the verdict.
@@ -105,19 +120,67 @@ FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
 
 .PHONY: flat-timing
 flat-timing:
-	$(call own_need,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_TILE_DB) $(OWN_TOP_DB))
+	$(call own_need,$(FLAT_INPUTS) $(OWN_TILE_LAYOUT) $(OWN_TOP_LAYOUT))
+	$(call own_signed_layout,$(TILE),$(OWN_TILE_LAYOUT))
+	$(call own_signed_layout,$(TOP),$(OWN_TOP_LAYOUT))
 	mkdir -p $(OWN_DIR)/flat
-	$(call own_parasitics_of,$(OWN_TILE_DB),$(OWN_DIR)/flat/$(TILE).spef,$(call own_parasitics,$(OWN_TILE_STAGE)),$(OWN_DIR)/flat/$(TILE)_parasitics.log)
-	$(call own_parasitics_of,$(OWN_TOP_DB),$(OWN_DIR)/flat/$(TOP).spef,$(call own_parasitics,$(OWN_STAGE)),$(OWN_DIR)/flat/$(TOP)_parasitics.log)
 	status=0; \
 	for mode in func shift; do \
 	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
 	    MODE=$$mode SDC=$$sdc REPORT=$(OWN_DIR)/flat/$$mode.txt $(if $(INSERTION_LIMIT_PS),INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS)) \
-	    TILE_NETLIST=$(OWN_TILE_NETLIST) TOP_NETLIST=$(OWN_TOP_NETLIST) \
-	    TILE_SPEF=$(OWN_DIR)/flat/$(TILE).spef TOP_SPEF=$(OWN_DIR)/flat/$(TOP).spef THREADS=$(THREADS) \
+	    TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP) CORNERS="$(FLAT_CORNERS)" THREADS=$(THREADS) \
 	    $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL|FLAT|func |shift |ss |ff |corner )' $(OWN_DIR)/flat/$$mode.log \
+	    grep -E '^(PASS|FAIL|FLAT|func |shift |ss |tt |ff |corner )' $(OWN_DIR)/flat/$$mode.log \
 	        || { tail -20 $(OWN_DIR)/flat/$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Summed IR drop
+# ------------------------------------------------------------------------------
+# Sign-off holds each level to its share. The drops of tile and top add, so
+# their sum is held to the whole limit.
+IR_LIMIT_PCT ?= 2.5
+
+.PHONY: ir-total
+ir-total:
+	$(call own_need,$(OWN_TILE_LAYOUT) $(OWN_TOP_LAYOUT) $(OWN_SIGNOFF)/$(TILE)/report.json $(OWN_SIGNOFF)/$(TOP)/report.json)
+	$(call own_signed_layout,$(TILE),$(OWN_TILE_LAYOUT))
+	$(call own_signed_layout,$(TOP),$(OWN_TOP_LAYOUT))
+	mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/ir_total.py --tile $(OWN_SIGNOFF)/$(TILE) --top $(OWN_SIGNOFF)/$(TOP) --limit-pct $(IR_LIMIT_PCT) \
+	    | tee $(OWN_DIR)/ir_total.txt
+
+# ------------------------------------------------------------------------------
+# Abutment timing
+# ------------------------------------------------------------------------------
+# Ring and scan outputs are timed into the inputs of an identical east
+# neighbour, at SS and FF, in each mode where the pair carries data.
+
+# $(call own_parasitics_of,DB,SPEF,KIND,LOG)
+define own_parasitics_of
+	DB=$(1) SPEF=$(2) PARASITICS=$(3) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/level_parasitics.tcl \
+	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+ABUTMENT_SDC_func  ?= constraints/$(TOP)_func.sdc
+ABUTMENT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+ABUTMENT_LIMIT_PS  ?= 1000
+ABUTMENT_VIEWS     ?= $(TILE_BUILD)/views
+
+.PHONY: abutment-timing
+abutment-timing:
+	$(call own_need,$(OWN_TOP_DB) $(ABUTMENT_VIEWS)/$(TILE)_ss.lib $(ABUTMENT_VIEWS)/$(TILE)_ff.lib)
+	mkdir -p $(OWN_DIR)/abutment
+	$(call own_parasitics_of,$(OWN_TOP_DB),$(OWN_DIR)/abutment/$(TOP).spef,$(call own_parasitics,$(OWN_STAGE)),$(OWN_DIR)/abutment/$(TOP)_parasitics.log)
+	status=0; \
+	for mode in func shift; do \
+	    case $$mode in func) sdc=$(ABUTMENT_SDC_func);; shift) sdc=$(ABUTMENT_SDC_shift);; esac; \
+	    MODE=$$mode SDC=$$sdc REPORT=$(OWN_DIR)/abutment/$$mode.txt LIMIT_PS=$(ABUTMENT_LIMIT_PS) \
+	    DB=$(OWN_TOP_DB) SPEF=$(OWN_DIR)/abutment/$(TOP).spef TILE_VIEWS=$(ABUTMENT_VIEWS) THREADS=$(THREADS) \
+	    $(PNR) $(PNR_FLAGS) scripts/abutment_timing.tcl > $(OWN_DIR)/abutment/$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|ABUTMENT|mode |==|corner |ss |ff )' $(OWN_DIR)/abutment/$$mode.log \
+	        || { tail -20 $(OWN_DIR)/abutment/$$mode.log; status=1; }; \
 	done; \
 	exit $$status
 
@@ -225,7 +288,8 @@ edge-pins:
 # ------------------------------------------------------------------------------
 # Each check runs whatever the others gave. A failing check whose name stands
 # as a key in the pending list is counted as open, as sign-off does.
-OWN_CHECKS := scan-chains xprop flat-timing compare-models utilization slvt-share edge-pins
+OWN_CHECKS := scan-chains xprop flat-timing ir-total abutment-timing compare-models utilization slvt-share \
+              edge-pins
 
 # $(call own_steps,LOG_DIR,STEPS)
 define own_steps
@@ -311,6 +375,34 @@ test-own-checks:
 	! $(MAKE) --no-print-directory flat-timing FLAT_SDC_func=$(OWN_TEST)/$(TOP)_func_fast.sdc \
 	    INSERTION_LIMIT_PS=1 OWN_DIR=$(OWN_TEST) > $(OWN_TEST)/flat.log 2>&1
 	$(call own_expect_fail,$(OWN_TEST)/flat/func.txt,"FAIL func setup slack at ss" "FAIL insertion delay" "FLAT TIMING FAIL")
+
+# Sign-off results that are missing, or of another layout
+	! $(MAKE) --no-print-directory flat-timing OWN_SIGNOFF=$(OWN_TEST)/no_signoff OWN_DIR=$(OWN_TEST) \
+	    > $(OWN_TEST)/flat_missing.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/flat_missing.log,"FAIL missing $(OWN_TEST)/no_signoff/$(TILE)/report.json")
+	! $(MAKE) --no-print-directory flat-timing OWN_TOP_LAYOUT=tests/cases/own_checks_misplaced_pins.def \
+	    OWN_DIR=$(OWN_TEST) > $(OWN_TEST)/flat_layout.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/flat_layout.log,"FAIL sign-off of $(TOP) in $(OWN_SIGNOFF) was run on another layout")
+
+# A summed drop over the limit, and an SRAM without power at the top
+	! $(PYTHON) scripts/ir_total.py --tile tests/cases/ir_total/$(TILE) --top tests/cases/ir_total/$(TOP) \
+	    > $(OWN_TEST)/ir_total.log
+	$(call own_expect_fail,$(OWN_TEST)/ir_total.log,"FAIL IR drop VDD 2.600%" "PASS IR drop VSS" \
+	    "missing: u_bank1.sram\[0\].u_sram.u_ram" "IR TOTAL FAIL")
+	! $(PYTHON) scripts/ir_total.py --tile tests/cases/ir_total/$(TILE) --top $(OWN_TEST)/no_signoff \
+	    > $(OWN_TEST)/ir_missing.log
+	$(call own_expect_fail,$(OWN_TEST)/ir_missing.log,"FAIL IR drop VDD not measured: missing" "IR TOTAL FAIL")
+
+# Ring and scan clocks that fall 0.5 ns before the next rising edge
+	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)_func.sdc > $(OWN_TEST)/$(TOP)_func_late_fall.sdc
+	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)_shift.sdc > $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
+	! cmp -s constraints/$(TOP)_func.sdc $(OWN_TEST)/$(TOP)_func_late_fall.sdc
+	! cmp -s constraints/$(TOP)_shift.sdc $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
+	! $(MAKE) --no-print-directory abutment-timing OWN_DIR=$(OWN_TEST) \
+	    ABUTMENT_SDC_func=$(OWN_TEST)/$(TOP)_func_late_fall.sdc ABUTMENT_SDC_shift=$(OWN_TEST)/$(TOP)_shift_late_fall.sdc \
+	    > $(OWN_TEST)/abutment.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/abutment/shift.txt,"FAIL ring_data shift at ss" "FAIL scan shift at ff" \
+	    "ABUTMENT TIMING FAIL")
 
 # A sparse tile with mostly SLVT cells, and misplaced abutment pins
 	! $(PYTHON) scripts/utilization.py --level $(TILE) --def tests/cases/own_checks_sparse_tile.def \

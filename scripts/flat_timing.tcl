@@ -33,10 +33,14 @@ close [open $report w]
 # Libraries
 # ------------------------------------------------------------------------------
 # Every threshold is read, so that a cell of any threshold links. The SRAM has
-# a typical view only, which serves both corners with the SDC's 10% derate.
+# a typical view only, which serves every corner with the SDC's 10% derate.
+set corners [string tolower $::env(CORNERS)]
+if {"ss" ni $corners || "ff" ni $corners} {
+    error "CORNERS must hold SS and FF, not $::env(CORNERS)"
+}
 set kit_lib $::env(PLATFORM_DIR)/lib/NLDM
-define_corners ss ff
-foreach corner {ss ff} {
+define_corners {*}$corners
+foreach corner $corners {
     set name [string toupper $corner]
     foreach vt {LVT SLVT RVT} {
         read_liberty -corner $corner $kit_lib/asap7sc7p5t_INVBUF_${vt}_${name}_nldm_220122.lib.gz
@@ -51,20 +55,26 @@ foreach corner {ss ff} {
 # ------------------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
-# No timing view of the tile is read, so every tile instance links to the
-# tile's netlist. The kit has one set of RC rules, so each level's SPEF serves
-# both corners.
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+# Both levels come from sign-off's own export and extraction, so the timer
+# sees the netlists and wires that sign-off timed. No timing view of the tile
+# is read, and every tile instance links to the tile's netlist.
+set tile_signoff $::env(TILE_SIGNOFF)
+set top_signoff  $::env(TOP_SIGNOFF)
+read_verilog $tile_signoff/layout/final.v
+read_verilog $top_signoff/layout/final.v
 link_design txe_top
 
 set tiles [get_cells -filter "ref_name == txe_tile" *]
 judge [expr {[llength $tiles] == 8}] "tile instances linked as netlists ([llength $tiles] found)"
 
-read_spef $::env(TOP_SPEF)
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+foreach corner $corners {
+    set name [string toupper $corner]
+    read_spef -corner $corner $top_signoff/parasitics/$name.spef
+    foreach tile $tiles {
+        read_spef -corner $corner -path [get_full_name $tile] $tile_signoff/parasitics/$name.spef
+    }
 }
+note "parasitics of [join [string toupper $corners] {, }] from $top_signoff and $tile_signoff"
 
 # Drivers whose net has no load (unused instruction bits, the spare carry of
 # a full adder) have nothing to annotate and are not counted.
@@ -141,17 +151,29 @@ judge [expr {[llength $open_endpoints] == 0}] \
 # ------------------------------------------------------------------------------
 note ""
 note [format "%-6s %-7s %-6s %10s %12s" mode corner check "WNS (ps)" "TNS (ps)"]
-foreach {corner check} {ss setup ss hold ff setup ff hold} {
-    set side [expr {$check eq "setup" ? "-max" : "-min"}]
-    set wns [worst_slack $side -corner $corner]
-    set tns [total_negative_slack $side -corner $corner]
-    note [format "%-6s %-7s %-6s %10.1f %12.1f" $mode $corner $check $wns $tns]
-    set slack($corner,$check) $wns
+set slacks {}
+foreach corner $corners {
+    foreach check {setup hold} {
+        set side [expr {$check eq "setup" ? "-max" : "-min"}]
+        set wns [worst_slack $side -corner $corner]
+        set tns [total_negative_slack $side -corner $corner]
+        note [format "%-6s %-7s %-6s %10.1f %12.1f" $mode $corner $check $wns $tns]
+        lappend slacks $corner $check $wns
+    }
 }
 note ""
-foreach {corner check} {ss setup ss hold ff setup ff hold} {
-    judge [expr {$slack($corner,$check) >= 0}] \
-        [format "%s %s slack at %s %.1f ps" $mode $check $corner $slack($corner,$check)]
+foreach {corner check wns} $slacks {
+    judge [expr {$wns >= 0}] [format "%s %s slack at %s %.1f ps" $mode $check $corner $wns]
+}
+note ""
+
+foreach {corner path_delay} {ss max ff min} {
+    with_output_to_variable paths {
+        report_checks -path_delay $path_delay -scenes $corner -group_path_count 5 -format end -digits 1
+    }
+    note "== $mode, $corner, [expr {$path_delay eq {max} ? {setup} : {hold}}], worst endpoints"
+    note [string trim $paths]
+    note ""
 }
 
 # ------------------------------------------------------------------------------
@@ -218,7 +240,7 @@ if {$mode eq "func"} {
         judge 0 "insertion delay and skew not measured: no clock tree in this netlist"
     } else {
         note [format "%-7s %-7s %7s %9s %9s %9s" corner sinks count "min (ps)" "mean (ps)" "max (ps)"]
-        foreach corner {ss ff} {
+        foreach corner $corners {
             set source [rise_arrival [get_ports clk] $corner]
             set latencies {}
             dict for {name sink} $sinks {
