@@ -69,7 +69,8 @@
       "+test=reset_ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=interlock,order,reset_map,reset_async"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,9 @@ from design_views import ViewError
 REPEATER = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+# A lock-up latch, open while its clock is low, passes D to Q without a shift
+# cycle of its own and without inversion.
+LOCKUP = re.compile(r"^DLL")
 TILE = "txe_tile"
 
 
@@ -85,13 +88,24 @@ def trace(connectivity, start, end, tile_chain):
     module = connectivity.module
 
     def is_step(master, pin):
-        return (SCAN_FLOP.match(master) and pin == "SI") or (master == TILE and pin == "scan_in")
+        return ((SCAN_FLOP.match(master) and pin == "SI") or (master == TILE and pin == "scan_in")
+                or (LOCKUP.match(master) and pin == "D"))
 
-    flops, tiles = [], []
+    # The functional outputs of the ring leave through latches as well. A latch
+    # counts as a chain step only where its Q leads on to a step or the end.
+    def leads_on(step):
+        instance = step[0]
+        if instance is None or not LOCKUP.match(module.instances[instance][0]):
+            return True
+        output = connectivity.outputs[instance].get("Q")
+        return output is not None and bool(connectivity.successors(output, is_step, end))
+
+    flops, tiles, lockups = [], [], []
     length, inversion = 0, 0
     net, visited = start, set()
+    last_step = None
     while True:
-        following = connectivity.successors(net, is_step, end)
+        following = [step for step in connectivity.successors(net, is_step, end) if leads_on(step)]
         if len(following) != 1:
             where = flops[-1] if flops else start
             names = [step[0] or step[1] for step in following[:4]]
@@ -100,12 +114,17 @@ def trace(connectivity, start, end, tile_chain):
         inversion ^= parity
         if instance is None:
             return {"length": length, "inversion": inversion, "tiles": tiles,
-                    "level_flops": len(flops), "first": flops[:1], "last": flops[-1:]}
+                    "level_flops": len(flops), "first": flops[:1], "last": flops[-1:],
+                    "lockups": lockups, "ends_in_lockup": last_step is not None and last_step in lockups}
         if instance in visited:
             raise ViewError(f"{start}: chain loops at {instance}")
         visited.add(instance)
+        last_step = instance
         master, pins = module.instances[instance]
-        if master == TILE:
+        if LOCKUP.match(master):
+            lockups.append(instance)
+            net = connectivity.outputs[instance].get("Q")
+        elif master == TILE:
             if tile_chain is None:
                 raise ViewError(f"{start}: passes {instance} but no tile netlist was read")
             tiles.append(instance)
@@ -150,11 +169,13 @@ def port_index(port):
 def write_package(chains, path):
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     inversions = ", ".join(f"1'b{chain['inversion']}" for chain in chains)
+    lockups = ", ".join(f"1'b{int(chain['ends_in_lockup'])}" for chain in chains)
     with open(path, "w") as package:
         package.write("package txe_scan_chains;\n")
         package.write(f"  localparam int CHAINS = {len(chains)};\n")
         package.write(f"  localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
         package.write(f"  localparam bit INVERT [CHAINS] = '{{{inversions}}};\n")
+        package.write(f"  localparam bit LOCKUP [CHAINS] = '{{{lockups}}};\n")
         package.write("endpackage\n")
 
 
@@ -178,10 +199,11 @@ def main():
         print(f"FAIL scan chains of {arguments.level}: {fault}")
         return 1
 
-    print(f"{'chain':<7}{'input':<14}{'output':<14}{'flops':>7}{'level':>7}  inverts  tiles")
+    print(f"{'chain':<7}{'input':<14}{'output':<14}{'flops':>7}{'level':>7}  inverts  lock-up  tiles")
     for index, chain in enumerate(chains):
         print(f"{index:<7}{chain['in']:<14}{chain['out']:<14}{chain['length']:>7}{chain['level_flops']:>7}"
-              f"  {'yes' if chain['inversion'] else 'no':<7}  {' '.join(chain['tiles']) or '-'}")
+              f"  {'yes' if chain['inversion'] else 'no':<7}  {'yes' if chain['ends_in_lockup'] else 'no':<7}"
+              f"  {' '.join(chain['tiles']) or '-'}")
     return 0
 
 
