@@ -213,3 +213,75 @@ No.  Severity   Failing case                          Fix                       
                 a row keeps its memory row.
 ===  =========  ====================================  ==================================  ================================  ==================================
 
+
+===========================
+3 Second review of the plan
+===========================
+
+The plan was reviewed a second time against the requirements, by reading alone,
+after both levels had been signed off. The reviewers reported six cases, each
+with a failing scenario. Every case was then given a directed bench run, an
+assertion or a timing check and run on the design as it stood. Two of them
+failed and were fixed at their cause. The other four held, because the design
+had already moved past the plan at those points, and the design was left as it
+was. The cases are listed in the following table with the same columns as the
+table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+1    serious    Nine MAC vectors in cycles 0 to 8     None needed. The interlock counts   ``interlock``, every count of 1   passed (bench run ``interlock``,
+                and a DRAIN in cycle 9. Vector 8      cycles since the last MAC vector    to 18 MAC vectors, MACV and       all 18 counts bit-exact, the
+                updates entry 0 at the end of cycle   issued, not vectors since the last  MACS, followed at once by a       interlock count 2 cycles a DRAIN,
+                16, and the DRAIN reads entry 0 in    DRAIN, so a DRAIN always issues at  DRAIN to memory or to an output   runs/112). Fails with the gap cut
+                cycle 15, because the plan stalls a   least 3 cycles after the last MAC   queue, bit-exact                  to 1 or 2 cycles.
+                DRAIN only after fewer than 3 MAC     vector, whatever the count
+                vectors. The entry loses the ninth    (Interface 8.2).
+                product and is spoiled after the
+                drain.
+2    serious    A LOAD from queue 0 to bank 0 row 5   None needed. Instructions issue     ``order``, LOAD with a slow       passed (bench run ``order``,
+                waits for words, and a DRAIN to the   one at a time from the current      fabric followed at once by a      runs/112). Fails with a LOAD row
+                same row issues behind it and writes  slot, and the next one enters it    DRAIN to its row, by a MACS and   written 20 cycles late or not
+                first. A MACS on queue 0 pops a word  only after the LOAD's 16th word of  by a read of its row, bit-exact   counted as pending.
+                of the LOAD, and two writes meet at   its last row has issued. The
+                the single-port bank.                 LOAD's row then reaches the bank
+                                                      within 2 cycles, and a later DRAIN
+                                                      row at least 9 cycles after its
+                                                      issue (Interface 6.4, 8.2).
+3    serious    ring_rst_n asserted during the        None needed. The core keeps a       ``reset_map``, ring resets swept  passed (bench run ``reset_map``,
+                mapping copy clears the core's        mapping-needed flag that only a     over the copy window, and a core  23 points kept the mapping and 6
+                request, and the core requests only   completed copy clears, and raises   reset that ends while the ring    took the defaults, first credit
+                at the end of its own reset, so no    its request again whenever it no    is held in reset, each with       within 43.7 ns of the 48.5
+                credits are ever granted and MACS     longer sees a ring reset and the    credits counted and a LOAD, MACS  allowed, runs/112). Fails with the
+                and LOAD hang. The same follows when  acknowledge is 0 (Interface 11.5).  and DRAIN checked                 request raised once a reset.
+                the core leaves reset while the ring
+                is still in reset.
+4    serious    rst_n falls just before an edge       Both reset synchronizers now        ``reset_async``, rst_n falling    fixed and passed (bench runs and
+                while a DRAIN writes bank 0. The      synchronize assertion as well as    at 0.1 to 0.9 of the cycle        gate-level runs, sign-off
+                asynchronously asserted reset         release, so every register and the  around a DRAIN's and a LOAD's     crossings, runs/112). On the
+                reaches some address registers in     port gates change at one edge.      row writes with traffic on every  previous RTL the port monitors
+                time and the write enable not, and a  Transfers at the two edges before   port, rows read back; port        fail in 3 runs and ``reset_async``
+                wrong row is written. ins_ready also  the reset takes effect complete     monitors in every bench run;      in 3 of its checks.
+                changes at any time in the cycle.     and are then discarded, and each    sign-off crossings
+                                                      reset must be low for 3 cycles of
+                                                      its clock (Interface 12.1, Design
+                                                      8.8).
+5    serious    The top's IR-drop run has a power     None needed in the design.          own summed IR check: tile and     passed (own check ``ir-total``,
+                figure only for the SRAMs, so the     Sign-off draws each txe_tile        top drop per rail within 2.5%,    1.33% on VDD and 1.27% on VSS
+                tiles' current, which flows through   instance at its own run's workload  and a power entry for every tile  summed, every tile and SRAM drawn,
+                the top's grid, is left out and the   power, and the project's own check  and SRAM instance of the top      runs/112). Fails on a test case
+                two levels can each pass while the    adds the two levels' drops per                                        that sums 2.6% and lacks one
+                total exceeds 2.5%.                   rail against the 2.5% limit                                           SRAM's entry.
+                                                      (Design 7, 11).
+6    minor      ring_out and scan_out drive the       ring_out and every scan_out leave   own abutment check, an element    fixed and passed (own check
+                abutted neighbour's registers on a    through lock-up latches open while  timed against a copy of itself;   ``abutment-timing``, an east clock
+                separate clock branch, with minimum   their clock is low, constrained to  bench monitor of ring_out; scan   3.9 ns early to 5.1 ns late
+                delays of 0 on both sides, so the     4 ns of outside delay, with 6 ns    shift simulation of scan_out      tolerated, where run 110 allowed
+                pair has 16 ps of guaranteed hold     on the inputs (Design 8.7).                                           157 ps late; scan shift, no change
+                margin and a 40 ps clock offset                                                                             with the clock high; runs/111,
+                corrupts the ring or a chain.                                                                               runs/112).
+===  =========  ====================================  ==================================  ================================  ==================================
+
+Section 2's first row says that neither reset had a minimum low time. That held
+for the asynchronously asserted reset. Since the fix of case 4, each reset must
+be low for at least 3 cycles of its clock.

@@ -67,9 +67,19 @@ ins_valid and ins_ready are both 1. A word on the router port is transferred at
 every edge at which its valid is 1, and a credit at every edge at which
 rtr_rx_credit or rtr_tx_credit is 1. Every output is driven from a register,
 except scan_en_out and the three outputs ins_ready, rtr_rx_credit and
-rtr_tx_valid, which are their registers gated by the synchronized core reset.
-rtr_tx_data and rtr_rx_credit_channel are loaded only with a word or a credit,
-and hold their last values while rtr_tx_valid or rtr_rx_credit is 0.
+rtr_tx_valid, which are their registers gated by the synchronized core reset,
+and ring_out_data, ring_out_cmd and scan_out, which pass through lock-up
+latches. Every clk output changes only at a rising edge of clk. rtr_tx_data and
+rtr_rx_credit_channel are loaded only with a word or a credit, and hold their
+last values while rtr_tx_valid or rtr_rx_credit is 0.
+
+ring_out_data and ring_out_cmd change only at a falling edge of ring_clk, where
+they take the value that the rising edge before loaded, and the east neighbour
+samples them at its next rising edge. The same holds for scan_out[8] on ring_clk
+and scan_out[7:0] on clk. An abutted pair therefore keeps about half a period of
+margin for setup and for hold against an offset between the two elements'
+clocks, and the ring's and the chains' behaviour counted in cycles is the same
+as with outputs taken straight from their registers.
 
 Scan chains 0 to 7 are on clk and chain 8 is on ring_clk. In func, scan_en must
 be 0, scan_in is ignored and scan_out has no defined value.
@@ -748,13 +758,13 @@ intervals in which each domain sees each reset are given in the following table.
 ==========  ======================================  ======================================
 Reset       Seen by the core                        Seen by the ring side
 ==========  ======================================  ======================================
-rst_n       from the fall of rst_n to the second    from the second ring_clk edge after the
-            clk edge after rst_n rises              first clk edge in core reset to the
-                                                    second ring_clk edge after the first
+rst_n       from the second clk edge after rst_n    from the second ring_clk edge after the
+            is sampled low to the second clk edge   first clk edge in core reset to the
+            after it is sampled high                second ring_clk edge after the first
                                                     clk edge out of it
-ring_rst_n  from the second clk edge after          from the fall of ring_rst_n to the
-            ring_rst_n falls to the second clk      second ring_clk edge after ring_rst_n
-            edge after the ring leaves reset        rises
+ring_rst_n  from the second clk edge after the      from the second ring_clk edge after
+            ring side enters reset to the second    ring_rst_n is sampled low to the second
+            clk edge after it leaves reset          ring_clk edge after it is sampled high
 ==========  ======================================  ======================================
 
 A core reset shorter than one ring_clk period may therefore pass unseen by the
@@ -803,30 +813,32 @@ no sooner than 10 ns later.
 12.1 Assertion and release
 --------------------------
 
-rst_n resets the core and ring_rst_n the ring. Each is asserted asynchronously
-and released through a two-register synchronizer.
+rst_n resets the core and ring_rst_n the ring. Each passes through a
+two-register synchronizer on its own clock, for assertion as well as release, so
+every register of the domain and every port gate behind it changes at one edge
+of its clock, and no output port changes between edges.
 
-When rst_n falls, ins_ready, rtr_rx_credit and rtr_tx_valid fall at once,
-because they are gated by the synchronized reset, whose assertion is
-asynchronous. No transfer completes at the first edge after rst_n falls, and
-every input of the core is ignored while it is in reset. The Sparrow-TXE Design
-Specification, section 8.8, gives how early in the cycle rst_n must fall for
-this to hold in silicon. The core leaves reset two edges of clk after rst_n
-rises, and it acts on its inputs from the third edge after rst_n rises. The ring
-behaves in the same way on ring_clk with ring_rst_n. ins_idle, which is a
-register, falls at the first edge of clk after rst_n falls.
+Let E0 be the first rising edge of clk at which rst_n is sampled low. At E1, the
+next edge, ins_ready, rtr_rx_credit and rtr_tx_valid fall, because they are
+gated by the synchronized reset, and at E2 the core's registers take the reset.
+Transfers that complete at E0 or E1 are taken in the normal way and are then
+discarded by the reset at E2. No transfer completes at E2 or later while the core
+is in reset, and every input of the core is ignored. A bank write that was
+issued before E2 writes its own row with its own data or is dropped whole, and
+no other row changes. ins_idle, which is a register, falls at E2.
 
-Neither reset has a minimum low time in cycles of its clock. Its synchronizer
-asserts the reset when the pin falls and releases it at the second edge after
-the pin rises, so a pulse that contains no edge of the clock still resets the
-domain at two edges. The pulse must only meet the minimum pulse width of the
-clear pin of the synchronizer's registers, about 40 ps at SS in the kit's
-Liberty for an input slew up to 40 ps. Section 11.5 gives how each domain sees the other's reset.
+The release is the same: if E0' is the first edge at which rst_n is sampled
+high, the synchronized reset ends at E1' and the core acts on its inputs from
+E2'. The ring behaves in the same way on ring_clk with ring_rst_n.
+
+rst_n must stay low for at least 3 clk cycles and ring_rst_n for at least 3
+ring_clk cycles, and both clocks must run while their reset is low. A shorter
+pulse may be missed. Section 11.5 gives how each domain sees the other's reset.
 
 The accesses in the first cycles after a reset are as follows.
 
-* ins_ready rises at one of the third to fifth edges of clk after rst_n rises,
-  and an instruction offered in the first cycle in which it is 1 is accepted.
+* ins_ready rises at one of the edges E2' to E4', and an instruction offered in
+  the first cycle in which it is 1 is accepted.
 
 * A word on rtr_rx after the core leaves reset and before the mapping copy is
   dropped and counted.
@@ -834,8 +846,8 @@ The accesses in the first cycles after a reset are as follows.
 * A credit on rtr_tx_credit before the mapping copy is not allowed (section
   9.4).
 
-* A ring command at the third edge of ring_clk after ring_rst_n rises is
-  carried out.
+* A ring command at the edge E2' of ring_clk after ring_rst_n rises is carried
+  out.
 
 12.2 State after each reset
 ---------------------------

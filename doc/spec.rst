@@ -532,9 +532,9 @@ near tile k and through tile k's one chain, and chain 8 holds the ring registers
 on ring_clk, so no chain mixes clocks. scan_in[k] and scan_out[k] are chain k.
 Scan flops have no asynchronous reset, so every core and ring register has a
 synchronous reset from its synchronized reset, except the accumulators, which
-have none. Only the flops of the two reset synchronizers are reset
-asynchronously, and they have no scan twin and stay out of the chains. The
-clock gates take scan_en as their test enable. scan_en passes through a buffer
+have none. The two reset synchronizers are plain two-register synchronizers,
+and like the other synchronizers their two stages sit next to each other in a
+chain. The clock gates take scan_en as their test enable. scan_en passes through a buffer
 to scan_en_out at the same offset, so the array can chain it along a row.
 
 The RTL ties scan_out to 0. The flow swaps flops for their SDFH twins after the
@@ -544,7 +544,10 @@ through the top's core flops of its group to scan_out[k]. The groups are four
 columns of equal flop count from west to east, each split into a northern half
 (tile 2c) and a southern half (tile 2c+1). A synchronizer's first and second
 stage are kept together, the second taking its scan input from the net on its
-own D pin, so no chain ends on a first stage. Once the clock tree stands, every
+own D pin, so no chain ends on a first stage. The last flop of each chain
+drives scan_out[k] through a buffer and a lock-up latch (DLLx1), which is open
+while the chain's clock is low, so scan_out changes at the falling edge and the
+abutted neighbour samples it half a cycle later (section 8.7). Once the clock tree stands, every
 chain keeps its flops and ends and is ordered again by the tree's leaves, so
 that most shift hops share their clock path down to the last buffer (runs/103).
 Chains 0 to 7 hold 783 to 786 top flops each besides their tile, and chain 8
@@ -746,29 +749,37 @@ boundary is checked on the flat top.
 ----------------------
 
 The ring's limit is 4 ns of outside delay on each pin, and the same holds for
-the scan pins in shift. If each of two abutted elements used all of the 6 ns
-left on its side, the output of one and the input of the next would need 12 ns
-of a 10-ns cycle. The constraints therefore use 5 ns of outside delay on these
-pins, tighter than the limit, so that each element keeps its own side within
-5 ns and an abutted pair fits one cycle, less uncertainty and setup. The ring
-and scan pins are driven from and captured by registers. scan_en is constant in
-each mode (0 in func, 1 in shift), so its path to scan_en_out is not a timed path
-in either mode. The skew of ring_clk between two abutted elements is the
-array's.
+the scan pins in shift. ring_out_data, ring_out_cmd and every scan_out leave
+through lock-up latches that are open while their clock is low, so each output
+changes at the falling edge, 5 ns after the rising edge that loaded it, and the
+east neighbour captures it at its next rising edge. The constraints give these
+outputs 4 ns of outside delay, which leaves about 1 ns from the falling edge to
+the pin, and the matching inputs 6 ns, which leaves about 4 ns from the pin to
+the capturing register. An abutted pair then fits one 10-ns cycle, and both its
+setup and its hold margin are close to half a cycle, whatever the offset
+between the two elements' clocks up to about 4 ns either way. With outputs taken
+straight from registers, as first planned, the pair's hold margin would have been
+only the two sides' hold uncertainty, 16 ps. The project's abutment check times
+an element against a copy of itself and reports the offset that each pin pair
+tolerates (section 11). In func the scan ports carry no function: their inputs
+keep half of the core period and their outputs, launched at the falling edge,
+the rest of the cycle. scan_en is constant in each mode (0 in func, 1 in shift),
+so its path to scan_en_out is not a timed path in either mode.
 
 8.8 Resets and crossings
 ------------------------
 
-rst_n and ring_rst_n are asynchronous inputs and are released through
-two-register synchronizers. The constraints bound every path from rst_n to one
-core period, and every path from ring_rst_n to one ring period, with the reset
-taken at the clock edge and no hold check, because the synchronizers absorb the
-release. The bound covers the assertion path through the core reset synchronizer
-to the gated outputs ins_ready, rtr_rx_credit and rtr_tx_valid, which also carry
-their port budgets. How late in a cycle rst_n may fall and still block the
-transfer at the next edge follows from the routed delay of that path, which has
-not been reported yet. The router's port logic is reset by the same rst_n, so a
-transfer at that edge on the router port is cleared on both sides.
+rst_n and ring_rst_n are asynchronous inputs. Each passes through a plain
+two-register synchronizer for assertion as well as release, so that every
+register of its domain, and the gates of ins_ready, rtr_rx_credit and
+rtr_tx_valid, change at one edge of the clock. With an asynchronously asserted
+reset, as first planned, a fall of rst_n just before an edge could reach some
+registers of a bank's address in time and its write enable not, and write a
+wrong SRAM row, and the gated outputs could change at any time in the cycle. The
+constraints bound every path from rst_n to one core period, and every path from
+ring_rst_n to one ring period, with no hold check, because the synchronizers
+absorb both edges. The reset then costs two more cycles before it takes effect,
+and rst_n must be low for at least three cycles of its clock.
 
 Every signal that crosses between clk and ring_clk passes through txe_sync, and
 the crossings carry only the handshakes and the data that those hold stable.
@@ -872,39 +883,42 @@ that covers each one, are kept in the Sparrow-TXE Design Review.
 ------------
 
 The results measured so far are given in the following table. The top's timing
-rests on the SRAM's typical-only model and is an estimate. The design is not
-signed off.
+rests on the SRAM's typical-only model and is an estimate. Both levels give
+SIGNOFF PASS and the project's own checks pass (runs/011, runs/112).
 
 ============================  ===================================  =======================================
 Target                        txe_tile                             txe_top
 ============================  ===================================  =======================================
-Setup at SS, func             +49.8 ps, sign-off (runs/007)        +14.7 ps, sign-off (runs/110)
-Hold at FF, func              +4.9 ps, sign-off (runs/007)         +3.2 ps, sign-off (runs/110)
-Shift mode                    passed in sign-off (runs/007)        passed in sign-off (runs/110)
-Port budgets                  met in sign-off (runs/007)           met in sign-off, receive registers 23
-                                                                   to 25 ps after the mean (runs/110)
-Cells                         6,738 synthesized, size check        15,417 synthesized, 22,440 placed, size
-                              passed (runs/007)                    check passed (runs/110)
-Insertion delay at SS         149.7 ps mean (runs/006)             326.4 ps, extracted (runs/109)
-Skew                          16.6 ps, sign-off (runs/007)         85.9 ps at SS over registers, SRAMs and
-                                                                   tiles, extracted (runs/109)
+Setup at SS, func             +49.8 ps, sign-off (runs/011)        +25.7 ps, sign-off (runs/112)
+Hold at FF, func              +4.9 ps, sign-off (runs/011)         +3.5 ps, sign-off (runs/112)
+Shift mode                    passed in sign-off (runs/011)        passed in sign-off, +748.6 ps of setup
+                                                                   at SS (runs/112)
+Port budgets                  met in sign-off (runs/011)           met in sign-off, port registers within
+                                                                   26.6 ps of the mean (runs/112)
+Cells                         6,738 synthesized, 8,133 placed      15,469 synthesized, 22,672 placed, size
+                              (runs/011)                           check passed (runs/112)
+Insertion delay at SS         160.4 ps, sign-off (runs/011)        333.3 ps over every register, SRAM and
+                                                                   tile register, flat (runs/112)
+Skew                          16.6 ps, sign-off (runs/011)         81.7 ps at SS over the same sinks, flat
+                                                                   (runs/112)
 Outline                       35.964 x 66.960 um (runs/006)        270.540 x 180.360 um, 1.5:1 (runs/100)
-Utilization                   58.5% (runs/006)                     52.3% (runs/110)
+Utilization                   58.5% (runs/011)                     52.4% (runs/112)
 Channels                                                           2.48 and 8.1 um (runs/100)
 Routing                       M1 to M5, no violation, sign-off     M1 to M7, no violation, sign-off
-                              (runs/007)                           (runs/110)
-DRC and LVS                   passed in sign-off (runs/007)        passed in sign-off (runs/110)
-Static IR drop                0.14% (runs/007)                     1.19% of VDD, 1.14% of VSS, sign-off
-                                                                   (runs/110)
+                              (runs/011)                           (runs/112)
+DRC and LVS                   passed in sign-off (runs/011)        passed in sign-off (runs/112)
+Static IR drop                0.14% (runs/011)                     1.19% of VDD, 1.14% of VSS, sign-off;
+                                                                   1.33% summed with the tile (runs/112)
 Ring and scan pins                                                 identical offsets, floorplan check
-                                                                   (runs/102)
+                                                                   (runs/102); abutted pair tolerates
+                                                                   3.9 ns early to 5.1 ns late (runs/112)
 Throughput                                                         0.980 vectors a cycle, testbench
                                                                    workload run on the RTL
 Issue to accumulator update                                        9 cycles in the RTL, not visible at the
                                                                    ports
-SLVT share                    0.0% (runs/110)                      0.0% (runs/110)
+SLVT share                    0.0% (runs/112)                      0.0% (runs/112)
 Timing models                 within 10 ps of flat timing at SS,   within 10 ps of flat timing at SS, TT
-                              TT and FF (runs/110)                 and FF (runs/110)
+                              TT and FF (runs/112)                 and FF (runs/112)
 ============================  ===================================  =======================================
 
 =================
@@ -913,40 +927,55 @@ Timing models                 within 10 ps of flat timing at SS,   within 10 ps 
 
 The project's own scripts cover the targets that the sign-off command does not
 measure. They are run by flow/own_checks.mk, with make own-checks on the final
-databases of both levels, and are listed in the following table.
+databases of both levels after sign-off has run on them, and are listed in the
+following table.
 
 ===========================  ================================  ==================================================
 Check (make target)          Files                             Passes when
 ===========================  ================================  ==================================================
 Scan shift (scan-chains)     scripts/scan_chains.py,           every chain of both levels, with its length and
-                             tb/scan/                          inversions taken from the netlist, shifts a random
-                                                               pattern out after exactly that many edges
+                             tb/scan/                          inversions taken from the netlist and its lock-up
+                                                               latch passed through, shifts a random pattern out
+                                                               after exactly that many edges, and scan_out
+                                                               changes only while the clock is low
 Four-state run (xprop)       tb/xprop/txe_xprop_tb.sv          no control output is unknown after reset, on the
                                                                RTL and on the synthesized netlists, in the
                                                                simulator's four-state mode
-Flat timing (flat-timing)    scripts/flat_timing.tcl,          the top with the tile netlists linked in and each
-                             scripts/level_parasitics.tcl      level's parasitics meets setup and hold at SS and
-                                                               FF in func and shift, every endpoint is
+Flat timing (flat-timing)    scripts/flat_timing.tcl           the top with the tile netlists linked in, read
+                                                               from sign-off's final netlists and extracted
+                                                               parasitics of both levels, meets setup and hold at
+                                                               SS, TT and FF in func and shift, every endpoint is
                                                                constrained, and insertion delay and skew are
                                                                within 595 ps and 100 ps
+Summed IR drop (ir-total)    scripts/ir_total.py               the tile's and the top's worst static drop add up
+                                                               to at most 2.5% on each rail, and the top's run
+                                                               drew power for every tile and SRAM instance
+Abutment (abutment-timing)   scripts/abutment_timing.tcl       an element feeding a copy of itself on every ring
+                                                               and scan pin pair, at SS and FF, tolerates a clock
+                                                               offset of at least 1 ns between the two elements in
+                                                               each direction
+Model comparison             scripts/compare_models.py,        every boundary arc of each level's SS, TT and FF
+(compare-models)             scripts/compare_models.tcl        Liberty view is within 10 ps of flat extracted
+                                                               timing of the same level
 Utilization (utilization)    scripts/utilization.py            the tile is within 2 points of 58% and the top
                                                                within 2 points of 52%, as defined in section 4.1
 SLVT share (slvt-share)      scripts/slvt_share.py             at most 28% of the cells of each level are SLVT
 Edge pins (edge-pins)        scripts/edge_pins.py              all 20 west and east pairs are on M6, each pair
                                                                with one shape at one offset
 Floorplan and scan targets   scripts/check_tile_floorplan.py,  the placed level keeps its utilization, keep-outs,
-(ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains, tap distance
-                                                               and routing layers
+(ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains and their
+                                                               lock-up latches, tap distance and routing layers
 ===========================  ================================  ==================================================
 
 make test-own-checks runs every check of the table but the floorplan checks
 once on an input with a known fault (a chain cut, an unknown output, a clock too
-fast to meet, a sparse tile of SLVT cells and misplaced abutment pins, among
-them those in tests/cases) and requires it to fail and name the fault. The
-floorplan checks were seen to fail on damaged layouts in runs/002 and runs/102,
-and passed on the placed tile and top. The other checks have not yet been
-recorded on the routed design. The comparison of the tile's timing models with
-flat extracted timing, within 10 ps on every boundary path, has no script yet.
+fast to meet, a missing sign-off folder, a summed drop of 2.6%, a clock that
+falls late, a sparse tile of SLVT cells and misplaced abutment pins, among them
+those in tests/cases) and requires it to fail and name the fault. The top's
+floorplan check runs in CI on a damaged copy of the placed top (check-top-bad)
+and must fail there on every fault, the lock-up latch of a chain among them,
+and the tile's was seen to fail on a damaged layout in runs/002. Flat timing and the summed IR drop read sign-off's files and fail
+when sign-off has not run on the current layout.
 
 =============
 12 Sign-off
@@ -969,7 +998,7 @@ Macros         none                                         fakeram_256x128 with
                                                             FF Liberty views
 Scan           one chain, inserted by the layout flow,      nine chains, inserted by the layout flow,
                with scan_en held at 0                       with scan_en held at 0
-Testbench      the top-level testbench with the tile as     the top-level testbench, eleven runs
+Testbench      the top-level testbench with the tile as     the top-level testbench, twelve runs
                dut.u_tile0, and the tile's unit testbench
 =============  ===========================================  ===========================================
 
@@ -983,7 +1012,9 @@ with its floorplan check, equivalence and early sign-off, runs early sign-off on
 the top's synthesized netlist, and takes the top through placement with its
 floorplan check.
 
-The tile has had one whole sign-off run (runs/007). Every layout, timing, deck
-and logic check passed, and coverage (86.7% of branches) and mutants (20 of 30
-caught) failed on the testbench of that time. The top has not yet been through a
-whole run.
+Both levels have passed whole sign-off runs, the tile in runs/011 and the top
+in runs/112, and the project's checks pass on the same databases. Those runs
+were started level by level on the stage builds of the work tree, and the
+README names the make signoff run from a clean checkout, if any, that repeated
+them.
+

@@ -19,3 +19,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 108_tool_hooks,txe_tile,final,44.5,0.0,4.8,0,0,1327.2,8133,router options and messages moved into the hooks; tile rerun from the clock tree gives the same DEF netlist and views by MD5
 109_top_receive_clock,txe_top,final,7.2,0.0,4.8,27,0,3880.1,22440,constraints read again on extracted wires; six receive leaves 23 to 25 ps after the mean at SS; ECO hold repair only under 5 ps; OpenROAD reads +17.0 setup and +3.8 hold
 110_top_signoff_pass,txe_top,sign-off,14.7,0.0,3.2,27,0,3880.1,22440,SIGNOFF PASS with 29 checks after a first run that failed only record; figures recorded; own checks pass but flat-timing (-7.6 ps inside the tiles on the coupled parasitics); 81.62 mW; drop 1.19%
+011_tile_signoff_rerun,txe_tile,sign-off,49.8,0.0,4.9,0,0,1327.2,8133,SIGNOFF PASS with 26 checks on the extended top bench; routed DEF identical to run 010; ring reset sweep figures recorded again
+111_top_reset_and_lockup,txe_top,final,20.9,0.0,5.1,19,-,3910.6,22672,reset synchronizers assert synchronously; lock-up latches on ring_out and scan_out; abutment check tolerates 3.9 ns early and 5.1 ns late (157 ps late before)
+112_top_signoff_second_review,txe_top,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,SIGNOFF PASS with 29 checks and --record; own checks all pass; flat timing on sign-off's parasitics +29.3 ps at SS; summed drop 1.33%

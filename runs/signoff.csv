@@ -14,8 +14,8 @@ txe_tile,bench_issue_rate_macv_length1,1
 txe_tile,bench_issue_rate_macv_length2,1
 txe_tile,bench_issue_rate_macv_length33,1
 txe_tile,bench_issue_rate_macv_length9,1
-txe_tile,bench_ring_reset_sweep_defaults,7
-txe_tile,bench_ring_reset_sweep_kept,13
+txe_tile,bench_ring_reset_sweep_defaults,8
+txe_tile,bench_ring_reset_sweep_kept,12
 txe_tile,bench_rx_words_per_cycle_load,0.883
 txe_tile,bench_rx_words_per_cycle_queue2,1
 txe_tile,bench_vectors_per_cycle,0.98
@@ -28,7 +28,7 @@ txe_tile,excepted_endpoints,0
 txe_tile,exceptions,1
 txe_tile,hold_slack_ns,0.004942
 txe_tile,period_ns,1.0667
-txe_tile,power_mw,2.52297
+txe_tile,power_mw,2.52146
 txe_tile,setup_slack_ns,0.049815
 txe_tile,synth_cells,6738
 txe_tile,timed_endpoints,9275
@@ -48,23 +48,26 @@ txe_top,bench_issue_rate_macv_length1,1
 txe_top,bench_issue_rate_macv_length2,1
 txe_top,bench_issue_rate_macv_length33,1
 txe_top,bench_issue_rate_macv_length9,1
-txe_top,bench_ring_reset_sweep_defaults,7
-txe_top,bench_ring_reset_sweep_kept,13
+txe_top,bench_reset_map_defaults,6
+txe_top,bench_reset_map_kept,23
+txe_top,bench_reset_map_worst_credit_ns,43.7
+txe_top,bench_ring_reset_sweep_defaults,8
+txe_top,bench_ring_reset_sweep_kept,12
 txe_top,bench_rx_words_per_cycle_load,0.883
 txe_top,bench_rx_words_per_cycle_queue2,1
 txe_top,bench_vectors_per_cycle,0.98
 txe_top,bench_workload_end_ns,7062.8
 txe_top,bench_workload_start_ns,2599.4
-txe_top,cell_area_um2,3880.15
+txe_top,cell_area_um2,3910.56
 txe_top,core_area_um2,48308.8
 txe_top,die_area_um2,48794.6
-txe_top,excepted_endpoints,840
+txe_top,excepted_endpoints,832
 txe_top,exceptions,16
-txe_top,hold_slack_ns,0.003188
+txe_top,hold_slack_ns,0.003537
 txe_top,max_delays_ns,11.0667
 txe_top,period_ns,1.0667
-txe_top,power_mw,81.6197
-txe_top,setup_slack_ns,0.014708
-txe_top,synth_cells,15417
-txe_top,timed_endpoints,31062
-txe_top,wire_length_um,401656
+txe_top,power_mw,81.6558
+txe_top,setup_slack_ns,0.025711
+txe_top,synth_cells,15469
+txe_top,timed_endpoints,31104
+txe_top,wire_length_um,396421
