@@ -1013,8 +1013,7 @@ the top's synthesized netlist, and takes the top through placement with its
 floorplan check.
 
 Both levels have passed whole sign-off runs, the tile in runs/011 and the top
-in runs/112, and the project's checks pass on the same databases. Those runs
-were started level by level on the stage builds of the work tree, and the
-README names the make signoff run from a clean checkout, if any, that repeated
-them.
+in runs/112, and the project's checks pass on the same databases. make signoff
+repeated all of them from a clean checkout (runs/113), so the design is signed
+off.
 

@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011_tile_signoff_rerun,txe_tile,sign-off,49.8,0.0,4.9,0,0,1327.2,8133,SIGNOFF PASS with 26 checks on the extended top bench; routed DEF identical to run 010; ring reset sweep figures recorded again
 111_top_reset_and_lockup,txe_top,final,20.9,0.0,5.1,19,-,3910.6,22672,reset synchronizers assert synchronously; lock-up latches on ring_out and scan_out; abutment check tolerates 3.9 ns early and 5.1 ns late (157 ps late before)
 112_top_signoff_second_review,txe_top,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,SIGNOFF PASS with 29 checks and --record; own checks all pass; flat timing on sign-off's parasitics +29.3 ps at SS; summed drop 1.33%
+113_clean_checkout_signoff,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,make signoff in a fresh clone of b70a7d7: both levels SIGNOFF PASS with record passing; all own checks pass; DEFs identical to runs 011 and 112
