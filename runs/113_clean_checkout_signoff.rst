@@ -1,6 +1,6 @@
-=====================================
+======================================
 113 make signoff from a clean checkout
-=====================================
+======================================
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit b70a7d7, with an
 empty home folder, so that every stage, view and sign-off run was rebuilt from
