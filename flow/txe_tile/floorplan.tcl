@@ -11,13 +11,24 @@ link_design $design
 read_constraints $func_sdc
 
 # ------------------------------------------------------------------------------
-# Cell area and allowance
+# Outline
 # ------------------------------------------------------------------------------
-# The outline is sized for the cells as they will stand after routing. Scan
-# growth is counted exactly from the flops that the scan step will swap. The
-# clock tree takes about one buffer per 20 registers (1% of the area) and
-# repair about 8% of the scan netlist (slew, fanout and hold buffers, and
-# upsizing), so 10% is added on top of the scan netlist.
+# The outline is the array's tile pitch, frozen with the RTL. It was sized
+# from the routed tile of the signed-off build (spec section 4): 58% of the
+# scan netlist's area with a 10% allowance and the taps, at the plan's aspect
+# of 113 by 60 um, tall in y. The netlist no longer changes it.
+set margin      0.54
+set core_width  34.884
+set core_height 65.880
+set tap_spacing 25.0
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+# ------------------------------------------------------------------------------
+# Cell area
+# ------------------------------------------------------------------------------
+# Reported only. Scan growth is counted from the flops that the scan step
+# will swap.
 set db_units   [[ord::get_db_block] getDbUnitsPerMicron]
 set synth_area 0.0
 set scan_area  0.0
@@ -31,37 +42,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set allowance   0.10
-set utilization 0.58
-set cell_area   [expr {($synth_area + $scan_area) * (1.0 + $allowance)}]
-
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-# The tile keeps the plan's aspect of 113 by 60 um, tall in y, so that two
-# rows and two columns of tiles with their channels keep the quads, and so the
-# die, at 1.5:1. Taps are added to the cell area, since they count in the
-# utilization. Every row has an end cap at each end, and taps stand at the
-# tap spacing in every other row; a second pass settles their count.
-set aspect      [expr {113.0 / 60.0}]
-set site_width  0.054
-set row_height  0.27
-set margin      0.54
-set tap_spacing 25.0
-set tap_master  [[ord::get_db] findMaster $tap_cell]
-set tap_area    [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $db_units / $db_units}]
-
-set core_area [expr {$cell_area / $utilization}]
-foreach pass {1 2} {
-    set core_width  [expr {ceil(sqrt($core_area / $aspect) / (2 * $site_width)) * 2 * $site_width}]
-    set core_height [expr {ceil($core_width * $aspect / (2 * $row_height)) * 2 * $row_height}]
-    set rows        [expr {round($core_height / $row_height)}]
-    set taps        [expr {$rows * (2 + $core_width / (2 * $tap_spacing))}]
-    set core_area   [expr {($cell_area + $taps * $tap_area) / $utilization}]
-}
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
@@ -71,10 +51,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set report [open $build/reports/2_floorplan.txt w]
 puts $report [format "%-26s %10.1f um2" "synthesized cell area" $synth_area]
 puts $report [format "%-26s %10.1f um2" "scan flop growth" $scan_area]
-puts $report [format "%-26s %10.1f um2" "cell area with allowance" $cell_area]
 puts $report [format "%-26s %10.2f x %.2f um" "core" $core_width $core_height]
-puts $report [format "%-26s %10.2f x %.2f um" "die" $die_width $die_height]
-puts $report [format "%-26s %10.1f %%" "planned utilization" [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts $report [format "%-26s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $report [format "%-26s %10.2f um2" "die area" [expr {$die_width * $die_height}]]
+puts $report [format "%-26s %10.1f %%" "scan netlist on the core" [expr {100.0 * ($synth_area + $scan_area) / ($core_width * $core_height)}]]
 close $report
 
 # ------------------------------------------------------------------------------

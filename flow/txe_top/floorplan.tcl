@@ -92,16 +92,20 @@ set free_area   [expr {($top_area + $sram_area) / $utilization}]
 # ------------------------------------------------------------------------------
 # Die
 # ------------------------------------------------------------------------------
-# The core outside the tiles is sized for 52%, with a 1.5:1 die. The banks
-# stand one above the other with the spine between them, so the die can be
-# no lower than two SRAMs, their halos and the channel between the tile rows.
-# The die height is a multiple of two rows, so that the width is a whole
-# number of sites.
+# The die is the array's element pitch, frozen with the RTL. It was sized from
+# the measured areas of the signed-off build (spec section 4): 52% outside
+# the tiles, 1.5:1, and a height that is a multiple of two rows, so that the
+# width is a whole number of sites. The netlist no longer changes it, and the
+# figures below it are reported only. The bank stack (two SRAMs, their halos
+# and the channel between the tile rows) must still fit.
+set die_width    270.540
+set die_height   180.360
 set core_area    [expr {$tile_area + $free_area}]
 set area_height  [expr {(-$core_margin + sqrt($core_margin * $core_margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set stack_height [expr {2 * $sram_height + 2 * $halo_y + $tile_channel_h}]
-set die_height   [snap_up [expr {max($area_height, $stack_height) + 2 * $core_margin}] [expr {2 * $row_height}]]
-set die_width    [expr {$aspect * $die_height}]
+if {$stack_height + 2 * $core_margin > $die_height} {
+    error "floorplan: the bank stack of [format %.3f $stack_height] um does not fit a die of $die_height um"
+}
 
 set core_left   $core_margin
 set core_bottom $core_margin
@@ -324,6 +328,7 @@ puts $report [format "%-34s %10.1f um2" "tile footprints" $tile_area]
 puts $report [format "%-34s %10.3f um" "die height for 52%" [expr {$area_height + 2 * $core_margin}]]
 puts $report [format "%-34s %10.3f um" "die height for the bank stack" [expr {$stack_height + 2 * $core_margin}]]
 puts $report [format "%-34s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $report [format "%-34s %10.2f um2" "die area" [expr {$die_width * $die_height}]]
 puts $report [format "%-34s %10.1f um2" "core outside the tiles" $free_core]
 puts $report [format "%-34s %10.1f %%" "planned top utilization" [expr {100.0 * ($top_area + $sram_area) / $free_core}]]
 puts $report [format "%-34s %10.3f um" "memory column width" $memory_width]
