@@ -21,10 +21,12 @@ ci-tile-design:
 # ------------------------------------------------------------------------------
 # The tile goes through placement with its checks and early sign-off
 # (ci-tile). Its routed views then let the top synthesize and place, and the
-# top's synthesized netlist goes through early sign-off.
+# top's placed DEF, with its taps and stitched chains, goes through early
+# sign-off. The synthesized netlist checks nothing that the placed DEF does
+# not, so it gets no run of its own.
 .PHONY: ci-top-early
-ci-top-early: $(TOP_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/txe_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_BUILD)/top_early
+ci-top-early: $(TOP_BUILD)/5_place.odb
+	$(SIGNOFF) run signoff/txe_top.toml --early $(TOP_BUILD)/5_place.def --out $(CI_BUILD)/top_early
 
 # ------------------------------------------------------------------------------
 # All steps
@@ -32,7 +34,7 @@ ci-top-early: $(TOP_BUILD)/1_synth.v
 # Two lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
 CI_FUNCTION_STEPS := ci-tile-design ci-function
-CI_LAYOUT_STEPS   := ci-tile views-tile ci-top-early ci-top
+CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
 
 define ci_lane
 	for step in $(1); do \
