@@ -60,12 +60,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ops",
+      "+test=ops,ring_data",
       "+test=arith",
-      "+test=banks",
-      "+test=queues",
+      "+test=banks,saturation",
+      "+test=queues,shared_channel,full_pop",
       "+test=backtoback",
-      "+test=reset_core",
+      "+test=reset_core,reset_rows",
       "+test=reset_ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
