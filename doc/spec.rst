@@ -28,15 +28,18 @@ through the macro from west to east.
 ----------
 
 The design has two levels, which are listed in the following table with their
-planned and measured cell counts.
+planned and measured cell counts. The planned count of the tile is the
+corrected plan of the RTL freeze, twice its measured cells, and the first
+estimate is kept beside it for the record.
 
-==========  ========  ======  ==================  ==========================  ==============================
-Level       Module    Copies  Planned cells       Measured cells              Routing layers
-==========  ========  ======  ==================  ==========================  ==============================
-txe_tile    txe_tile  8       26,500              8,133 routed (runs/006)     M1 to M5
-txe_top     txe_top   1       18,000 and 8 SRAMs  20,904 placed and 8 SRAMs   M1 to M7, M8 and M9 for power
-                                                  (runs/101)
-==========  ========  ======  ==================  ==========================  ==============================
+==========  ========  ======  ==========================  ==========================  ==============================
+Level       Module    Copies  Planned cells               Measured cells              Routing layers
+==========  ========  ======  ==========================  ==========================  ==============================
+txe_tile    txe_tile  8       16,300 (first estimate      8,133 routed (runs/011)     M1 to M5
+                              26,500)
+txe_top     txe_top   1       18,000 and 8 SRAMs          22,672 placed and 8 SRAMs   M1 to M7, M8 and M9 for power
+                                                          (runs/112)
+==========  ========  ======  ==========================  ==========================  ==============================
 
 The tiles are the instances u_tile0 to u_tile7 of txe_top. A tile holds LANES
 BF16 lanes, where LANES is a parameter of txe_tile alone and is 4. A vector is
@@ -45,15 +48,20 @@ takes bits [64k+63:64k] of every row. LANES = 4 is the largest value that the
 32-element vector allows, because four lanes already use all 64 bits of a
 tile's slice.
 
-The tile is about 8,100 cells, not the planned 26,500. Its synthesis gives
-6,738 cells, 1,801 of them registers (runs/007), and the routed tile holds
-8,133 cells of 1,327.2 um2 (runs/006). The planned count was an estimate, and
-of the 3 or 4 lanes that the requirements accept the tile already has the
-larger number. Nothing was padded to reach the planned size. The tile outline, the die, the channels
-and the clock tree are therefore derived from the measured areas (section 4).
-The top's own logic is 15,706 cells after synthesis (runs/100), close to the
-planned 18,000, so the macro places about 86,000 cells and eight SRAMs rather
-than the 230,000 cells first estimated.
+The tile is about 8,100 cells, not the first estimate of 26,500. Its synthesis
+gives 6,738 cells, 1,801 of them registers (runs/007), and the routed tile
+holds 8,133 cells of 1,327.2 um2 (runs/011). Of the 3 or 4 lanes that the
+requirements accept the tile already has the larger number, so the first
+estimate was high, and the plan was corrected to 16,300 cells at the RTL
+freeze. Nothing was padded to reach a size. The top's own logic is 15,469
+cells after synthesis (runs/112), close to the planned 18,000, so the macro
+places about 88,000 cells and eight SRAMs rather than the 230,000 cells first
+estimated.
+
+The RTL is frozen at commit 2cf72cd. A later change of the RTL needs a reason
+from a report, a review or a failing test, which its commit message and the run
+record that shows its effect name. The outline was fixed at the same freeze
+(section 4.1).
 
 1.2 Clocks and modes
 --------------------
@@ -265,7 +273,17 @@ measured ones.
 4.1 Die size
 ------------
 
-The tile outline is sized from the synthesized area so that the routed tile
+The outline of each level is the array's pitch, so it is fixed at the RTL
+freeze and the floorplan scripts give it as a figure. The tile's core is
+34.884 x 65.880 um in a die of 35.964 x 66.960 um (2,408.15 um2), and the top's
+die is 270.540 x 180.360 um (48,794.6 um2). Each stands in its level's locked
+limits as a goal on die_area_um2 (2,380 to 2,420 um2 for the tile, 48,500 to
+48,800 um2 for the top), which sign-off measures on the routed DEF. The
+derivations below, from the measured areas of the signed-off build, gave these
+figures, and the floorplan scripts still report the measured areas beside
+them.
+
+The tile outline was sized from the synthesized area so that the routed tile
 stands at 58%, as derived in the following table.
 
 =========================================  ==================  ===========
@@ -286,7 +304,7 @@ tiles keep the quads, and with them the die, at 1.5:1. The allowance came out
 at 11.5%, half a point over the target, and the outline was kept because the
 top is derived from it.
 
-The top's die is sized so that its utilization is 52%, as derived in the
+The top's die was sized so that its utilization is 52%, as derived in the
 following table.
 
 =========================================  ====================  ===========
@@ -854,11 +872,13 @@ Uncertainty                      32 ps setup, 8 ps hold                      sig
 Router port budget               693 ps in and out                           sign-off
 Instruction port budget          480 ps in and out                           sign-off
 Ring and scan port budget        4 ns in and out (5 ns in the constraints)   sign-off
-Cells                            53,000 tile, 36,000 top (twice planned),    sign-off
+Cells                            16,300 tile, 36,000 top (twice planned),    sign-off
                                  size check at 1.5 times
 Insertion delay                  at most 595 ps from the clk pin             own script
 Skew                             at most 100 ps, registers and SRAMs         own script
 Outline                          rectangle, 1.5:1, long side east-west       own script
+Die area (fixed at RTL freeze)   2,380 to 2,420 um2 tile, 48,500 to          sign-off goal
+                                 48,800 um2 top
 Utilization                      58% tile, 52% top                           own script
 Channels between tiles           at most 12 um                               own script
 Routing layers                   tile M1 to M5, top M1 to M7, M8 and M9      sign-off
@@ -1009,8 +1029,8 @@ signoff/pending is counted as open. The design is signed off when one such run
 gives SIGNOFF PASS at both levels and the project's checks pass. CI runs the
 testbench, coverage and mutants of the top, takes the tile through placement
 with its floorplan check, equivalence and early sign-off, runs early sign-off on
-the top's synthesized netlist, and takes the top through placement with its
-floorplan check.
+the top's placed DEF, and takes the top through placement with its floorplan
+check.
 
 Both levels have passed whole sign-off runs, the tile in runs/011 and the top
 in runs/112, and the project's checks pass on the same databases. make signoff

@@ -284,6 +284,32 @@ edge-pins:
 	$(PYTHON) scripts/edge_pins.py --def $(TOP_BUILD)/$(OWN_STAGE).def | tee $(OWN_DIR)/edge_pins.txt
 
 # ------------------------------------------------------------------------------
+# Further DRC draws
+# ------------------------------------------------------------------------------
+# Sign-off runs the deck on a fifth of the top's windows. Each further seed
+# draws others, in a run of its own, and the windows of all draws of a level,
+# the whole run's among them, are counted by content.
+DRC_SEEDS      ?= 2 3
+DRC_DRAWS      := build/drc_draws
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: drc-draws
+drc-draws:
+	mkdir -p $(DRC_DRAWS)
+	status=0; \
+	for level in $(TILE) $(TOP); do \
+	    folders=$(OWN_SIGNOFF)/$$level/drc; \
+	    for seed in $(DRC_SEEDS); do \
+	        out=$(DRC_DRAWS)/$${level}_seed$$seed; \
+	        $(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed -j $(THREADS) --out $$out > $$out.log 2>&1 || status=1; \
+	        grep -E '^(PASS|FAIL) |windows|^figures' $$out.log | sed "s|^|$$level seed $$seed: |"; \
+	        folders="$$folders $$out/drc"; \
+	    done; \
+	    $(PYTHON_KLAYOUT) scripts/drc_windows.py $$folders || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # All own checks
 # ------------------------------------------------------------------------------
 # Each check runs whatever the others gave. A failing check whose name stands

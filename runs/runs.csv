@@ -23,3 +23,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 111_top_reset_and_lockup,txe_top,final,20.9,0.0,5.1,19,-,3910.6,22672,reset synchronizers assert synchronously; lock-up latches on ring_out and scan_out; abutment check tolerates 3.9 ns early and 5.1 ns late (157 ps late before)
 112_top_signoff_second_review,txe_top,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,SIGNOFF PASS with 29 checks and --record; own checks all pass; flat timing on sign-off's parasitics +29.3 ps at SS; summed drop 1.33%
 113_clean_checkout_signoff,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,make signoff in a fresh clone of b70a7d7: both levels SIGNOFF PASS with record passing; all own checks pass; DEFs identical to runs 011 and 112
+114_outline_frozen,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,outline fixed in both floorplans; make signoff in a fresh clone of 2e5b6b2: both levels SIGNOFF PASS with the die_area_um2 goals; DEFs identical to those of the derived outline; all own checks pass
+115_drc_draws,both,drc,-,-,-,-,0,-,-,drc with seeds 2 and 3 at both levels on run 114's GDS: 0 violations; tile whole in every draw; top 183 of 532 windows over three draws
