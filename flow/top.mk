@@ -171,17 +171,32 @@ gds-top:   $(TOP_BUILD)/9_final.gds
 views-top: $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
 	cat $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt)
 
-# Everything that chip integration takes, in one folder.
+# Constraints of each mode with the sign-off helpers resolved, so that the
+# hand-off reads without them.
+TOP_MODE_NAMES   := func shift
+TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_MODE_NAMES),$(TOP_BUILD)/views/$(TOP)_$(mode).sdc)
+
+$(TOP_STAMP)/9_final_%_sdc.sha: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/handoff_sdc.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/views/$(TOP)_%.sdc: $(TOP_STAMP)/9_final_%_sdc.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/handoff_sdc.tcl,9_final_sdc_$*,MODE=$*)
+.SECONDARY: $(foreach mode,$(TOP_MODE_NAMES),$(TOP_STAMP)/9_final_$(mode)_sdc.sha)
+
+# Everything that chip integration takes, in one folder. The netlist holds the
+# top and the tile, with the tile's parasitics beside the top's for flat
+# timing, and the SRAM's model is the project's own.
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
+handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef $(TOP_HANDOFF_SDCS) $(TILE_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(TOP_BUILD)/9_final.v $(HANDOFF)/$(TOP).v
+	cat $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v > $(HANDOFF)/$(TOP).v
+	cp rtl/macros/fakeram_256x128.v $(HANDOFF)/
 	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(HANDOFF)/
 	cp $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_$(corner).spef) $(HANDOFF)/
-	cp $(TOP_MODES) $(HANDOFF)/
+	cp $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_$(corner).spef) $(HANDOFF)/
+	cp $(TOP_HANDOFF_SDCS) $(HANDOFF)/
 	cat $(TOP_BUILD)/reports/9_final_clock.txt $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt) \
 	    > $(HANDOFF)/$(TOP)_insertion_delay.txt
 	ls -l $(HANDOFF)
