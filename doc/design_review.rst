@@ -108,10 +108,12 @@ No.  Severity   Failing case                          Fix                       
                 reset adds onto unknown values and    (Design 2.3).                       ``reset_core`` with a MAC right   ``reset_core``)
                 gate-level runs from random starts                                        after reset
                 fail.
-12   minor      With 4 ns of outside delay on each    The constraints use 5 ns on the     signoff sdc check in both modes,  passed (sdc check in both modes,
-                side, two abutted elements may each   ring and scan pins, tighter than    and the project's pin-offset      runs/003, and identical offsets in
-                take 6 ns of a 10-ns ring or scan     the limit, so an abutted pair fits  script                            the floorplan check, runs/102)
-                cycle, 12 ns in all.                  one cycle (Design 8.7).
+12   minor      With 4 ns of outside delay on each    The constraints used 5 ns on the    signoff sdc check in both modes,  passed (sdc check in both modes,
+                side, two abutted elements may each   ring and scan pins, so an abutted   and the project's pin-offset      runs/003, and identical offsets in
+                take 6 ns of a 10-ns ring or scan     pair fit one cycle. Lock-up         script                            the floorplan check, runs/102)
+                cycle, 12 ns in all.                  latches replaced this, with 4 ns
+                                                      out and 6 ns in (section 3, case
+                                                      6, Design 8.7).
 13   minor      A MACV whose rows step from 0x0FF to  Two reads of one bank take two      ``banks``, MACV with both         passed (bench run ``banks``)
                 0x100 puts both reads on bank 1, and  issue cycles, row A first, and the  operands in one bank
                 no rule covered two reads of one      second counts as a bank stall

@@ -517,8 +517,9 @@ Top registers                         290 to 329 ps
 
 Both figures are well within their limits. The routes of the clock nets move
 the branches by up to 40 ps against each other, so the flow evens the tree out
-on the global routes before repair (runs/104). The routed tree has not yet been
-measured by the flat timing script (section 11).
+on the global routes before repair (runs/104). On the routed and extracted
+levels the flat timing script (section 11) measures an insertion delay of
+333.3 ps and a skew of 81.7 ps at SS over 20,699 sinks (runs/114).
 
 5.2 SRAM clock lead
 -------------------
@@ -590,12 +591,12 @@ tile   M5      0.120, 0.072, 5.4           whole tile, VDD straps from x = 2.022
                                            5.4k and VSS from x = 1.830 + 5.4k
                                            (k = 0 to 6), the tile's supply pins
 top    M1, M2  0.018 rails on every row    rows, to M5 through the via stacks
-top    M5      0.120, 0.072, 5.4           the top's rows, cut at the tiles
+top    M5      0.120, 0.072, 2.7           the top's rows, cut at the tiles
 top    M5      0.120, 0.072, 2.7           over each SRAM, 1 um inside its long
                                            edges, to the SRAM's M4 stripes
 top    M6      0.288, 0.096, 10.8          whole core, one pair on the centre line
                                            of the channel, to tile M5 and top M5
-top    M7      0.544, 0.160, 21.6          whole core, V6 cut pitch 0.078
+top    M7      0.544, 0.160, 10.8          whole core, V6 cut pitch 0.078
 top    M8      1.600, 1.000, 21.6          whole core, V7 cut pitch 0.078
 top    M9      1.600, 1.000, 21.6          whole core, V8 cut pitch 0.114, the
                                            macro's supply pins
@@ -612,8 +613,10 @@ pins and to the top's own cells and SRAMs. The top takes the larger share
 because it carries the current of the whole macro, including the SRAMs, through
 the via stacks from M9, while a tile's current crosses at most half an M6 strap
 pitch on M5. Each SRAM counts 4 mW at full rate. The tile measured 0.14%
-(0.95 mV) at 2.52 mW of workload power (runs/007). The top's drop has not been
-analysed yet.
+(0.95 mV) at 2.52 mW of workload power (runs/007). The top measured 1.19% of
+VDD and 1.14% of VSS at 81.7 mW, and the two levels add up to 1.33% and 1.27%
+(runs/114). The M5 and M7 pitches were halved from the first grid's 5.4 and
+21.6 um, at which the top's drop at SS was 1.73%.
 
 LVT is the main threshold. SLVT is at most 28% of the cells at each level.
 Synthesis and the layout flow map only to the kit's LVT cells, because the SLVT
