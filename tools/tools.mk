@@ -123,3 +123,13 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	    echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Bench run that may fail
+# ------------------------------------------------------------------------------
+# $(call simulate_bench,FILE_LIST,TOP,PLUSARGS,LOG)
+# Runs one bench run and never fails itself, so that a run expected to catch
+# a planted fault can be judged by the verdict line in LOG.
+define simulate_bench
+$(SIM) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || true
+endef
