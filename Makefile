@@ -35,6 +35,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/ci.mk
 include flow/own_checks.mk
+include flow/mutants.mk
 
 # ------------------------------------------------------------------------------
 # Help
