@@ -875,8 +875,9 @@ Uncertainty                      32 ps setup, 8 ps hold                      sig
 Router port budget               693 ps in and out                           sign-off
 Instruction port budget          480 ps in and out                           sign-off
 Ring and scan port budget        4 ns in and out (5 ns in the constraints)   sign-off
-Cells                            16,300 tile, 36,000 top (twice planned),    sign-off
-                                 size check at 1.5 times
+Cells                            16,300 tile (the corrected plan, twice its  sign-off
+                                 measured cells), 36,000 top (twice its
+                                 planned 18,000), size check at 1.5 times
 Insertion delay                  at most 595 ps from the clk pin             own script
 Skew                             at most 100 ps, registers and SRAMs         own script
 Outline                          rectangle, 1.5:1, long side east-west       own script

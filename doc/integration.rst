@@ -1,0 +1,563 @@
+..
+   ============================================================================
+   integration.rst  Sparrow-TXE macro integration datasheet
+   ============================================================================
+
+#################################
+Sparrow-TXE Integration Datasheet
+#################################
+
+========
+1 Design
+========
+
+Sparrow-TXE is the tensor execution engine of one processing element, hardened
+as one ASAP7 macro (txe_top) with its core clock at 937.5 MHz. The array
+places one macro in every element, in rows that abut east to west. The router
+macro stands against the north edge of each element, and the element's scalar
+core drives the instruction port on the south edge. The macro contains eight
+hardened lane tiles (txe_tile), eight fakeram_256x128 SRAMs and the top-level
+logic. Both levels are signed off at release 1.0, by make signoff from a clean
+checkout of the release commit with the release bars of the sign-off command
+(runs/116).
+
+Every figure below names the run that measured it, under ``runs/``. The
+function of each port is specified in the Sparrow-TXE Interface Specification,
+and the floorplan, clock tree and budgets are derived in the Sparrow-TXE Design
+Specification.
+
+The views are characterized at the corners in the following table, which are
+those of the kit's cell libraries and of the views' Liberty headers (runs/116).
+
+======  =======  ===========  ===================================
+Corner  Supply   Temperature  Used for
+======  =======  ===========  ===================================
+SS      0.63 V   100 C        timing, worst setup
+TT      0.70 V   25 C         timing, power and static IR drop
+FF      0.77 V   0 C          timing, worst hold
+======  =======  ===========  ===================================
+
+==================
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The macro is a rectangle of 270.540 x 180.360 um (48,794.6 um2), 1.5:1 with
+the long side east to west, and its origin is the lower left corner. It is
+placed in R0 only, because the router port must face north and the ring must
+enter on the west edge. The macros of a row abut at a pitch of 270.540 um, and
+the ring and scan pins of neighbours then meet at the common edge without
+routing (section 2.3). The array routes the clocks, the resets, the router port
+and the instruction port to their pins.
+
+The LEF abstract obstructs M1 to M9 over the whole outline, so no wire of the
+array may cross the macro, and the supply pins on M9 are reached from above
+(section 3.1). The outline and every pin below were read from the LEF abstract
+(``build/txe_top/views/txe_top.lef``). Its 201 pins were compared with the
+final DEF (``build/txe_top/9_final.def``) of the same build and agree shape for
+shape (runs/116).
+
+2.2 Pin map
+-----------
+
+Every signal pin is a rectangle that touches the die edge and reaches 0.240 um
+into the die. The M5 pins are 0.024 um wide and the M6 pins 0.032 um, the
+minimum width of each layer. The pin groups are given in the following table.
+An offset is the x of a pin's centre on the north and south edges, and its y on
+the west and east edges, from the die origin. The pins of a group follow one
+another at the pitch in the order listed, bit 0 of each bus first (runs/116).
+
+=====  ==========================================  ===  =====  =========  =========  ======
+Edge   Pins, in order of offset                    Dir  Layer  First      Last       Pitch
+                                                               (um)       (um)       (um)
+=====  ==========================================  ===  =====  =========  =========  ======
+north  rtr_tx_valid, rtr_tx_data[36:0]             out  M5     71.148     92.460     0.576
+north  rtr_tx_credit, rtr_tx_credit_channel[4:0]   in   M5     93.036     95.916     0.576
+north  rst_n, clk, ring_clk, ring_rst_n            in   M5     134.700    136.428    0.576
+north  rtr_rx_valid, rtr_rx_data[36:0]             in   M5     174.636    195.948    0.576
+north  rtr_rx_credit, rtr_rx_credit_channel[4:0]   out  M5     196.524    199.404    0.576
+south  ins_valid, ins_data[63:0]                   in   M5     168.012    204.876    0.576
+south  ins_ready, ins_idle                         out  M5     205.452    206.028    0.576
+west   ring_in_data[7:0], ring_in_cmd[1:0]         in   M6     86.352     89.232     0.320
+west   scan_in[8:0], scan_en                       in   M6     91.152     94.032     0.320
+east   ring_out_data[7:0], ring_out_cmd[1:0]       out  M6     86.352     89.232     0.320
+east   scan_out[8:0], scan_en_out                  out  M6     91.152     94.032     0.320
+=====  ==========================================  ===  =====  =========  =========  ======
+
+The core clock pin is at x = 135.276 um. The transmit half of the router port
+lies over the west edge strip of the memory column and the receive half over
+the east edge strip, and the instruction port lies under the east edge strip.
+The clocks and resets are not abutment pins. The array brings them from the
+router row.
+
+2.3 Abutment pins
+-----------------
+
+Each input on the west edge and its output on the east edge lie at one offset,
+on M6, with shapes of one size, so the output of an element touches the input
+of its east neighbour. The project's edge-pin check found all 20 pairs so
+(runs/116). The pairs are given in the following table (runs/116).
+
+===================  ===================  ================  =========================
+West pin (in)        East pin (out)       y offset (um)     Clock
+===================  ===================  ================  =========================
+ring_in_data[i]      ring_out_data[i]     86.352 + 0.320 i  ring_clk
+ring_in_cmd[j]       ring_out_cmd[j]      88.912 + 0.320 j  ring_clk
+scan_in[k]           scan_out[k]          91.152 + 0.320 k  clk for k = 0 to 7,
+                                                            ring_clk for k = 8
+scan_en              scan_en_out          94.032            none
+===================  ===================  ================  =========================
+
+The ten ring pins lie below the M6 supply pair in the channel between the tile
+rows, and the ten scan pins above it. scan_en passes to scan_en_out through a
+buffer, so a row carries scan_en along itself. The array drives the west pins
+of the first element of a row and takes the east pins of the last.
+
+2.4 Scan chains
+---------------
+
+Chain k of a row passes through chain k of every element in turn. The chains of
+one element are given in the following table, as the project's scan shift
+simulation found them in the final netlist (runs/116). Each chain ends in a
+lock-up latch, and an inverting chain gives the complement of the bit shifted
+in.
+
+=======  ==============  ========  ==========
+Chain    Clock           Flops     Inverting
+=======  ==============  ========  ==========
+0        clk             2,588     yes
+1        clk             2,585     yes
+2        clk             2,586     yes
+3        clk             2,585     yes
+4        clk             2,584     no
+5        clk             2,585     yes
+6        clk             2,585     yes
+7        clk             2,585     yes
+8        ring_clk        325       yes
+=======  ==============  ========  ==========
+
+Chain k (0 to 7) holds the 1,801 flops of tile k and the top-level flops near
+it. The lengths and inversions depend on the netlist, so they must be taken
+again from each new build.
+
+==========
+3 Supplies
+==========
+
+3.1 Supply pins
+---------------
+
+The macro has one supply, VDD and VSS, and its supply pins are its M9 straps,
+which run north to south over the core. The M8 straps below them run east to
+west and are not pins. Both layers are given in the following table, with the
+offsets of the strap centres from the die origin, read from the LEF abstract
+and the final DEF (runs/116).
+
+=====  ====  ===========  =====  =====  =============================  ==================  ===
+Layer  Net   Direction    Width  Pitch  Centres (um)                   Extent (um)         Pin
+                          (um)   (um)
+=====  ====  ===========  =====  =====  =============================  ==================  ===
+M9     VSS   north-south  1.600  21.6   x = 6.54 + 21.6 k, k = 0..12   y 0.531 to 179.829  yes
+M9     VDD   north-south  1.600  21.6   x = 9.14 + 21.6 k, k = 0..12   y 0.531 to 179.829  yes
+M8     VSS   east-west    1.600  21.6   y = 4.54 + 21.6 k, k = 0..8    x 2.268 to 266.540  no
+M8     VDD   east-west    1.600  21.6   y = 7.14 + 21.6 k, k = 0..7    x 2.972 to 269.140  no
+=====  ====  ===========  =====  =====  =============================  ==================  ===
+
+The two straps of a pair are 1.0 um apart. No strap reaches the die edge, so
+the grids of abutted macros do not join, and every macro is fed from above,
+through V9 onto its 13 VDD and 13 VSS straps. The element pitch of 270.540 um
+is 12.525 strap pitches, so the straps of neighbouring macros do not fall on
+one common 21.6-um grid. The array must place its feed points at the offsets
+above within each element.
+
+3.2 Static IR drop
+------------------
+
+The static drop is limited to 2.5% of the supply per rail, from the M9 pins to
+every cell. The Sparrow-TXE Design Specification, section 7, shares it as 1.0%
+in the tile, from the tile's M5 pins, and 1.5% at the top. Sign-off holds each
+level to its share, and a project check holds their sum to 2.5%. Sign-off
+modelled the supply as ideal over every pin shape of a net, the 13 M9 straps of
+VDD and the 13 of VSS, at the power of the sustained workload (section 3.3).
+The measured drops are given in the following table, at TT (0.70 V).
+
+===========================  ===============  ===============  ========
+Figure                       VDD              VSS              Run
+===========================  ===============  ===============  ========
+Tile, from its M5 pins       0.14%, 0.95 mV   0.13%, 0.90 mV   runs/116
+Top, from the M9 pins        1.19%, 8.34 mV   1.14%, 7.96 mV   runs/116
+Both levels, summed          1.33%, 9.29 mV   1.27%, 8.86 mV   runs/116
+Limit per rail               2.5%, 17.5 mV    2.5%, 17.5 mV
+Left within the limit        1.17%, 8.21 mV   1.23%, 8.64 mV   derived
+===========================  ===============  ===============  ========
+
+These figures hold for an ideal supply along the whole length of every M9
+strap. Any drop in the array's grid up to the straps adds to them, and so does
+a feed that reaches a strap at only a few points. If the array is held to the
+same 2.5% per rail from its own supply, its drop to the M9 straps of every
+element must stay within 1.17% on VDD and 1.23% on VSS at the power of section
+3.3.
+
+3.3 Power
+---------
+
+The macro draws 81.7 mW at TT on the testbench's sustained workload, in the
+functional mode with clk at 937.5 MHz and ring_clk at 100 MHz (runs/116). Each
+tile is drawn at the power of its own sign-off run. Each SRAM is drawn at the
+power that its Liberty view gives at the workload's activity, and the sign-off
+configuration adds 4 mW to it, the SRAM's power at full rate (Design
+Specification, section 7). The parts are given in the following table
+(runs/116).
+
+==================================================  ==========
+Part                                                Power (mW)
+==================================================  ==========
+Top-level cells (clock 2.00, registers 3.74,        8.06
+logic 2.32)
+Eight tiles, 2.52 each                              20.17
+Eight SRAMs, 2.67 to 2.69 each from Liberty         21.43
+Eight SRAMs, 4.0 each added                         32.00
+Total                                               81.66
+==================================================  ==========
+
+The SRAM power therefore holds both its Liberty figure and the 4 mW at full
+rate, and is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+=========
+4 Clocks
+=========
+
+4.1 Core clock
+--------------
+
+clk enters at the centre of the north edge. One tree runs from it down the
+memory column to the SRAMs, the top-level registers and the eight tile clock
+pins, and each tile has a tree of its own below its pin. The insertion delay is
+the mean of the early and late arrival of the rising edge at a register or SRAM
+clock pin, less its arrival at the clk pin. The project's flat timing check
+measures it at every one of the 20,699 register and SRAM clock pins, the
+registers inside the tiles included, on sign-off's netlists and extracted
+parasitics of both levels, with the BUFx4 driver of the constraints on the
+pin. Its results are given in the following table, in ps (runs/116).
+
+======  ==========  ========  =====  ==============  ===============  ==============
+Corner  Insertion   Earliest  Skew   Top registers,  Tile registers,  SRAM clock
+        (max)       pin              mean            mean             pins
+======  ==========  ========  =====  ==============  ===============  ==============
+SS      333.3       251.6     81.7   306.7           295.4            251.6 to 266.1
+TT      244.7       185.9     58.8   224.8           219.2            185.9 to 193.9
+FF      194.2       147.7     46.5   178.4           176.0            147.7 to 155.1
+Limit   595                   100
+======  ==========  ========  =====  ==============  ===============  ==============
+
+The SRAM clock pins are clocked ahead of the registers on purpose, to cover
+the SRAM's input hold (Design Specification, section 5.2). The insertion-delay
+report handed off (section 7) gives the same measurement for an ideal edge at
+the pin, without the driver, as the Liberty models are written. Its figures
+are given in the following table, in ps (runs/116).
+
+======  ==========  ==============  ==============  =====
+Corner  Insertion   Top registers,  SRAM clock      Skew
+        (max)       mean            pins
+======  ==========  ==============  ==============  =====
+SS      311.1       285.4           229.2 to 245.2  82.0
+TT      231.1       211.7           172.0 to 180.2  59.2
+FF      185.2       169.8           138.6 to 146.0  46.7
+======  ==========  ==============  ==============  =====
+
+4.2 Router clock
+----------------
+
+The port budgets count from the mean clock arrival at the top-level registers,
+not from the clk pin (section 6.1). Sign-off measures that mean and the spread
+of the port registers about it, with the constraints' driver, as given in the
+following table in ps (runs/116).
+
+======  =================  ==================  ==================  ==================
+Corner  clk, mean arrival  clk, port register  ring_clk, mean      ring_clk, port
+        at registers       spread (665 regs)   arrival             register spread
+======  =================  ==================  ==================  ==================
+SS      306.8              26.6                152.3               4.5
+TT      224.8              19.9                111.1               5.6
+FF      178.4              15.8                88.2                6.6
+======  =================  ==================  ==================  ==================
+
+Sign-off allows a spread of 53.3 ps on clk. The router must time its side of
+the port against the edge as it reaches the element's registers, which is the
+mean arrival above after the edge at the element's clk pin. Where the array
+clocks the router's registers with the same delay, the router keeps its whole
+693 ps in each direction. An edge that reaches the router earlier than the
+element's registers adds the difference to the router's paths into the element
+and takes it from the paths out of the element, and a later edge does the
+reverse.
+
+The Liberty models hold the macro's clock tree inside their arcs, measured from
+the clk pin. An array that times the router against the models with propagated
+clocks therefore accounts for the element's latency, and puts no latency of its
+own on the macro.
+
+4.3 Ring clock and abutment
+---------------------------
+
+ring_clk runs at 100 MHz, asynchronous to clk, and has a small tree of its own
+to the ring registers and the ring pins. The clock-domain crossings rely on clk
+being much faster than ring_clk, as it is in the functional mode (Interface
+Specification, section 11.5).
+
+ring_out_data, ring_out_cmd and scan_out[8] on ring_clk, and scan_out[7:0] on
+clk, leave through lock-up latches that are open while their clock is low. Each
+output changes at the falling edge, 5 ns after the rising edge that loaded it,
+and the east neighbour samples it at its next rising edge. In each mode in
+which a pair carries data, the constraints give the output 4 ns of outside
+delay and the matching input 6 ns, so an abutted pair fits one 10-ns cycle with
+about half a cycle of margin each way.
+
+The project's abutment check times an element against a copy of itself on
+every ring and scan pair, at SS and FF, in the functional and shift modes, and
+finds the largest offset between the two elements' clocks that each pair
+tolerates. Early means that the east element's clock arrives before the west
+element's, and late the reverse. The tolerated offsets are given in the
+following table, in ps (runs/116). The ring pairs gave the same figures in both
+modes, and the scan pairs are timed in shift, where they carry data.
+
+=================================  ========  ========  ========  ========  ========
+Pairs                              Clock     Early,    Early,    Late,     Late,
+                                             SS        FF        SS        FF
+=================================  ========  ========  ========  ========  ========
+ring_out_data to ring_in_data      ring_clk  4,519     4,723     5,199     5,106
+ring_out_cmd to ring_in_cmd        ring_clk  3,882     4,370     5,318     5,166
+scan_out[7:0] to scan_in[7:0]      clk       4,406     4,668     5,163     5,069
+scan_out[8] to scan_in[8]          ring_clk  4,680     4,807     5,160     5,087
+=================================  ========  ========  ========  ========  ========
+
+The pair as a whole tolerates an east clock from 3.9 ns early to 5.1 ns late
+(runs/116). The array must keep the offset between the ring_clk of
+neighbouring elements within this window, and in scan shift that of clk as
+well. In the functional mode the scan ports carry no function.
+
+=====================
+5 Resets and start-up
+=====================
+
+rst_n resets the core and ring_rst_n the ring. Each passes through a
+two-register synchronizer on its own clock, for assertion as well as release,
+so a domain and its port gates change at one edge of their clock. The
+behaviour is specified in the Sparrow-TXE Interface Specification, section 12.
+E0 is the first edge of a domain's clock at which its reset is sampled low, and
+E1 and E2 are the edges after it. E0' to E2' are the same edges at the release.
+Each reset is summarized in the following table.
+
+=====================  ===========================================  ===========================================
+Item                   rst_n (core)                                 ring_rst_n (ring)
+=====================  ===========================================  ===========================================
+Minimum low time       3 clk cycles, with clk running               3 ring_clk cycles, with ring_clk running
+Takes effect           ins_ready, rtr_rx_credit and rtr_tx_valid    the ring registers take the reset at E2 of
+                       fall at E1, the core registers take the      ring_clk
+                       reset at E2
+Outputs in reset       ins_ready, ins_idle and the router port      ring_out_data 0x00, ring_out_cmd IDLE
+                       outputs 0
+Acts on inputs from    E2' of clk                                   E2' of ring_clk
+This reset alone       instruction queue, descriptors, queues,      configuration and ring registers return to
+                       credits and counts cleared, memory kept      their defaults, the core keeps its mapping
+                       but for a write in flight, ring kept and     and runs on, and the new configuration
+                       running                                      takes effect at the next core reset
+=====================  ===========================================  ===========================================
+
+Transfers that complete at E0 or E1 of a core reset are taken and then
+discarded by the reset, and none completes at E2 or later while the core is in
+reset. The first transfers after each reset are given in the following table.
+
+=======================  ==================================================================
+Port                     First transfer after the reset ends
+=======================  ==================================================================
+ins_valid, ins_data      ins_ready rises at one of the edges E2' to E4', and an instruction
+                         offered in the first cycle in which it is 1 is accepted
+rtr_rx_valid,            only against credits. The core first copies the channel-to-queue
+rtr_rx_data              mapping from the ring and then grants four credits to each mapped
+                         queue. The first credit comes within 4 ring_clk cycles plus 8 clk
+                         cycles after the later of the core and the ring leaving reset, or
+                         within 10 ring_clk cycles plus 8 clk cycles when a copy was open
+                         as the core reset began. A word sent before the copy is dropped
+                         and counted.
+rtr_tx_credit            none before the mapping copy, which loads the output credit
+                         counters with their start values (4 after a ring reset)
+ring_in_cmd,             a command at E2' of ring_clk is carried out
+ring_in_data
+=======================  ==================================================================
+
+The mapping copy needs ring_clk running and the ring out of reset, and no
+credit is sent until it is made. The testbench's mapping run saw the first
+credit at most 43.7 ns after the later of the two domains left reset, of the
+48.5 ns that the bound gives at 937.5 MHz and 100 MHz (runs/116). The router's
+port logic must be reset by the same rst_n, so that both sides start with no
+credits.
+
+=============
+6 Port timing
+=============
+
+6.1 Budgets
+-----------
+
+The port budgets are the outside delays of the sign-off constraints
+(``constraints/txe_top_func.sdc`` and ``constraints/txe_top_shift.sdc``), given
+in the following table in ps. Each counts from the mean clock arrival at the
+top-level registers (section 4.2), and every minimum outside delay is 0. Every
+input is driven by a BUFx4_ASAP7_75t_L and every output carries 5 fF. clk runs
+at 1,066.7 ps in the functional mode and 10 ns in shift, and ring_clk at 10 ns
+in both, with 32 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+
+=================================================  ========  =======  ========  ========  =========
+Ports                                              Clock     func in  func out  shift in  shift out
+=================================================  ========  =======  ========  ========  =========
+rtr_rx_valid, rtr_rx_data, rtr_tx_credit,          clk       693      693       693       693
+rtr_tx_credit_channel (in), rtr_rx_credit,
+rtr_rx_credit_channel, rtr_tx_valid,
+rtr_tx_data (out)
+ins_valid, ins_data (in), ins_ready,               clk       480      480       480       480
+ins_idle (out)
+ring_in_data, ring_in_cmd (in), ring_out_data,     ring_clk  6,000    4,000     6,000     4,000
+ring_out_cmd (out)
+scan_in[7:0] (in), scan_out[7:0] (out)             clk       533      200       6,000     4,000
+scan_in[8] (in), scan_out[8] (out)                 ring_clk  6,000    4,000     6,000     4,000
+=================================================  ========  =======  ========  ========  =========
+
+rst_n is bounded to one period of clk and ring_rst_n to one period of
+ring_clk, each without a hold check, because their synchronizers absorb both
+edges. scan_en is held at 0 in the functional mode and at 1 in shift, so its
+path to scan_en_out is not timed. The ring inputs, and the scan inputs in
+shift, take 6 ns of outside delay, which is tighter than the 4 ns that the
+requirements give, so that an abutted pair fits one cycle (section 4.3).
+ins_data[18:0] and ins_data[47] are not read.
+
+Sign-off met every budget at SS, TT and FF in both modes. The worst setup slack
+is +25.7 ps at SS in the functional mode, on the router receive path from
+rtr_rx_data[35], and the worst hold slack +3.5 ps at FF (runs/116).
+
+6.2 Liberty models
+------------------
+
+One Liberty model is written for each corner from the routed top, in a timing
+run that reads only that corner's libraries, from the functional constraints
+without their set_driving_cell lines and on parasitics extracted from the final
+layout.
+Each data input that is read has setup and hold arcs to the rising edge of its
+clock, clk or ring_clk, and each output but scan_en_out a clock-to-output arc,
+measured from the clock pin with the macro's tree inside the arc. The outputs
+behind lock-up latches (ring_out_data, ring_out_cmd and scan_out) have
+falling-edge arcs. scan_en is constant in each mode and has no arc. The models
+hold no outside delay, so the budgets of section 6.1 stay in the array's
+constraints (runs/116).
+
+The 5% derates of the constraints are inside the models' setup and hold values
+and not in their delay arcs. The array therefore derates the macro's delay arcs
+as it derates cells, and leaves its checks as they stand, so that each derate
+counts once (runs/008). rst_n and ring_rst_n have setup arcs alone, to the
+clock pin with the tree's latency inside them, because an arc cannot hold the
+constraints' bound that ignores clock latency. Only the functional mode has
+models.
+
+Every boundary arc of each model was compared with flat extracted timing of
+the routed top, at 36 combinations of clock slew, data slew and load, and
+agreed within 2.3 ps at SS, TT and FF, against 10 ps allowed (runs/116).
+
+=======
+7 Views
+=======
+
+make handoff collects the views of the macro into ``build/handoff/``. How
+each is made and what was checked on it is given in the following table.
+Every path is under ``build/txe_top/`` unless another is given.
+
+==================  ======================================  ==============  ================================================
+View                File                                    Made by         Checked on it
+==================  ======================================  ==============  ================================================
+GDS                 ``9_final.gds``                         make gds-top    sign-off DRC and LVS, and its wires and cells
+                                                                            against the final database (runs/116)
+LEF abstract        ``views/txe_top.lef``                   make final-top  its pins against the final DEF, for this
+                                                                            datasheet (runs/114)
+Netlist             ``9_final.v`` and                       make final-top  sign-off equivalence, RTL match and gate-level
+                    ``build/txe_tile/9_final.v``,                           testbench on the netlists of the same
+                    joined in ``txe_top.v``                                 databases, scan shift simulation (runs/116)
+SRAM model          ``rtl/macros/fakeram_256x128.v``        committed       the testbench and the gate-level runs, in
+                                                                            which a write replaces the row
+Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison within 10 ps (runs/116)
+                    ``_tt.lib``, ``_ff.lib``
+SPEF                ``views/txe_top_ss.spef``,              make views-top  read by the model comparison and the flat
+                    ``_tt.spef``, ``_ff.spef``, and the                     timing check, not checked on their own
+                    tile's ``txe_tile_*.spef``
+SDC, by mode        ``views/txe_top_func.sdc``,             make handoff    written from the sign-off constraints
+                    ``views/txe_top_shift.sdc``                             (``constraints/``), which passed sign-off's
+                                                                            constraint, exception and unconstrained-path
+                                                                            checks (runs/116)
+Insertion delay     ``build/handoff/``                      make handoff    within 1 ps of the flat timing check at SS and
+                    ``txe_top_insertion_delay.txt``                         FF (runs/114)
+==================  ======================================  ==============  ================================================
+
+The netlist holds the modules txe_top and txe_tile, with the SRAMs as
+instances of fakeram_256x128, and without taps and fillers. A gate-level
+simulation needs the kit's cell models and the project's SRAM model beside
+it. The insertion-delay report joins ``reports/9_final_clock.txt``, measured
+with the constraints' port drivers at SS and FF, and one report a corner
+without the driver. Sign-off reads the DEF, not the LEF, so the LEF has no
+check of its own beyond the comparison of section 2.1. The three SPEF files of
+each level come from the kit's one set of extraction rules and hold the same
+parasitics, but for a few dozen values that differ slightly.
+
+The project's constraints call procedures of the sign-off command for the
+port budgets that count from the mean clock arrival. The SDC files of the
+hand-off are written from them on the final database with the extracted wires,
+as sign-off reads them, and hold every budget as a plain outside delay against
+a reference register near the mean (-reference_pin), so they need no other
+file. The written reasons for the timing exceptions stand in the project's
+constraints.
+
+=========
+8 Caveats
+=========
+
+The integration team must not take the following for granted.
+
+* The SRAM has a typical-only timing view, derated by 10% at every corner.
+  Every figure that rests on it is an estimate, in particular the slack of the
+  paths to and from the SRAMs and the power of section 3.3.
+
+* The SRAM has no layout in the kit. The GDS holds fakeram_256x128 as an empty
+  cell, placed eight times, which must be replaced by the memory's own layout.
+  The built GDS was read with KLayout, and the cell holds no shape and no
+  child cell (runs/116). The top lands its wires on the SRAM's M4 pins and
+  V4 via arrays on its M4 supply stripes where the SRAM's LEF places them, so
+  the memory's layout must match that LEF. Sign-off's DRC and LVS took the
+  SRAM as its LEF pins and have not seen the memory.
+
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and traced the tiles to their pins
+  without checking inside them at the top. The kit has no antenna rules, so
+  antennas are not checked.
+
+* The DRC deck ran on every window of the tile, and on 183 of the top's 532
+  windows over three draws of the sign-off command (runs/115). Markers in
+  rules that stock blocks also break are not judged.
+
+* The IR-drop figures assume an ideal supply along every M9 strap (section
+  3.2). The power is that of one workload at TT and is not a worst case.
+
+* The insertion delay depends on the slew at the clk pin, which the array's
+  driver sets. It is given with the constraints' BUFx4 driver and for an ideal
+  edge (section 4.1).
+
+* The Liberty models cover the functional mode only. Their clock tree path,
+  minimum pulse width and minimum period arcs were not compared with flat
+  timing, and the reset arcs were compared without the constraints' bound
+  (runs/008).
+
+* The testbench checks the lock-up latch on scan_out only in gate-level runs
+  of the stitched netlist. The other weaknesses of the testbench are listed
+  in its description (Testbench, section 7).
+
+* The sign-off command adds the 4 mW of each SRAM at full rate to the power
+  that the SRAM's Liberty view gives, so the power and drop figures count
+  about 6.7 mW for each SRAM (section 3.3).
