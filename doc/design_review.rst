@@ -287,3 +287,44 @@ No.  Severity   Failing case                          Fix                       
 Section 2's first row says that neither reset had a minimum low time. That held
 for the asynchronously asserted reset. Since the fix of case 4, each reset must
 be low for at least 3 cycles of its clock.
+
+4 Reading at the RTL freeze
+===========================
+
+The landed work was read once more at the RTL freeze, by reading alone, and
+five findings were reported, each needing a test or a run. None of them
+changed the design. They are listed in the following table with the same
+columns as the table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+1    minor      CI gave early sign-off only the       CI runs early sign-off on the       ``ci-top-early`` in CI            passed. Both runs judged the same
+                top's synthesized netlist, whose      top's placed DEF, and the netlist                                     constraint items, and the placed
+                chains are unstitched and whose       run is dropped.                                                       run also the taps of all 21,093
+                cells have no place, so taps were                                                                           cells and 31,104 endpoints against
+                not judged at a landing.                                                                                    17,868 (runs/114).
+2    minor      Five bench weaknesses that a run      None in the design. Directed tests  ``banks,saturation``,             passed (each new test failed on a
+                can cover were listed instead: the    ``saturation``, ``ring_data`` with  ``ops,ring_data``,                fault planted in a copy of the
+                stall counters past bit 14 and at     a ring output monitor in every      ``reset_core,reset_rows``,        RTL, Testbench 3.3; the twelve
+                0xFFFF, the ring data on ring_out,    run, ``reset_rows``,                ``queues,shared_channel,          runs pass, runs/116).
+                every row after a core reset during   ``shared_channel`` and              full_pop``
+                a DRAIN, two queues on one channel,   ``full_pop``.
+                and a push to a full queue in a pop
+                cycle.
+3    minor      Four mutants survived or were         None in the design. The saturation  mutation check; ``make            passed. 28 of 30 caught and 20 of
+                listed as unseen: bank stall counter  test catches bit 14, and            mutant-proofs`` and ``make        20 in control logic (runs/116).
+                bit 14, the inverted clock of one     ``backtoback`` catches              test-mutant-proofs``              The two survivors are proved by
+                accumulator gate, fetch_a stuck at    next_mask[1]. No port shows the                                       induction to change no output, and
+                1, and next_mask[1] inverted.         other two, and a proof records                                        each proof fails on a mutant that
+                                                      why.                                                                  a port shows (Testbench 7.1).
+4    minor      Sign-off's DRC draws a fifth of the   None needed unless a marker is      ``make drc-draws``, seeds 2 and   passed. No marker at either level.
+                top's windows, so a marker in the     found.                              3 at both levels                  The tile is checked whole in every
+                other four fifths would pass                                                                                draw, the top on 183 of 532
+                unseen.                                                                                                     windows over three draws
+                                                                                                                            (runs/115).
+5    minor      The run records did not say what      Run 114 names the router receive    run record                        recorded (runs/114).
+                limits the worst setup and hold       path and the SRAM write-data hold,
+                paths now, nor what would be tried    and the change that would be tried
+                if their margin were lost.            next for each.
+===  =========  ====================================  ==================================  ================================  ==================================

@@ -119,6 +119,25 @@ whose hold repair already serves the other SRAM inputs, or a larger clock lead
 for the SRAMs of bank 0, which the skew limit allows up to about 18 ps more
 (81.7 ps of 100 ps at SS).
 
+Early sign-off in CI
+====================
+
+CI gave early sign-off only the top's synthesized netlist. Early sign-off was
+run on this build's placed DEF of the top and on its synthesized netlist, with
+-v, and the items of the two runs were compared. Both passed the same lock,
+constraint, exception and unconstrained-path items. The placed run also
+judged the taps, of all 21,093 cells and every row, and timed 31,104 endpoints
+against 17,868, since its chains are stitched::
+
+    PASS  placement    2 of 2 items passed, 7 s
+            note: only taps were judged, by the rows and by the 21093 of 21093 cells that lie on one
+    figures: timed_endpoints=31104 exceptions=16 excepted_endpoints=832 max_delays_ns=11.067
+    SIGNOFF PARTIAL txe_top (not signed off): 5 passed; ...
+
+The netlist run checks nothing that the placed run does not, so CI now runs
+only the placed one (commit 76e7c74). A clean clone of commit a18f842 passed CI
+in 4.5 minutes.
+
 Not run
 =======
 
