@@ -78,6 +78,19 @@ Flat insertion and skew at SS (ps)    \-              333.3, 81.7
 Models against flat, worst (ps)       0.47            2.22
 ====================================  ==============  ==============
 
+The Liberty models were compared once more with flat extracted timing of the
+rebuilt levels. The worst difference of each arc kind, model less flat, as the
+comparison printed it in ps::
+
+    level     corner result         setup          hold   output_late  output_early
+    txe_tile  ss     PASS           -0.35         +0.01         -0.47         -0.35
+    txe_tile  tt     PASS           -0.32         -0.01         -0.28         -0.21
+    txe_tile  ff     PASS           -0.31         +0.01         -0.26         -0.21
+    txe_top   ss     PASS           +2.17         -0.69         -1.11         -0.55
+    txe_top   tt     PASS           +2.19         -0.42         -0.87         -0.53
+    txe_top   ff     PASS           +2.22         -0.32         -0.60         -0.45
+    MODELS AGAINST FLAT PASS
+
 Hand-off
 ========
 
