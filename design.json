@@ -63,7 +63,7 @@
       "+test=ops,ring_data",
       "+test=arith",
       "+test=banks,saturation",
-      "+test=queues,shared_channel,full_pop",
+      "+test=queues,shared_channel,full_pop,both_queues",
       "+test=backtoback",
       "+test=reset_core,reset_rows",
       "+test=reset_ring",
