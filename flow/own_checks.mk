@@ -291,7 +291,6 @@ edge-pins:
 # the whole run's among them, are counted by content.
 DRC_SEEDS      ?= 2 3
 DRC_DRAWS      := build/drc_draws
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: drc-draws
 drc-draws:

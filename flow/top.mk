@@ -200,6 +200,29 @@ handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef $(TO
 	cat $(TOP_BUILD)/reports/9_final_clock.txt $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt) \
 	    > $(HANDOFF)/$(TOP)_insertion_delay.txt
 	ls -l $(HANDOFF)
+	$(call check_handoff,$(HANDOFF)/$(TOP).lef,$(HANDOFF)/$(TOP).gds)
+
+# The abstract's pins must equal the layout's, and the SRAM, which has no
+# layout in the kit, must stay an empty cell in the GDS.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+# $(call check_handoff,LEF,GDS)
+define check_handoff
+	$(PYTHON_KLAYOUT) scripts/check_handoff.py --lef $(1) --def $(TOP_BUILD)/9_final.def --gds $(2) \
+	    --black-box fakeram_256x128 --instances 8
+endef
+
+# The check must refuse a moved pin and a shape in the SRAM's cell.
+.PHONY: test-check-handoff
+test-check-handoff: $(TOP_BUILD)/9_final.gds $(TOP_BUILD)/views/$(TOP).lef
+	mkdir -p $(TOP_BUILD)/check_handoff
+	$(PYTHON_KLAYOUT) tests/cases/handoff_faults.py --lef $(TOP_BUILD)/views/$(TOP).lef --gds $(TOP_BUILD)/9_final.gds \
+	    --black-box fakeram_256x128 --lef-out $(TOP_BUILD)/check_handoff/bad.lef --gds-out $(TOP_BUILD)/check_handoff/bad.gds
+	! $(call check_handoff,$(TOP_BUILD)/check_handoff/bad.lef,$(TOP_BUILD)/check_handoff/bad.gds) \
+	    > $(TOP_BUILD)/check_handoff/bad.log
+	grep -q '^FAIL pin ' $(TOP_BUILD)/check_handoff/bad.log
+	grep -q '^FAIL fakeram_256x128: 1 shapes' $(TOP_BUILD)/check_handoff/bad.log
+	echo "the hand-off check refused a moved pin and a filled SRAM cell"
 
 # ------------------------------------------------------------------------------
 # Pictures
