@@ -19,7 +19,7 @@ core drives the instruction port on the south edge. The macro contains eight
 hardened lane tiles (txe_tile), eight fakeram_256x128 SRAMs and the top-level
 logic. Both levels are signed off at release 1.0, by make signoff from a clean
 checkout of the release commit with the release bars of the sign-off command
-(runs/116).
+(runs/117).
 
 Every figure below names the run that measured it, under ``runs/``. The
 function of each port is specified in the Sparrow-TXE Interface Specification,
@@ -27,7 +27,7 @@ and the floorplan, clock tree and budgets are derived in the Sparrow-TXE Design
 Specification.
 
 The views are characterized at the corners in the following table, which are
-those of the kit's cell libraries and of the views' Liberty headers (runs/116).
+those of the kit's cell libraries and of the views' Liberty headers (runs/117).
 
 ======  =======  ===========  ===================================
 Corner  Supply   Temperature  Used for
@@ -55,9 +55,9 @@ and the instruction port to their pins.
 The LEF abstract obstructs M1 to M9 over the whole outline, so no wire of the
 array may cross the macro, and the supply pins on M9 are reached from above
 (section 3.1). The outline and every pin below were read from the LEF abstract
-(``build/txe_top/views/txe_top.lef``). Its 201 pins were compared with the
-final DEF (``build/txe_top/9_final.def``) of the same build and agree shape for
-shape (runs/116).
+(``build/txe_top/views/txe_top.lef``). The hand-off check of make handoff
+compared its 201 pins with the final DEF (``build/txe_top/9_final.def``) of
+the same build, and they agree shape for shape (runs/117).
 
 2.2 Pin map
 -----------
@@ -67,7 +67,7 @@ into the die. The M5 pins are 0.024 um wide and the M6 pins 0.032 um, the
 minimum width of each layer. The pin groups are given in the following table.
 An offset is the x of a pin's centre on the north and south edges, and its y on
 the west and east edges, from the die origin. The pins of a group follow one
-another at the pitch in the order listed, bit 0 of each bus first (runs/116).
+another at the pitch in the order listed, bit 0 of each bus first (runs/117).
 
 =====  ==========================================  ===  =====  =========  =========  ======
 Edge   Pins, in order of offset                    Dir  Layer  First      Last       Pitch
@@ -98,7 +98,7 @@ router row.
 Each input on the west edge and its output on the east edge lie at one offset,
 on M6, with shapes of one size, so the output of an element touches the input
 of its east neighbour. The project's edge-pin check found all 20 pairs so
-(runs/116). The pairs are given in the following table (runs/116).
+(runs/117). The pairs are given in the following table (runs/117).
 
 ===================  ===================  ================  =========================
 West pin (in)        East pin (out)       y offset (um)     Clock
@@ -120,7 +120,7 @@ of the first element of a row and takes the east pins of the last.
 
 Chain k of a row passes through chain k of every element in turn. The chains of
 one element are given in the following table, as the project's scan shift
-simulation found them in the final netlist (runs/116). Each chain ends in a
+simulation found them in the final netlist (runs/117). Each chain ends in a
 lock-up latch, and an inverting chain gives the complement of the bit shifted
 in.
 
@@ -153,7 +153,7 @@ The macro has one supply, VDD and VSS, and its supply pins are its M9 straps,
 which run north to south over the core. The M8 straps below them run east to
 west and are not pins. Both layers are given in the following table, with the
 offsets of the strap centres from the die origin, read from the LEF abstract
-and the final DEF (runs/116).
+and the final DEF (runs/117).
 
 =====  ====  ===========  =====  =====  =============================  ==================  ===
 Layer  Net   Direction    Width  Pitch  Centres (um)                   Extent (um)         Pin
@@ -186,9 +186,9 @@ The measured drops are given in the following table, at TT (0.70 V).
 ===========================  ===============  ===============  ========
 Figure                       VDD              VSS              Run
 ===========================  ===============  ===============  ========
-Tile, from its M5 pins       0.14%, 0.95 mV   0.13%, 0.90 mV   runs/116
-Top, from the M9 pins        1.19%, 8.34 mV   1.14%, 7.96 mV   runs/116
-Both levels, summed          1.33%, 9.29 mV   1.27%, 8.86 mV   runs/116
+Tile, from its M5 pins       0.14%, 0.95 mV   0.13%, 0.90 mV   runs/117
+Top, from the M9 pins        1.19%, 8.34 mV   1.14%, 7.96 mV   runs/117
+Both levels, summed          1.33%, 9.29 mV   1.27%, 8.86 mV   runs/117
 Limit per rail               2.5%, 17.5 mV    2.5%, 17.5 mV
 Left within the limit        1.17%, 8.21 mV   1.23%, 8.64 mV   derived
 ===========================  ===============  ===============  ========
@@ -204,12 +204,12 @@ element must stay within 1.17% on VDD and 1.23% on VSS at the power of section
 ---------
 
 The macro draws 81.7 mW at TT on the testbench's sustained workload, in the
-functional mode with clk at 937.5 MHz and ring_clk at 100 MHz (runs/116). Each
+functional mode with clk at 937.5 MHz and ring_clk at 100 MHz (runs/117). Each
 tile is drawn at the power of its own sign-off run. Each SRAM is drawn at the
 power that its Liberty view gives at the workload's activity, and the sign-off
 configuration adds 4 mW to it, the SRAM's power at full rate (Design
 Specification, section 7). The parts are given in the following table
-(runs/116).
+(runs/117).
 
 ==================================================  ==========
 Part                                                Power (mW)
@@ -241,7 +241,7 @@ clock pin, less its arrival at the clk pin. The project's flat timing check
 measures it at every one of the 20,699 register and SRAM clock pins, the
 registers inside the tiles included, on sign-off's netlists and extracted
 parasitics of both levels, with the BUFx4 driver of the constraints on the
-pin. Its results are given in the following table, in ps (runs/116).
+pin. Its results are given in the following table, in ps (runs/117).
 
 ======  ==========  ========  =====  ==============  ===============  ==============
 Corner  Insertion   Earliest  Skew   Top registers,  Tile registers,  SRAM clock
@@ -257,7 +257,7 @@ The SRAM clock pins are clocked ahead of the registers on purpose, to cover
 the SRAM's input hold (Design Specification, section 5.2). The insertion-delay
 report handed off (section 7) gives the same measurement for an ideal edge at
 the pin, without the driver, as the Liberty models are written. Its figures
-are given in the following table, in ps (runs/116).
+are given in the following table, in ps (runs/117).
 
 ======  ==========  ==============  ==============  =====
 Corner  Insertion   Top registers,  SRAM clock      Skew
@@ -274,7 +274,7 @@ FF      185.2       169.8           138.6 to 146.0  46.7
 The port budgets count from the mean clock arrival at the top-level registers,
 not from the clk pin (section 6.1). Sign-off measures that mean and the spread
 of the port registers about it, with the constraints' driver, as given in the
-following table in ps (runs/116).
+following table in ps (runs/117).
 
 ======  =================  ==================  ==================  ==================
 Corner  clk, mean arrival  clk, port register  ring_clk, mean      ring_clk, port
@@ -320,7 +320,7 @@ every ring and scan pair, at SS and FF, in the functional and shift modes, and
 finds the largest offset between the two elements' clocks that each pair
 tolerates. Early means that the east element's clock arrives before the west
 element's, and late the reverse. The tolerated offsets are given in the
-following table, in ps (runs/116). The ring pairs gave the same figures in both
+following table, in ps (runs/117). The ring pairs gave the same figures in both
 modes, and the scan pairs are timed in shift, where they carry data.
 
 =================================  ========  ========  ========  ========  ========
@@ -334,7 +334,7 @@ scan_out[8] to scan_in[8]          ring_clk  4,680     4,807     5,160     5,087
 =================================  ========  ========  ========  ========  ========
 
 The pair as a whole tolerates an east clock from 3.9 ns early to 5.1 ns late
-(runs/116). The array must keep the offset between the ring_clk of
+(runs/117). The array must keep the offset between the ring_clk of
 neighbouring elements within this window, and in scan shift that of clk as
 well. In the functional mode the scan ports carry no function.
 
@@ -391,7 +391,7 @@ ring_in_data
 The mapping copy needs ring_clk running and the ring out of reset, and no
 credit is sent until it is made. The testbench's mapping run saw the first
 credit at most 43.7 ns after the later of the two domains left reset, of the
-48.5 ns that the bound gives at 937.5 MHz and 100 MHz (runs/116). The router's
+48.5 ns that the bound gives at 937.5 MHz and 100 MHz (runs/117). The router's
 port logic must be reset by the same rst_n, so that both sides start with no
 credits.
 
@@ -435,7 +435,7 @@ ins_data[18:0] and ins_data[47] are not read.
 
 Sign-off met every budget at SS, TT and FF in both modes. The worst setup slack
 is +25.7 ps at SS in the functional mode, on the router receive path from
-rtr_rx_data[35], and the worst hold slack +3.5 ps at FF (runs/116).
+rtr_rx_data[35], and the worst hold slack +3.5 ps at FF (runs/117).
 
 6.2 Liberty models
 ------------------
@@ -450,7 +450,7 @@ measured from the clock pin with the macro's tree inside the arc. The outputs
 behind lock-up latches (ring_out_data, ring_out_cmd and scan_out) have
 falling-edge arcs. scan_en is constant in each mode and has no arc. The models
 hold no outside delay, so the budgets of section 6.1 stay in the array's
-constraints (runs/116).
+constraints (runs/117).
 
 The 5% derates of the constraints are inside the models' setup and hold values
 and not in their delay arcs. The array therefore derates the macro's delay arcs
@@ -462,7 +462,7 @@ models.
 
 Every boundary arc of each model was compared with flat extracted timing of
 the routed top, at 36 combinations of clock slew, data slew and load, and
-agreed within 2.3 ps at SS, TT and FF, against 10 ps allowed (runs/116).
+agreed within 2.3 ps at SS, TT and FF, against 10 ps allowed (runs/117).
 
 =======
 7 Views
@@ -476,15 +476,15 @@ Every path is under ``build/txe_top/`` unless another is given.
 View                File                                    Made by         Checked on it
 ==================  ======================================  ==============  ================================================
 GDS                 ``9_final.gds``                         make gds-top    sign-off DRC and LVS, and its wires and cells
-                                                                            against the final database (runs/116)
-LEF abstract        ``views/txe_top.lef``                   make final-top  its pins against the final DEF, for this
-                                                                            datasheet (runs/114)
+                                                                            against the final database (runs/117)
+LEF abstract        ``views/txe_top.lef``                   make final-top  every pin against the final DEF, by the
+                                                                            hand-off check (runs/117)
 Netlist             ``9_final.v`` and                       make final-top  sign-off equivalence, RTL match and gate-level
                     ``build/txe_tile/9_final.v``,                           testbench on the netlists of the same
-                    joined in ``txe_top.v``                                 databases, scan shift simulation (runs/116)
+                    joined in ``txe_top.v``                                 databases, scan shift simulation (runs/117)
 SRAM model          ``rtl/macros/fakeram_256x128.v``        committed       the testbench and the gate-level runs, in
                                                                             which a write replaces the row
-Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison within 10 ps (runs/116)
+Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison within 10 ps (runs/117)
                     ``_tt.lib``, ``_ff.lib``
 SPEF                ``views/txe_top_ss.spef``,              make views-top  read by the model comparison and the flat
                     ``_tt.spef``, ``_ff.spef``, and the                     timing check, not checked on their own
@@ -492,7 +492,7 @@ SPEF                ``views/txe_top_ss.spef``,              make views-top  read
 SDC, by mode        ``views/txe_top_func.sdc``,             make handoff    written from the sign-off constraints
                     ``views/txe_top_shift.sdc``                             (``constraints/``), which passed sign-off's
                                                                             constraint, exception and unconstrained-path
-                                                                            checks (runs/116)
+                                                                            checks (runs/117)
 Insertion delay     ``build/handoff/``                      make handoff    within 1 ps of the flat timing check at SS and
                     ``txe_top_insertion_delay.txt``                         FF (runs/114)
 ==================  ======================================  ==============  ================================================
@@ -503,7 +503,7 @@ simulation needs the kit's cell models and the project's SRAM model beside
 it. The insertion-delay report joins ``reports/9_final_clock.txt``, measured
 with the constraints' port drivers at SS and FF, and one report a corner
 without the driver. Sign-off reads the DEF, not the LEF, so the LEF has no
-check of its own beyond the comparison of section 2.1. The three SPEF files of
+check beyond the hand-off check of its pins (section 2.1). The three SPEF files of
 each level come from the kit's one set of extraction rules and hold the same
 parasitics, but for a few dozen values that differ slightly.
 
@@ -527,8 +527,8 @@ The integration team must not take the following for granted.
 
 * The SRAM has no layout in the kit. The GDS holds fakeram_256x128 as an empty
   cell, placed eight times, which must be replaced by the memory's own layout.
-  The built GDS was read with KLayout, and the cell holds no shape and no
-  child cell (runs/116). The top lands its wires on the SRAM's M4 pins and
+  The hand-off check reads the GDS and requires the cell to hold no shape and
+  no child cell, which held (runs/117). The top lands its wires on the SRAM's M4 pins and
   V4 via arrays on its M4 supply stripes where the SRAM's LEF places them, so
   the memory's layout must match that LEF. Sign-off's DRC and LVS took the
   SRAM as its LEF pins and have not seen the memory.

@@ -908,7 +908,8 @@ that covers each one, are kept in the Sparrow-TXE Design Review.
 
 The results measured so far are given in the following table. The top's timing
 rests on the SRAM's typical-only model and is an estimate. Both levels give
-SIGNOFF PASS and the project's own checks pass (runs/011, runs/112).
+SIGNOFF PASS and the project's own checks pass (runs/011, runs/112), and a
+clean checkout of release 1.0 gave the same figures (runs/117).
 
 ============================  ===================================  =======================================
 Target                        txe_tile                             txe_top
@@ -925,12 +926,15 @@ Insertion delay at SS         160.4 ps, sign-off (runs/011)        333.3 ps over
                                                                    tile register, flat (runs/112)
 Skew                          16.6 ps, sign-off (runs/011)         81.7 ps at SS over the same sinks, flat
                                                                    (runs/112)
-Outline                       35.964 x 66.960 um (runs/006)        270.540 x 180.360 um, 1.5:1 (runs/100)
+Outline                       35.964 x 66.960 um (runs/006),       270.540 x 180.360 um, 1.5:1 (runs/100),
+                              fixed at the freeze (runs/114)       fixed at the freeze (runs/114)
 Utilization                   58.5% (runs/011)                     52.4% (runs/112)
 Channels                                                           2.48 and 8.1 um (runs/100)
 Routing                       M1 to M5, no violation, sign-off     M1 to M7, no violation, sign-off
                               (runs/011)                           (runs/112)
-DRC and LVS                   passed in sign-off (runs/011)        passed in sign-off (runs/112)
+DRC and LVS                   passed in sign-off (runs/011), the   passed in sign-off (runs/112); DRC on
+                              whole die in every draw (runs/115)   183 of 532 windows over three draws
+                                                                   (runs/115)
 Static IR drop                0.14% (runs/011)                     1.19% of VDD, 1.14% of VSS, sign-off;
                                                                    1.33% summed with the tile (runs/112)
 Ring and scan pins                                                 identical offsets, floorplan check
@@ -989,6 +993,12 @@ Edge pins (edge-pins)        scripts/edge_pins.py              all 20 west and e
 Floorplan and scan targets   scripts/check_tile_floorplan.py,  the placed level keeps its utilization, keep-outs,
 (ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains and their
                                                                lock-up latches, tap distance and routing layers
+Hand-off views (handoff)     scripts/check_handoff.py          every pin of the LEF abstract equals the final
+                                                               DEF's, and the SRAM's cell in the GDS holds no
+                                                               shape and is placed eight times
+Mutant proofs                tests/mutant_proofs/              the mutants that survive the sign-off mutation
+(mutant-proofs)                                                check and that no port shows are proved equal to
+                                                               the RTL at the ports by induction
 ===========================  ================================  ==================================================
 
 make test-own-checks runs every check of the table but the floorplan checks
@@ -998,7 +1008,10 @@ falls late, a sparse tile of SLVT cells and misplaced abutment pins, among them
 those in tests/cases) and requires it to fail and name the fault. The top's
 floorplan check runs in CI on a damaged copy of the placed top (check-top-bad)
 and must fail there on every fault, the lock-up latch of a chain among them,
-and the tile's was seen to fail on a damaged layout in runs/002. Flat timing and the summed IR drop read sign-off's files and fail
+and the tile's was seen to fail on a damaged layout in runs/002. make
+test-check-handoff shows the hand-off check refusing a moved pin and a shape
+in the SRAM's cell, and make test-mutant-proofs each proof failing on a mutant
+that a port shows. Flat timing and the summed IR drop read sign-off's files and fail
 when sign-off has not run on the current layout.
 
 =============
@@ -1037,7 +1050,8 @@ the top's placed DEF, and takes the top through placement with its floorplan
 check.
 
 Both levels have passed whole sign-off runs, the tile in runs/011 and the top
-in runs/112, and the project's checks pass on the same databases. make signoff
-repeated all of them from a clean checkout (runs/113), so the design is signed
-off.
+in runs/112, and the project's checks pass on the same databases. With the RTL
+frozen and the outline fixed, make signoff repeated all of them from a clean
+checkout of release 1.0, and the release bars of the sign-off command pass at
+both levels (runs/117), so the design is signed off.
 
