@@ -26,3 +26,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 114_outline_frozen,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,outline fixed in both floorplans; make signoff in a fresh clone of 2e5b6b2: both levels SIGNOFF PASS with the die_area_um2 goals; DEFs identical to those of the derived outline; all own checks pass
 115_drc_draws,both,drc,-,-,-,-,0,-,-,drc with seeds 2 and 3 at both levels on run 114's GDS: 0 violations; tile whole in every draw; top 183 of 532 windows over three draws
 116_release_candidate,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,make signoff and make handoff in a fresh clone of a18f842 with the new bench: both levels SIGNOFF PASS; --release passes at both levels; all own checks and test-own-checks pass; views identical to run 114; mutants 28 of 30
+117_release,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,release 1.0 (e0bb3e6) from a clean checkout: make signoff SIGNOFF PASS at both levels with goals and record; --release passes at both levels; make handoff with its check; test-own-checks and test-check-handoff pass; branches 234 of 234; views identical to runs 114 and 116
