@@ -36,6 +36,7 @@ include flow/top.mk
 include flow/ci.mk
 include flow/own_checks.mk
 include flow/mutants.mk
+include flow/bench.mk
 
 # ------------------------------------------------------------------------------
 # Help

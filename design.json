@@ -70,7 +70,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=interlock,order,reset_map,reset_async"
+      "+test=interlock,order,reset_map,reset_async,reset_load"
     ]
   },
   "spec": "doc/spec.rst",

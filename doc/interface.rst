@@ -612,10 +612,27 @@ because the copy loads the start values over whatever the counters hold.
 
 A queue may send when it holds a word and has a credit, and a returned credit
 can be spent at once (section 8.1). One word leaves per cycle on
-rtr_tx_valid and rtr_tx_data, with the queue's channel in bits [36:32]. When
-both queues can send they alternate, and queue 0 goes first after a core reset.
-Words of one queue leave in order, and the order between the two queues is
-free.
+rtr_tx_valid and rtr_tx_data, with the queue's channel in bits [36:32], and
+the words of one queue leave in order. The queue that sends in a cycle is
+given in the following table.
+
+==================================  =========================================
+Queues that can send                Queue that sends
+==================================  =========================================
+one                                 that queue
+both                                the queue that did not send the last word
+both, with no word sent since the   queue 0
+core reset
+==================================  =========================================
+
+A word counts as the last word whether or not the other queue could send in
+its cycle. After a word that queue 0 sent alone, queue 1 therefore goes first
+when both can send, and the other way round. The last row of the table is
+never seen at the port, because the first word after a core reset always
+leaves alone. A STORE or DRAIN row keeps the row token until all 16 of its
+words are in its queue (section 8.2), and a queue holds four, so only one queue
+can hold words until the first word leaves. This holds also for words pushed
+before the mapping copy.
 
 ===================
 10 Instruction port
@@ -916,8 +933,8 @@ two output queues on one channel         both send on that channel, and its
                                          credits go to queue 0
 more credits returned than words sent    the credit counter wraps modulo 16, which
 plus the start value                     the router must never cause
-both output queues able to send          they alternate, and the order between
-                                         them is free
+both output queues able to send          the queue that did not send the last
+                                         word goes (section 9.4)
 SETDESC of a descriptor that the         the SETDESC waits, with every
 current or the next instruction uses     instruction behind it, until neither
                                          uses it, which costs 3 cycles

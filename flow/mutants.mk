@@ -133,6 +133,10 @@ MUTANT_ALL_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(run.replace(
 mutant-bench:
 	$(call mutant_bench,$(MUTANT_BUILD)/bench_next_mask,$(MUTANT_CASES)/next_mask_bit1_inverted.patch,FAIL,+test=backtoback)
 	$(call mutant_bench,$(MUTANT_BUILD)/bench_map_answer,$(MUTANT_CASES)/map_answer_clear_inverted.patch,FAIL,+test=reset_ring)
+	$(call mutant_bench,$(MUTANT_BUILD)/bench_bank_write_held,$(MUTANT_CASES)/bank_write_held_in_reset.patch,FAIL,+test=reset_load)
+	$(call mutant_bench,$(MUTANT_BUILD)/bench_turn_kept,$(MUTANT_CASES)/turn_kept_on_lone_send.patch,FAIL,+test=both_queues)
+	$(call mutant_bench,$(MUTANT_BUILD)/bench_interlock_wraps,$(MUTANT_CASES)/interlock_counter_wraps.patch,FAIL,+test=interlock_saturation)
+	$(call mutant_bench,$(MUTANT_BUILD)/bench_turn_reset,$(MUTANT_CASES)/turn_reset_to_queue_1.patch,PASS,$(MUTANT_ALL_RUNS))
 	$(call mutant_bench,$(MUTANT_BUILD)/bench_fetch_a,$(MUTANT_CASES)/fetch_a_stuck_high.patch,PASS,$(MUTANT_ALL_RUNS))
 	$(call mutant_bench,$(MUTANT_BUILD)/bench_accumulator_gate,$(MUTANT_CASES)/accumulator_gate_clock_inverted.patch,PASS,$(MUTANT_ALL_RUNS))
 	@echo "MUTANT BENCH PASS"
