@@ -187,21 +187,26 @@ abutment-timing:
 # ------------------------------------------------------------------------------
 # Timing models against flat timing
 # ------------------------------------------------------------------------------
-# Each level's Liberty view of each corner is timed in a wrapper of its own
-# ports and compared with the level's flat netlist and SPEF, the blocks
-# below it linked in as netlists. Every boundary slack must agree within the
-# limit.
+# Each level's Liberty view of each mode and corner is timed in a wrapper of
+# its own ports and compared with the level's flat netlist and SPEF, the
+# blocks below it linked in as netlists, under the same constraints. Every
+# boundary slack and every clock figure must agree within the limit.
 MODEL_BUILD    := build/models
+MODEL_MODES    ?= func shift
 MODEL_LEVELS   ?= $(TILE) $(TOP)
 MODEL_CORNERS  ?= ss tt ff
 MODEL_LIMIT_PS ?= 10
 
+MODEL_MODE   ?= func
 MODEL_LEVEL  ?= $(TILE)
 MODEL_CORNER ?= ss
-MODEL_RUN    ?= $(MODEL_BUILD)/$(MODEL_LEVEL)/$(MODEL_CORNER)
-MODEL_LIB    ?= build/$(MODEL_LEVEL)/views/$(MODEL_LEVEL)_$(MODEL_CORNER).lib
+
+# Views of a mode other than func carry its name before the corner.
+MODEL_VIEW    = $(MODEL_LEVEL)_$(patsubst func_%,%,$(MODEL_MODE)_$(MODEL_CORNER))
+MODEL_RUN    ?= $(MODEL_BUILD)/$(MODEL_MODE)/$(MODEL_LEVEL)/$(MODEL_CORNER)
+MODEL_LIB    ?= build/$(MODEL_LEVEL)/views/$(MODEL_VIEW).lib
 MODEL_SPEF   ?= build/$(MODEL_LEVEL)/views/$(MODEL_LEVEL)_$(MODEL_CORNER).spef
-MODEL_SDC    ?= constraints/$(MODEL_LEVEL)_func.sdc
+MODEL_SDC    ?= constraints/$(MODEL_LEVEL)_$(MODEL_MODE).sdc
 
 MODEL_NETLISTS_$(TILE)    = $(TILE_BUILD)/9_final.v
 MODEL_NETLISTS_$(TOP)     = $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v
@@ -220,21 +225,23 @@ MODEL_VIEW_INPUTS         = MODEL_LIB=$(MODEL_LIB) WRAPPER=$(MODEL_RUN)/wrapper.
 # $(call model_timing,SIDE,ENVIRONMENT)
 define model_timing
 	DESIGN=$(MODEL_LEVEL) CORNER=$(MODEL_CORNER) SIDE=$(1) SDC=$(MODEL_SDC) WORK=$(MODEL_RUN) \
-	LIFTED_INPUTS="$(MODEL_LIFTED_$(MODEL_LEVEL))" OUTPUT=$(MODEL_RUN)/$(1).csv THREADS=$(THREADS) $(2) \
+	LIFTED_INPUTS="$(MODEL_LIFTED_$(MODEL_LEVEL))" OUTPUT=$(MODEL_RUN)/$(1).csv CLOCK_OUTPUT=$(MODEL_RUN)/$(1)_clock.csv \
+	THREADS=$(THREADS) $(2) \
 	    $(PNR) $(PNR_FLAGS) scripts/compare_models.tcl > $(MODEL_RUN)/$(1).log 2>&1 \
 	    || { tail -20 $(MODEL_RUN)/$(1).log; exit 1; }
 	tail -1 $(MODEL_RUN)/$(1).log
 endef
 
+MODEL_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),\
+                    $(MODEL_BUILD)/$(mode)/$(level)/$(corner)/report.txt)))
+
 .PHONY: compare-models compare-model
 compare-models:
 	status=0; \
-	for level in $(MODEL_LEVELS); do for corner in $(MODEL_CORNERS); do \
-	    $(MAKE) --no-print-directory compare-model MODEL_LEVEL=$$level MODEL_CORNER=$$corner || status=1; \
-	done; done; \
-	$(PYTHON) scripts/compare_models.py summary \
-	    $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_BUILD)/$(level)/$(corner)/report.txt)) \
-	    || status=1; \
+	for mode in $(MODEL_MODES); do for level in $(MODEL_LEVELS); do for corner in $(MODEL_CORNERS); do \
+	    $(MAKE) --no-print-directory compare-model MODEL_MODE=$$mode MODEL_LEVEL=$$level MODEL_CORNER=$$corner || status=1; \
+	done; done; done; \
+	$(PYTHON) scripts/compare_models.py summary $(MODEL_REPORTS) || status=1; \
 	exit $$status
 
 # The view and the flat netlist must come from one build, so a view older
@@ -253,8 +260,9 @@ compare-model:
 	$(call model_timing,flat,$(MODEL_FLAT_INPUTS))
 	$(call model_timing,model,$(MODEL_VIEW_INPUTS))
 	sha256sum --quiet --check $(MODEL_RUN)/inputs.sha256 || { echo "FAIL inputs changed during the comparison"; exit 1; }
-	$(PYTHON) scripts/compare_models.py judge --level $(MODEL_LEVEL) --corner $(MODEL_CORNER) --liberty $(MODEL_LIB) \
-	    --flat $(MODEL_RUN)/flat.csv --model $(MODEL_RUN)/model.csv --limit-ps $(MODEL_LIMIT_PS) \
+	$(PYTHON) scripts/compare_models.py judge --mode $(MODEL_MODE) --level $(MODEL_LEVEL) --corner $(MODEL_CORNER) \
+	    --liberty $(MODEL_LIB) --flat $(MODEL_RUN)/flat.csv --model $(MODEL_RUN)/model.csv \
+	    --flat-clock $(MODEL_RUN)/flat_clock.csv --model-clock $(MODEL_RUN)/model_clock.csv --limit-ps $(MODEL_LIMIT_PS) \
 	    --report $(MODEL_RUN)/report.txt
 
 # ------------------------------------------------------------------------------
@@ -439,7 +447,7 @@ test-own-checks:
 	! $(PYTHON) scripts/edge_pins.py --def tests/cases/own_checks_misplaced_pins.def > $(OWN_TEST)/edge_pins.log
 	$(call own_expect_fail,$(OWN_TEST)/edge_pins.log,"FAIL edge pins" "is on M5" "scan_out\[0\] spans")
 
-# One setup arc of the tile's model moved by 15 ps
+# Moved arcs of the tile's functional and shift models
 	$(MAKE) --no-print-directory test-compare-models OWN_TEST=$(OWN_TEST)
 
 # Inputs that are missing
@@ -454,9 +462,27 @@ test-compare-models:
 	$(call own_need,$(TILE_BUILD)/views/$(TILE)_ss.lib)
 	$(PYTHON) tests/cases/shift_model_arc.py --pin op_kind --timing setup_rising --table rise_constraint --ps 15 \
 	    $(TILE_BUILD)/views/$(TILE)_ss.lib $(OWN_TEST)/$(TILE)_ss_shifted.lib
-	! $(MAKE) --no-print-directory compare-model MODEL_LEVEL=$(TILE) MODEL_CORNER=ss \
+	! $(MAKE) --no-print-directory compare-model MODEL_MODE=func MODEL_LEVEL=$(TILE) MODEL_CORNER=ss \
 	    MODEL_LIB=$(OWN_TEST)/$(TILE)_ss_shifted.lib MODEL_RUN=$(OWN_TEST)/models > $(OWN_TEST)/models.log 2>&1
 	$(call own_expect_fail,$(OWN_TEST)/models/report.txt,"FAIL setup" "op_kind rise" "MODEL COMPARISON FAIL")
+
+# The tile's shift model with a hold arc moved by 15 ps, the latest clock
+# tree path 15 ps later, the low pulse 30 ps shorter and the minimum period
+# 15 ps longer
+	$(call own_need,$(TILE_BUILD)/views/$(TILE)_shift_ss.lib)
+	cp $(TILE_BUILD)/views/$(TILE)_shift_ss.lib $(OWN_TEST)/$(TILE)_shift_ss_shifted.lib
+	for arc in "scan_in hold_rising rise_constraint 15" "clk max_clock_tree_path cell_rise 15" \
+	           "clk min_pulse_width fall_constraint -30" "clk minimum_period rise_constraint 15" \
+	           "clk minimum_period fall_constraint 15"; do \
+	    set -- $$arc; \
+	    $(PYTHON) tests/cases/shift_model_arc.py --pin $$1 --timing $$2 --table $$3 --ps $$4 \
+	        $(OWN_TEST)/$(TILE)_shift_ss_shifted.lib $(OWN_TEST)/$(TILE)_shift_ss_shifted.lib; \
+	done
+	! $(MAKE) --no-print-directory compare-model MODEL_MODE=shift MODEL_LEVEL=$(TILE) MODEL_CORNER=ss \
+	    MODEL_LIB=$(OWN_TEST)/$(TILE)_shift_ss_shifted.lib MODEL_RUN=$(OWN_TEST)/shift_models > $(OWN_TEST)/shift_models.log 2>&1
+	$(call own_expect_fail,$(OWN_TEST)/shift_models/report.txt,"FAIL hold" "scan_in rise" "FAIL tree_max" \
+	    "FAIL pulse_width pulse" "FAIL pulse_width_crpr" "FAIL min_period" "PASS setup" "PASS tree_min" \
+	    "MODEL COMPARISON FAIL ($(TILE), shift, ss)")
 
 # Single runs for the bad inputs above
 OWN_SCAN_NETLIST ?= $(OWN_TILE_NETLIST)

@@ -136,10 +136,23 @@ $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_STAMP)/9_final_%_view.sha
 $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/9_final.odb
 .SECONDARY: $(foreach corner,$(TILE_CORNERS),$(TILE_STAMP)/9_final_$(corner)_view.sha)
 
+# Shift mode views, from the shift constraints. Each reads the SPEF that the
+# functional view of its corner wrote, so it follows that view.
+TILE_SHIFT_SDC    := constraints/txe_tile_shift.sdc
+TILE_SHIFT_STAMPS := $(foreach corner,$(TILE_CORNERS),$(TILE_STAMP)/9_final_shift_$(corner)_view.sha)
+TILE_SHIFT_LIBS   := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_shift_$(corner).lib)
+
+$(TILE_SHIFT_STAMPS): $(TILE_STAMP)/9_final_shift_%_view.sha: $(TILE_BUILD)/views/$(TILE)_%.lib $(TILE_BUILD)/9_final.odb \
+                      $(TILE_FLOW)/views.tcl $(TILE_LATE) $(TILE_SHIFT_SDC) FORCE
+	$(stamp)
+$(TILE_SHIFT_LIBS): $(TILE_BUILD)/views/$(TILE)_shift_%.lib: $(TILE_STAMP)/9_final_shift_%_view.sha
+	$(call place_and_route,$(TILE_BUILD),$(TILE_FLOW)/views.tcl,9_final_view_shift_$*,MODE=shift CORNER=$*)
+
 .PHONY: gds-tile views-tile
 gds-tile:   $(TILE_BUILD)/9_final.gds
-views-tile: $(TILE_VIEWS)
+views-tile: $(TILE_VIEWS) $(TILE_SHIFT_LIBS)
 	cat $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/reports/9_final_clock_$(corner).txt)
+	cat $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/reports/9_final_clock_shift_$(corner).txt)
 
 # Setup and hold of each stage from the clock tree on, in both modes.
 TILE_TIMED := 6_cts 7_route 8_eco 9_final

@@ -166,10 +166,25 @@ $(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_STAMP)/9_final_%_view.sha
 $(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/9_final.odb
 .SECONDARY: $(foreach corner,$(TOP_CORNERS),$(TOP_STAMP)/9_final_$(corner)_view.sha)
 
+# Shift mode views, from the shift constraints, with the tile's shift views.
+# Each reads the SPEF that the functional view of its corner wrote. The
+# layout stages never read them.
+TOP_SHIFT_STAMPS := $(foreach corner,$(TOP_CORNERS),$(TOP_STAMP)/9_final_shift_$(corner)_view.sha)
+TOP_SHIFT_LIBS   := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_shift_$(corner).lib)
+TOP_SHIFT_TILE    = TILE_LIB_SS=$(TILE_BUILD)/views/$(TILE)_shift_ss.lib TILE_LIB_TT=$(TILE_BUILD)/views/$(TILE)_shift_tt.lib \
+                    TILE_LIB_FF=$(TILE_BUILD)/views/$(TILE)_shift_ff.lib
+
+$(TOP_SHIFT_STAMPS): $(TOP_STAMP)/9_final_shift_%_view.sha: $(TOP_BUILD)/views/$(TOP)_%.lib $(TOP_BUILD)/9_final.odb \
+                     $(TILE_BUILD)/views/$(TILE)_shift_%.lib $(TOP_FLOW)/views.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_SHIFT_LIBS): $(TOP_BUILD)/views/$(TOP)_shift_%.lib: $(TOP_STAMP)/9_final_shift_%_view.sha
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/views.tcl,9_final_view_shift_$*,MODE=shift CORNER=$* $(TOP_SHIFT_TILE))
+
 .PHONY: gds-top views-top
 gds-top:   $(TOP_BUILD)/9_final.gds
-views-top: $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
+views-top: $(TOP_LIBS) $(TOP_SHIFT_LIBS) $(TOP_BUILD)/views/$(TOP).lef
 	cat $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt)
+	cat $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_shift_$(corner).txt)
 
 # Constraints of each mode with the sign-off helpers resolved, so that the
 # hand-off reads without them.
@@ -187,42 +202,55 @@ $(TOP_BUILD)/views/$(TOP)_%.sdc: $(TOP_STAMP)/9_final_%_sdc.sha
 # timing, and the SRAM's model is the project's own.
 HANDOFF := build/handoff
 
+HANDOFF_LIBS := $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS))
+
 .PHONY: handoff
-handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef $(TOP_HANDOFF_SDCS) $(TILE_VIEWS)
+handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_SHIFT_LIBS) $(TOP_BUILD)/views/$(TOP).lef $(TOP_HANDOFF_SDCS) $(TILE_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/$(TOP).gds
 	cat $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v > $(HANDOFF)/$(TOP).v
 	cp rtl/macros/fakeram_256x128.v $(HANDOFF)/
-	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(HANDOFF)/
+	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(TOP_SHIFT_LIBS) $(HANDOFF)/
 	cp $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_$(corner).spef) $(HANDOFF)/
 	cp $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_$(corner).spef) $(HANDOFF)/
 	cp $(TOP_HANDOFF_SDCS) $(HANDOFF)/
 	cat $(TOP_BUILD)/reports/9_final_clock.txt $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/9_final_clock_$(corner).txt) \
 	    > $(HANDOFF)/$(TOP)_insertion_delay.txt
 	ls -l $(HANDOFF)
-	$(call check_handoff,$(HANDOFF)/$(TOP).lef,$(HANDOFF)/$(TOP).gds)
+	$(call check_handoff,$(HANDOFF)/$(TOP).lef,$(HANDOFF)/$(TOP).gds,$(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)))
 
-# The abstract's pins must equal the layout's, and the SRAM, which has no
-# layout in the kit, must stay an empty cell in the GDS.
+# The abstract's pins must equal the layout's, every timing view must be
+# there, parse, and have the abstract's signal pins, and the SRAM, which has
+# no layout in the kit, must stay an empty cell in the GDS.
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
-# $(call check_handoff,LEF,GDS)
+# $(call check_handoff,LEF,GDS,LIBERTY_FILES)
 define check_handoff
 	$(PYTHON_KLAYOUT) scripts/check_handoff.py --lef $(1) --def $(TOP_BUILD)/9_final.def --gds $(2) \
-	    --black-box fakeram_256x128 --instances 8
+	    --black-box fakeram_256x128 --instances 8 $(addprefix --liberty ,$(3))
 endef
 
-# The check must refuse a moved pin and a shape in the SRAM's cell.
+# The check must refuse a moved pin, a shape in the SRAM's cell, and a shift
+# view without a pin, one cut short and one left out.
+CHECK_HANDOFF_BAD := $(TOP_BUILD)/check_handoff
+
 .PHONY: test-check-handoff
-test-check-handoff: $(TOP_BUILD)/9_final.gds $(TOP_BUILD)/views/$(TOP).lef
-	mkdir -p $(TOP_BUILD)/check_handoff
+test-check-handoff: $(TOP_BUILD)/9_final.gds $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(TOP_SHIFT_LIBS)
+	rm -rf $(CHECK_HANDOFF_BAD) && mkdir -p $(CHECK_HANDOFF_BAD)
 	$(PYTHON_KLAYOUT) tests/cases/handoff_faults.py --lef $(TOP_BUILD)/views/$(TOP).lef --gds $(TOP_BUILD)/9_final.gds \
-	    --black-box fakeram_256x128 --lef-out $(TOP_BUILD)/check_handoff/bad.lef --gds-out $(TOP_BUILD)/check_handoff/bad.gds
-	! $(call check_handoff,$(TOP_BUILD)/check_handoff/bad.lef,$(TOP_BUILD)/check_handoff/bad.gds) \
-	    > $(TOP_BUILD)/check_handoff/bad.log
-	grep -q '^FAIL pin ' $(TOP_BUILD)/check_handoff/bad.log
-	grep -q '^FAIL fakeram_256x128: 1 shapes' $(TOP_BUILD)/check_handoff/bad.log
-	echo "the hand-off check refused a moved pin and a filled SRAM cell"
+	    --black-box fakeram_256x128 --lef-out $(CHECK_HANDOFF_BAD)/bad.lef --gds-out $(CHECK_HANDOFF_BAD)/bad.gds
+	$(PYTHON) tests/cases/handoff_liberty_faults.py --output $(CHECK_HANDOFF_BAD) $(addprefix --copy ,$(TOP_LIBS)) \
+	    --drop-pin $(TOP_BUILD)/views/$(TOP)_shift_ss.lib 'scan_out[3]' --cut $(TOP_BUILD)/views/$(TOP)_shift_tt.lib \
+	    --leave-out $(TOP_BUILD)/views/$(TOP)_shift_ff.lib
+	! $(call check_handoff,$(CHECK_HANDOFF_BAD)/bad.lef,$(CHECK_HANDOFF_BAD)/bad.gds,$(addprefix $(CHECK_HANDOFF_BAD)/,$(HANDOFF_LIBS))) \
+	    > $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL pin ' $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL fakeram_256x128: 1 shapes' $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL $(TOP)_shift_ss.lib: pins that differ .*scan_out\[3\] (Liberty none, LEF output)' $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL $(TOP)_shift_tt.lib: does not parse' $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL $(TOP)_shift_ff.lib: missing' $(CHECK_HANDOFF_BAD)/bad.log
+	test $$(grep -c -E '^PASS $(TOP)_(ss|tt|ff)\.lib: ' $(CHECK_HANDOFF_BAD)/bad.log) = 3
+	echo "the hand-off check refused a moved pin, a filled SRAM cell and three faulty shift views"
 
 # ------------------------------------------------------------------------------
 # Pictures

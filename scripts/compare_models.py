@@ -32,9 +32,20 @@ ARC_KINDS = {
     "combinational": ("through_late", "through_early"),
 }
 
-# These describe the clock inside the level and take no part in the timing
-# of a path at the next level.
-UNTIMED_ARCS = {"min_clock_tree_path", "max_clock_tree_path", "min_pulse_width", "minimum_period"}
+CLOCK_KINDS = {
+    "tree_min": "clock tree, earliest",
+    "tree_max": "clock tree, latest",
+    "pulse_width": "pulse width",
+    "min_period": "minimum period",
+}
+
+# Each clock arc of the view and the clock figure that times it.
+CLOCK_ARC_KINDS = {
+    "min_clock_tree_path": "tree_min",
+    "max_clock_tree_path": "tree_max",
+    "min_pulse_width": "pulse_width",
+    "minimum_period": "min_period",
+}
 
 
 class CheckError(Exception):
@@ -135,9 +146,33 @@ def condition(key):
     return f"clock {key[4]} ps, data {key[5]} ps, load {key[6]} fF"
 
 
+def read_clock_figures(path):
+    rows = {}
+    try:
+        with open(path) as source:
+            for row in csv.DictReader(source):
+                key = (row["kind"], row["pin"], row["edge"], row["group"], row["clock_slew"])
+                if key in rows:
+                    raise CheckError(f"{path}: {key} twice")
+                float(row["value"])
+                rows[key] = row
+    except (OSError, KeyError, ValueError, csv.Error) as fault:
+        raise CheckError(f"{path}: {fault}")
+    if not rows:
+        raise CheckError(f"{path}: no clock figures")
+    return rows
+
+
+def clock_condition(key):
+    edge = "" if key[2] == "-" else f" {key[2]}"
+    return f"{key[1]}{edge}, clock {key[4]} ps"
+
+
 def judge(options):
     flat = read_slacks(options.flat)
     model = read_slacks(options.model)
+    flat_clock = read_clock_figures(options.flat_clock)
+    model_clock = read_clock_figures(options.model_clock)
     arcs = model_arcs(options.liberty, options.level)
     lines = []
     failures = []
@@ -153,16 +188,17 @@ def judge(options):
 
     note(f"model {options.liberty}")
     note(f"flat  {options.flat}")
-    note(f"level {options.level}, corner {options.corner}, limit {options.limit_ps:.1f} ps")
+    note(f"mode {options.mode}, level {options.level}, corner {options.corner}, limit {options.limit_ps:.1f} ps")
     note("")
 
     # Every arc of the view must be timed on the model side
     timed = {(key[0], key[1]) for key in model}
-    untimed = {}
+    timed_clock = {(key[0], key[1]) for key in model_clock}
     uncovered = []
     for pin, related, timing_type in arcs:
-        if timing_type in UNTIMED_ARCS:
-            untimed[timing_type] = untimed.get(timing_type, 0) + 1
+        if timing_type in CLOCK_ARC_KINDS:
+            if (CLOCK_ARC_KINDS[timing_type], pin) not in timed_clock:
+                uncovered.append(f"{pin} ({timing_type} as {CLOCK_ARC_KINDS[timing_type]})")
             continue
         if timing_type not in ARC_KINDS:
             uncovered.append(f"{pin} ({timing_type}, not handled)")
@@ -172,19 +208,20 @@ def judge(options):
             for name in names:
                 if (kind, name) not in timed:
                     uncovered.append(f"{name} ({timing_type} as {kind})")
-    checked = len(arcs) - sum(untimed.values())
-    verdict(not uncovered, f"every timing arc of the view is compared ({checked} arcs, "
+    verdict(not uncovered, f"every timing arc of the view is compared ({len(arcs)} arcs, "
             f"{len(uncovered)} not) {' '.join(uncovered[:4])}".rstrip())
-    if untimed:
-        note("not compared, no part of path timing: "
-             + ", ".join(f"{count} {name}" for name, count in sorted(untimed.items())))
 
-    # Paths on one side only
+    # Paths and clock figures on one side only
     only_flat = sorted(set(flat) - set(model))
     only_model = sorted(set(model) - set(flat))
     for side, keys in (("flat timing", only_flat), ("the model", only_model)):
         examples = "; ".join(f"{key[0]} {key[1]} {key[2]} at {condition(key)}" for key in keys[:3])
         verdict(not keys, f"no boundary path only in {side} ({len(keys)}) {examples}".rstrip())
+    only_flat = sorted(set(flat_clock) - set(model_clock))
+    only_model = sorted(set(model_clock) - set(flat_clock))
+    for side, keys in (("flat timing", only_flat), ("the model", only_model)):
+        examples = "; ".join(f"{key[0]} {clock_condition(key)}" for key in keys[:3])
+        verdict(not keys, f"no clock figure only in {side} ({len(keys)}) {examples}".rstrip())
 
     # Differences by kind
     worst = {}
@@ -225,13 +262,69 @@ def judge(options):
     if len(over) > 10:
         note(f"    and {len(over) - 10} more over the limit")
 
+    # Clock arcs. The view's pulse widths leave out the credit for clock
+    # reconvergence pessimism and are compared with flat timing's without it.
+    # Against flat timing's own, with the credit, they may only ask for more.
+    note("")
+    note("Model less flat, clock figures")
+    note(f"{'kind':<24} {'values':>6} {'worst (ps)':>11}   where")
+    clock_worst = {}
+    clock_count = {}
+    shared = sorted(set(flat_clock) & set(model_clock))
+    for key in shared:
+        if key[0] not in CLOCK_KINDS:
+            continue
+        difference = float(model_clock[key]["value"]) - float(flat_clock[key]["value"])
+        clock_count[key[0]] = clock_count.get(key[0], 0) + 1
+        if key[0] not in clock_worst or abs(difference) > abs(clock_worst[key[0]][0]):
+            clock_worst[key[0]] = (difference, key)
+    for kind, label in CLOCK_KINDS.items():
+        if kind not in clock_worst:
+            note(f"{label:<24} {0:>6} {'-':>11}")
+            continue
+        difference, key = clock_worst[kind]
+        note(f"{label:<24} {clock_count[kind]:>6} {difference:>+11.2f}   {clock_condition(key)}, "
+             f"model {model_clock[key]['value']}, flat {flat_clock[key]['value']} at {flat_clock[key]['where']}")
+    credit = []
+    for key in shared:
+        if key[0] == "pulse_width":
+            checked = ("pulse_width_crpr",) + key[1:]
+            if checked in flat_clock:
+                credit.append((float(model_clock[key]["value"]) - float(flat_clock[checked]["value"]), checked))
+    note("")
+
+    for kind, label in CLOCK_KINDS.items():
+        if kind in clock_worst:
+            difference, key = clock_worst[kind]
+            verdict(abs(difference) <= options.limit_ps,
+                    f"{kind} {label}: worst {difference:+.2f} ps at {clock_condition(key)}")
+        else:
+            verdict(False, f"{kind} {label}: not compared")
+    clock_over = [key for key in shared if key[0] in CLOCK_KINDS
+                  and abs(float(model_clock[key]["value"]) - float(flat_clock[key]["value"])) > options.limit_ps]
+    for key in clock_over[:10]:
+        note(f"    over the limit: {key[0]} {clock_condition(key)}: model {model_clock[key]['value']}, "
+             f"flat {flat_clock[key]['value']} at {flat_clock[key]['where']}")
+    if len(clock_over) > 10:
+        note(f"    and {len(clock_over) - 10} more over the limit")
+    if credit:
+        least, key = min(credit)
+        most, _ = max(credit)
+        verdict(least >= -options.limit_ps,
+                f"pulse_width_crpr pulse width against flat with the reconvergence credit: worst {most:+.2f} ps, "
+                f"least {least:+.2f} ps at {clock_condition(key)}")
+    else:
+        verdict(False, "pulse_width_crpr pulse width against flat with the reconvergence credit: not compared")
+
     note("")
     total = sum(count.values())
+    figures = sum(clock_count.values())
+    scene = f"{options.level}, {options.mode}, {options.corner}"
     if failures:
-        note(f"MODEL COMPARISON FAIL ({options.level}, {options.corner}): {len(over)} of {total} paths over "
-             f"{options.limit_ps:.0f} ps, {len(failures)} failed checks")
+        note(f"MODEL COMPARISON FAIL ({scene}): {len(over)} of {total} paths and {len(clock_over)} of {figures} "
+             f"clock figures over {options.limit_ps:.0f} ps, {len(failures)} failed checks")
     else:
-        note(f"MODEL COMPARISON PASS ({options.level}, {options.corner}): {total} paths within "
+        note(f"MODEL COMPARISON PASS ({scene}): {total} paths and {figures} clock figures within "
              f"{options.limit_ps:.0f} ps")
     if options.report:
         with open(options.report, "w") as out:
@@ -252,17 +345,23 @@ def summary(options):
             print(f"FAIL {report} missing")
             passed = False
             continue
-        verdict = re.search(r"^MODEL COMPARISON (PASS|FAIL) \((\S+), (\S+)\)", text, re.M)
+        verdict = re.search(r"^MODEL COMPARISON (PASS|FAIL) \((\S+), (\S+), (\S+)\)", text, re.M)
         if not verdict:
             print(f"FAIL {report} has no verdict")
             passed = False
             continue
         passed &= verdict.group(1) == "PASS"
         worst = dict(re.findall(r"^(?:PASS|FAIL) (\w+) .*?: worst ([-+\d.]+) ps", text, re.M))
-        rows.append((verdict.group(2), verdict.group(3), verdict.group(1), worst))
-    print(f"{'level':<9} {'corner':<6} {'result':<6} " + " ".join(f"{kind:>13}" for kind in KINDS))
-    for level, corner, result, worst in rows:
-        print(f"{level:<9} {corner:<6} {result:<6} " + " ".join(f"{worst.get(kind, '-'):>13}" for kind in KINDS))
+        rows.append((verdict.group(3), verdict.group(2), verdict.group(4), verdict.group(1), worst))
+
+    # Boundary paths, then clock figures, in ps of model less flat
+    clock_columns = list(CLOCK_KINDS) + ["pulse_width_crpr"]
+    for columns in (list(KINDS), clock_columns):
+        print(f"{'mode':<6} {'level':<9} {'corner':<6} {'result':<6} " + " ".join(f"{kind:>16}" for kind in columns))
+        for mode, level, corner, result, worst in rows:
+            print(f"{mode:<6} {level:<9} {corner:<6} {result:<6} "
+                  + " ".join(f"{worst.get(kind, '-'):>16}" for kind in columns))
+        print()
     print("MODELS AGAINST FLAT " + ("PASS" if passed and rows else "FAIL"))
     return passed and bool(rows)
 
@@ -275,11 +374,14 @@ def main():
     wrapper.add_argument("--module", required=True)
     wrapper.add_argument("--output", required=True)
     verdict = commands.add_parser("judge")
+    verdict.add_argument("--mode", required=True)
     verdict.add_argument("--level", required=True)
     verdict.add_argument("--corner", required=True)
     verdict.add_argument("--liberty", required=True)
     verdict.add_argument("--flat", required=True)
     verdict.add_argument("--model", required=True)
+    verdict.add_argument("--flat-clock", required=True)
+    verdict.add_argument("--model-clock", required=True)
     verdict.add_argument("--limit-ps", type=float, default=10.0)
     verdict.add_argument("--report")
     table = commands.add_parser("summary")
@@ -297,7 +399,7 @@ def main():
         print(f"FAIL {options.command}: {fault}")
         if getattr(options, "report", None):
             with open(options.report, "w") as out:
-                out.write(f"FAIL {fault}\nMODEL COMPARISON FAIL ({options.level}, {options.corner})\n")
+                out.write(f"FAIL {fault}\nMODEL COMPARISON FAIL ({options.level}, {options.mode}, {options.corner})\n")
         return 1
 
 

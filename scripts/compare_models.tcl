@@ -1,5 +1,5 @@
 # ==============================================================================
-# compare_models.tcl : boundary slacks of one level, flat or by model
+# compare_models.tcl : boundary slacks and clock figures, flat or by model
 # ==============================================================================
 
 set design $::env(DESIGN)
@@ -93,7 +93,7 @@ if {$side eq "model"} {
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The views were written from the functional constraints with their 5%
+# The views were written from the constraints of their mode with the 5%
 # derates and without set_driving_cell, and both sides are timed from the
 # same copy. The model's setup and hold values already hold the derates,
 # while the derates apply to its clock-to-output arcs as cell delays, as they
@@ -242,4 +242,127 @@ foreach clock_slew $clock_slews {
 }
 close $table
 puts "$rows boundary slacks at [expr {[llength $clock_slews] * [llength $data_points]}] conditions in $::env(OUTPUT)"
+
+# ------------------------------------------------------------------------------
+# Clock arcs
+# ------------------------------------------------------------------------------
+# Pulse width each clock must give at its port, high and low: the ideal
+# width less the least pulse width slack over its pins.
+proc pulse_requirements {} {
+    tee -variable text -quiet {report_check_types -min_pulse_width -verbose -max_count 10000000 -digits 3}
+    set worst {}
+    foreach line [split $text \n] {
+        if {[regexp {^Pin: (\S+)} $line -> pin]} {
+            set edges {}
+            set side ""
+        } elseif {[regexp {^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)$} $line -> time clock]} {
+            lappend edges $time
+        } elseif {[regexp {required pulse width \((high|low)\)$} $line -> side]} {
+        } elseif {[regexp {^\s*(\S+)\s+slack } $line -> slack]} {
+            if {[llength $edges] != 2 || $side eq ""} {
+                error "pulse width check of $pin not read from the timer's report"
+            }
+            set required [expr {[lindex $edges 1] - [lindex $edges 0] - $slack}]
+            if {![dict exists $worst $clock $side] || $required > [lindex [dict get $worst $clock $side] 0]} {
+                dict set worst $clock $side [list $required $pin]
+            }
+        }
+    }
+    return $worst
+}
+
+# Shortest period of each clock: the longest of its register paths, ports
+# left out, and of the minimum period checks at its pins.
+proc minimum_periods {} {
+    set shortest {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        tee -variable text -quiet [list report_clock_min_period -clocks $clock]
+        if {![regexp "(?n)^$name period_min = (\\S+)" $text -> period]} {
+            error "minimum period of $name not read from the timer's report"
+        }
+        dict set shortest $name [list $period "register paths"]
+    }
+    tee -variable text -quiet {report_check_types -min_period -verbose -max_count 10000000 -digits 3}
+    foreach {-> pin period} [regexp -all -inline -line {^Pin: (\S+)\n\s*\S+\s+period\n\s*-(\S+)\s+min period$} $text] {
+        foreach clock [get_property [get_pins $pin] clocks] {
+            set name [get_name $clock]
+            if {$period > [lindex [dict get $shortest $name] 0]} {
+                dict set shortest $name [list $period $pin]
+            }
+        }
+    }
+    return $shortest
+}
+
+# Earliest and latest arrival of each edge at the register and macro clock
+# pins, with the tree inside a macro taken from its view.
+proc clock_arrivals {clock} {
+    tee -variable text -quiet [list report_clock_latency -clocks $clock -include_internal_latency -digits 3]
+    set arrivals {}
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^(rise|fall) -> (?:rise|fall)$} $line -> edge]} {
+            set pins {}
+        } elseif {[regexp {^\s*\S+\s+network latency (\S+)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {$edge ne "" && [regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+            dict set arrivals $edge [list $early [lindex $pins 0] $late [lindex $pins end]]
+        }
+    }
+    if {[lsort [dict keys $arrivals]] ne {fall rise}} {
+        error "clock arrivals of [get_name $clock] not read from the timer's report"
+    }
+    return $arrivals
+}
+
+set clock_table [open $::env(CLOCK_OUTPUT) w]
+puts $clock_table "kind,pin,edge,group,clock_slew,value,where"
+set clock_rows 0
+proc record_clock {kind clock edge value where} {
+    foreach port [get_property [get_clocks $clock] sources] {
+        puts $::clock_table [join [list $kind [get_full_name $port] $edge $clock $::clock_slew \
+            [format %.3f $value] $where] ,]
+        incr ::clock_rows
+    }
+}
+
+# A view writes its pulse widths without the credit for clock reconvergence
+# pessimism, so flat timing gives them with the credit turned off, and once
+# more with it, as it checks them.
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set ::sta_crpr_enabled 0
+    dict for {clock sides} [pulse_requirements] {
+        dict for {side worst} $sides {
+            record_clock pulse_width $clock $side {*}$worst
+        }
+    }
+    set ::sta_crpr_enabled 1
+    dict for {clock sides} [pulse_requirements] {
+        dict for {side worst} $sides {
+            record_clock pulse_width_crpr $clock $side {*}$worst
+        }
+    }
+    dict for {clock shortest} [minimum_periods] {
+        record_clock min_period $clock - {*}$shortest
+    }
+}
+
+# A view's clock tree paths hold the tree's delays without the derates, and
+# the next level adds none, so the arrivals are taken with the derates off.
+# This comes last, because every other figure keeps them.
+unset_timing_derate
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach clock $clock_names {
+        dict for {edge arrival} [clock_arrivals $clock] {
+            lassign $arrival early early_pin late late_pin
+            record_clock tree_min $clock $edge $early $early_pin
+            record_clock tree_max $clock $edge $late $late_pin
+        }
+    }
+}
+close $clock_table
+puts "$clock_rows clock figures at [llength $clock_slews] clock slews in $::env(CLOCK_OUTPUT)"
 exit 0
