@@ -136,6 +136,25 @@ flat-timing:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Paths of the synchronized core reset
+# ------------------------------------------------------------------------------
+# A report, not a check: the worst flat setup and hold slack from the core
+# reset synchronizer's output, one corner a session, on sign-off's netlists
+# and parasitics.
+RESET_CORNERS ?= SS TT FF
+
+.PHONY: reset-paths
+reset-paths:
+	$(call own_need,$(FLAT_INPUTS))
+	mkdir -p $(OWN_DIR)/reset
+	for corner in $(RESET_CORNERS); do \
+	    CORNER=$$corner MODE=func SDC=$(FLAT_SDC_func) TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP) \
+	    THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/reset_paths.tcl > $(OWN_DIR)/reset/$$corner.log 2>&1 \
+	        || { tail -20 $(OWN_DIR)/reset/$$corner.log; exit 1; }; \
+	    grep '^RESET' $(OWN_DIR)/reset/$$corner.log; \
+	done
+
+# ------------------------------------------------------------------------------
 # Summed IR drop
 # ------------------------------------------------------------------------------
 # Sign-off holds each level to its share. The drops of tile and top add, so
@@ -292,29 +311,69 @@ edge-pins:
 	$(PYTHON) scripts/edge_pins.py --def $(TOP_BUILD)/$(OWN_STAGE).def | tee $(OWN_DIR)/edge_pins.txt
 
 # ------------------------------------------------------------------------------
-# Further DRC draws
+# Further DRC draws and the deck on the windows left
 # ------------------------------------------------------------------------------
-# Sign-off runs the deck on a fifth of the top's windows. Each further seed
-# draws others, in a run of its own, and the windows of all draws of a level,
-# the whole run's among them, are counted by content.
-DRC_SEEDS      ?= 2 3
-DRC_DRAWS      := build/drc_draws
+# Sign-off runs the deck on 107 of the top's 532 windows, drawn mostly where
+# the top has many cells, and checks the tile whole in every run. Each seed
+# below draws again, in a run of its own, several side by side. The windows
+# of all draws and of the last sign-off run are then placed on the die's grid
+# and counted, and those that no draw reached are listed for the stand-in.
+DRC_SEEDS     ?= $(shell seq 2 40)
+DRC_PARALLEL  ?= 3
+DRC_THREADS   ?= 4
+DRC_DRAWS     := build/drc_draws
+DRC_DRAW_DIRS  = $(OWN_SIGNOFF)/$(TOP)/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$(TOP)_seed$(seed)/drc)
+DRC_MISSING   := $(DRC_DRAWS)/windows_not_drawn.txt
 
-.PHONY: drc-draws
+.PHONY: drc-draws drc-windows
 drc-draws:
 	mkdir -p $(DRC_DRAWS)
 	status=0; \
-	for level in $(TILE) $(TOP); do \
-	    folders=$(OWN_SIGNOFF)/$$level/drc; \
-	    for seed in $(DRC_SEEDS); do \
-	        out=$(DRC_DRAWS)/$${level}_seed$$seed; \
-	        $(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed -j $(THREADS) --out $$out > $$out.log 2>&1 || status=1; \
-	        grep -E '^(PASS|FAIL) |windows|^figures' $$out.log | sed "s|^|$$level seed $$seed: |"; \
-	        folders="$$folders $$out/drc"; \
-	    done; \
-	    $(PYTHON_KLAYOUT) scripts/drc_windows.py $$folders || status=1; \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	    '$(SIGNOFF) run signoff/$(TOP).toml --only drc --seed SEED -j $(DRC_THREADS) --out $(DRC_DRAWS)/$(TOP)_seedSEED \
+	        > $(DRC_DRAWS)/$(TOP)_seedSEED.log 2>&1' || status=1; \
+	for seed in $(DRC_SEEDS); do \
+	    echo "seed $$seed: $$(grep -h -o '^SIGNOFF [A-Z]*' $(DRC_DRAWS)/$(TOP)_seed$$seed.log || echo 'no verdict')"; \
 	done; \
+	$(MAKE) --no-print-directory drc-windows || status=1; \
 	exit $$status
+
+drc-windows:
+	$(call own_need,$(DRC_DRAW_DIRS))
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py --jobs $(THREADS) --map --missing $(DRC_MISSING) --require-all $(DRC_DRAW_DIRS)
+
+# The windows that no draw reached get the flow's deck of the kit, as the
+# drc check runs it, on a wider clip of the final GDS with the SRAMs' LEF
+# pins. Markers count inside each window and its halo only, and the rules
+# that the last sign-off run's drc counted as stock are left out, as there.
+DRC_DECK      ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_STAND_IN  := $(DRC_DRAWS)/stand_in
+
+.PHONY: drc-stand-in
+drc-stand-in:
+	$(call own_need,$(DRC_MISSING) $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP)/report.json)
+	rm -rf $(DRC_STAND_IN)
+	$(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(DRC_MISSING) \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP) --black-box-lef $(SRAM_LEF) \
+	    --jobs $(THREADS) --work $(DRC_STAND_IN)
+
+# The count fails on draws that leave windows out, and the stand-in on a GDS
+# with a sliver of M2 in one window.
+DRC_TEST := $(DRC_DRAWS)/test
+
+.PHONY: test-drc-checks
+test-drc-checks:
+	$(call own_need,$(OWN_SIGNOFF)/$(TOP)/drc $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP)/report.json)
+	rm -rf $(DRC_TEST) && mkdir -p $(DRC_TEST)
+	! $(PYTHON_KLAYOUT) scripts/drc_windows.py --require-all $(OWN_SIGNOFF)/$(TOP)/drc > $(DRC_TEST)/windows.log 2>&1
+	$(call own_expect_fail,$(DRC_TEST)/windows.log,"FAIL 425 of 532 windows not drawn")
+	$(PYTHON_KLAYOUT) tests/cases/drc_planted_fault.py --gds $(TOP_BUILD)/9_final.gds --column 2 --row 14 \
+	    --output $(DRC_TEST)/sliver.gds
+	echo "2 14" > $(DRC_TEST)/window.txt
+	! $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(DRC_TEST)/sliver.gds --windows $(DRC_TEST)/window.txt \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP) --black-box-lef $(SRAM_LEF) \
+	    --jobs 1 --work $(DRC_TEST)/stand_in > $(DRC_TEST)/stand_in.log 2>&1
+	$(call own_expect_fail,$(DRC_TEST)/stand_in.log,"FAIL window 2 14: M2" "DRC STAND-IN FAIL")
 
 # ------------------------------------------------------------------------------
 # All own checks
@@ -322,7 +381,7 @@ drc-draws:
 # Each check runs whatever the others gave. A failing check whose name stands
 # as a key in the pending list is counted as open, as sign-off does.
 OWN_CHECKS := scan-chains xprop flat-timing ir-total abutment-timing compare-models utilization slvt-share \
-              edge-pins
+              edge-pins bench-long
 
 # $(call own_steps,LOG_DIR,STEPS)
 define own_steps
