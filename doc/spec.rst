@@ -933,8 +933,9 @@ Channels                                                           2.48 and 8.1 
 Routing                       M1 to M5, no violation, sign-off     M1 to M7, no violation, sign-off
                               (runs/011)                           (runs/112)
 DRC and LVS                   passed in sign-off (runs/011), the   passed in sign-off (runs/112); DRC on
-                              whole die in every draw (runs/115)   183 of 532 windows over three draws
-                                                                   (runs/115)
+                              whole die in every draw (runs/115)   417 of 532 windows over 24 draws, the
+                                                                   other 115 by the kit's deck alone
+                                                                   (runs/118)
 Static IR drop                0.14% (runs/011)                     1.19% of VDD, 1.14% of VSS, sign-off;
                                                                    1.33% summed with the tile (runs/112)
 Ring and scan pins                                                 identical offsets, floorplan check
@@ -982,9 +983,10 @@ Abutment (abutment-timing)   scripts/abutment_timing.tcl       an element feedin
                                                                and scan pin pair, at SS and FF, tolerates a clock
                                                                offset of at least 1 ns between the two elements in
                                                                each direction
-Model comparison             scripts/compare_models.py,        every boundary arc of each level's SS, TT and FF
-(compare-models)             scripts/compare_models.tcl        Liberty view is within 10 ps of flat extracted
-                                                               timing of the same level
+Model comparison             scripts/compare_models.py,        every boundary arc, clock tree path, minimum pulse
+(compare-models)             scripts/compare_models.tcl        width and minimum period of each level's SS, TT
+                                                               and FF Liberty view of both modes is within 10 ps
+                                                               of flat extracted timing of the same level
 Utilization (utilization)    scripts/utilization.py            the tile is within 2 points of 58% and the top
                                                                within 2 points of 52%, as defined in section 4.1
 SLVT share (slvt-share)      scripts/slvt_share.py             at most 28% of the cells of each level are SLVT
@@ -994,11 +996,22 @@ Floorplan and scan targets   scripts/check_tile_floorplan.py,  the placed level 
 (ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains and their
                                                                lock-up latches, tap distance and routing layers
 Hand-off views (handoff)     scripts/check_handoff.py          every pin of the LEF abstract equals the final
-                                                               DEF's, and the SRAM's cell in the GDS holds no
-                                                               shape and is placed eight times
+                                                               DEF's, the SRAM's cell in the GDS holds no shape
+                                                               and is placed eight times, and each of the six
+                                                               Liberty models parses and has the LEF's signal
+                                                               pins
 Mutant proofs                tests/mutant_proofs/              the mutants that survive the sign-off mutation
 (mutant-proofs)                                                check and that no port shows are proved equal to
                                                                the RTL at the ports by induction
+Long bench run (bench-long)  tb/txe_tb.sv, flow/bench.mk       the interlock saturation test, which is too long
+                                                               for the sign-off bench, passes
+DRC windows (drc-windows)    scripts/drc_windows.py            the windows of the last sign-off run and of the
+                                                               draws of make drc-draws, placed on the top's grid
+                                                               of 532 windows by their vias, cover every window
+DRC stand-in (drc-stand-in)  scripts/drc_stand_in.py           the kit's deck, run on a 3 um wider clip of each
+                                                               window that no draw reached, with the SRAMs' LEF
+                                                               pins, finds no marker inside the window beyond the
+                                                               rules that sign-off counts as stock
 ===========================  ================================  ==================================================
 
 make test-own-checks runs every check of the table but the floorplan checks
@@ -1011,7 +1024,9 @@ and must fail there on every fault, the lock-up latch of a chain among them,
 and the tile's was seen to fail on a damaged layout in runs/002. make
 test-check-handoff shows the hand-off check refusing a moved pin and a shape
 in the SRAM's cell, and make test-mutant-proofs each proof failing on a mutant
-that a port shows. Flat timing and the summed IR drop read sign-off's files and fail
+that a port shows. make test-drc-checks shows the window count failing on one
+draw and the stand-in on a copy of the GDS with a sliver of M2, and make
+mutant-bench the long bench run failing on a wrapping interlock counter. Flat timing and the summed IR drop read sign-off's files and fail
 when sign-off has not run on the current layout.
 
 =============

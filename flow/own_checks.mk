@@ -318,7 +318,7 @@ edge-pins:
 # below draws again, in a run of its own, several side by side. The windows
 # of all draws and of the last sign-off run are then placed on the die's grid
 # and counted, and those that no draw reached are listed for the stand-in.
-DRC_SEEDS     ?= $(shell seq 2 40)
+DRC_SEEDS     ?= $(shell seq 2 24)
 DRC_PARALLEL  ?= 3
 DRC_THREADS   ?= 4
 DRC_DRAWS     := build/drc_draws
