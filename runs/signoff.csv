@@ -48,6 +48,8 @@ txe_top,bench_issue_rate_macv_length1,1
 txe_top,bench_issue_rate_macv_length2,1
 txe_top,bench_issue_rate_macv_length33,1
 txe_top,bench_issue_rate_macv_length9,1
+txe_top,bench_reset_load_new,5
+txe_top,bench_reset_load_old,18
 txe_top,bench_reset_map_defaults,6
 txe_top,bench_reset_map_kept,23
 txe_top,bench_reset_map_worst_credit_ns,43.7
