@@ -73,17 +73,18 @@ def copy_touching(layout, cell, trans, box, window, top, targets):
             copy_touching(layout, child, placement, box, window, top, targets)
 
 
-def write_window(layout, box, pins, layer_of_metal, path):
+def write_window(layout, box, pins, layer_of_metal, path, layers=None):
     window = db.Layout()
     window.dbu = layout.dbu
     top = window.create_cell(layout.top_cell().name)
-    targets = [(index, window.layer(layout.get_info(index))) for index in layout.layer_indexes()]
+    targets = [(index, window.layer(layout.get_info(index))) for index in layout.layer_indexes()
+               if layers is None or layout.get_info(index).layer in layers]
     search = box.to_itype(layout.dbu)
     copy_touching(layout, layout.top_cell(), db.ICplxTrans(), search, window, top, targets)
     for index, target in targets:
         if layout.get_info(index).layer == BOUNDARY_LAYER:
             top.shapes(target).insert(layout.top_cell().bbox_per_layer(index))
-    for layer, shape in pins:
+    for layer, shape in pins if layers is None else []:
         if shape.overlaps(box) or shape.touches(box):
             top.shapes(window.layer(layer_of_metal[layer], 0)).insert(shape)
     window.write(path)
@@ -131,6 +132,10 @@ def main():
     parser.add_argument("--metal-layers", default="M1:19,M2:20,M3:30,M4:40,M5:50,M6:60,M7:70,M8:80,M9:90")
     parser.add_argument("--halo", type=float, default=0.6, help="um around a window in which markers count")
     parser.add_argument("--clip", type=float, default=3.0, help="um around a window that the deck reads")
+    parser.add_argument("--wide-rules", default="", help="rules that reach beyond the clip, e.g. ACTIVE.LUP.1")
+    parser.add_argument("--wide-clip", type=float, default=31.0, help="um around a window for those rules")
+    parser.add_argument("--wide-layers", default="1,7,11,12,13", help="GDS layers that those rules read")
+    parser.add_argument("--reuse", action="store_true", help="keep the reports that an earlier run left in --work")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -186,12 +191,15 @@ def main():
         box = db.DBox(die.left + column * width, die.bottom + row * height,
                       die.left + (column + 1) * width, die.bottom + (row + 1) * height)
         name = os.path.join(os.path.abspath(args.work), "window_%02d_%02d" % (column, row))
-        write_window(layout, box.enlarged(args.clip, args.clip), pins, layer_of_metal, name + ".gds")
+        if not (args.reuse and os.path.exists(name + ".lyrdb")):
+            write_window(layout, box.enlarged(args.clip, args.clip), pins, layer_of_metal, name + ".gds")
         jobs.append((column, row, name, box.enlarged(args.halo, args.halo)))
 
     # The deck in its own process a window
     def run(job):
         column, row, name, window = job
+        if args.reuse and os.path.exists(name + ".lyrdb"):
+            return column, row, read_markers(name + ".lyrdb", window)
         command = ["klayout", "-b", "-r", args.deck, "-rd", "in_gds=%s.gds" % name,
                    "-rd", "report_file=%s.lyrdb" % name]
         with open(name + ".log", "w") as log:
@@ -200,20 +208,53 @@ def main():
             return column, row, None
         return column, row, read_markers(name + ".lyrdb", window)
 
-    failed = 0
-    stock_total = 0
+    # The latch-up rule counts taps up to 30 um away, further than the clip
+    # reaches. Given --wide-rules, a window whose only markers break them is
+    # judged again on a clip 31 um wider that holds the front-end layers the
+    # rule reads, and only those rules are judged there. Such a run takes 6
+    # to 13 GB and 10 to 30 minutes a window, so it runs one at a time.
+    wide_rules = set(args.wide_rules.split(",")) if args.wide_rules else set()
+    wide_layers = {int(layer) for layer in args.wide_layers.split(",")}
+    results = {}
     with ThreadPoolExecutor(args.jobs) as pool:
         for column, row, counts in pool.map(run, jobs):
+            results[(column, row)] = counts
+    wide_jobs = []
+    for column, row, name, window in jobs:
+        counts = results[(column, row)]
+        judged = {rule for rule in (counts or {}) if rule not in stock}
+        if counts is not None and judged and judged <= wide_rules:
+            box = window.enlarged(-args.halo, -args.halo)
+            write_window(layout, box.enlarged(args.wide_clip, args.wide_clip), pins, layer_of_metal,
+                         name + "_wide.gds", wide_layers)
+            wide_jobs.append((column, row, name + "_wide", window))
+    with ThreadPoolExecutor(1) as pool:
+        for column, row, counts in pool.map(run, wide_jobs):
+            first = results[(column, row)]
             if counts is None:
-                print("FAIL window %d %d: the deck did not finish, see its log" % (column, row))
-                failed += 1
+                results[(column, row)] = None
                 continue
-            judged = {rule: count for rule, count in counts.items() if rule not in stock}
-            stock_total += sum(count for rule, count in counts.items() if rule in stock)
-            if judged:
-                print("FAIL window %d %d: %s" % (column, row, ", ".join(
-                    "%s %d" % (rule, count) for rule, count in sorted(judged.items()))))
-                failed += 1
+            kept = {rule: count for rule, count in first.items() if rule not in wide_rules}
+            kept.update({rule: count for rule, count in counts.items() if rule in wide_rules})
+            results[(column, row)] = kept
+            print("window %d %d: %s judged again on a clip %.0f um wider, %d markers of it" % (
+                column, row, ", ".join(sorted(wide_rules)), args.wide_clip,
+                sum(count for rule, count in counts.items() if rule in wide_rules)))
+
+    failed = 0
+    stock_total = 0
+    for column, row, name, window in jobs:
+        counts = results[(column, row)]
+        if counts is None:
+            print("FAIL window %d %d: the deck did not finish, see its log" % (column, row))
+            failed += 1
+            continue
+        judged = {rule: count for rule, count in counts.items() if rule not in stock}
+        stock_total += sum(count for rule, count in counts.items() if rule in stock)
+        if judged:
+            print("FAIL window %d %d: %s" % (column, row, ", ".join(
+                "%s %d" % (rule, count) for rule, count in sorted(judged.items()))))
+            failed += 1
 
     print("%d windows checked by the deck, %d with markers beyond the stock rules, %d stock markers" % (
         len(jobs), failed, stock_total))
