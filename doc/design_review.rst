@@ -318,11 +318,13 @@ No.  Severity   Failing case                          Fix                       
                 accumulator gate, fetch_a stuck at    next_mask[1]. No port shows the                                       induction to change no output, and
                 1, and next_mask[1] inverted.         other two, and a proof records                                        each proof fails on a mutant that
                                                       why.                                                                  a port shows (Testbench 7.1).
-4    minor      Sign-off's DRC draws a fifth of the   None needed unless a marker is      ``make drc-draws``, seeds 2 and   passed. No marker at either level.
-                top's windows, so a marker in the     found.                              3 at both levels                  The tile is checked whole in every
-                other four fifths would pass                                                                                draw, the top on 183 of 532
-                unseen.                                                                                                     windows over three draws
-                                                                                                                            (runs/115).
+4    minor      Sign-off's DRC draws a fifth of the   None needed unless a marker is      ``make drc-draws``, seeds 2 to    passed. No marker at either level.
+                top's windows, so a marker in the     found.                              24 of the top, ``make             The tile is checked whole in every
+                other four fifths would pass                                              drc-windows`` and ``make          draw, the top on 417 of 532
+                unseen.                                                                   drc-stand-in``                    windows over 24 draws (runs/118).
+                unseen.                                                                   drc-stand-in``                    The other 115, checked by the
+                unseen.                                                                   drc-stand-in``                    kit's deck alone, stay open in
+                unseen.                                                                   drc-stand-in``                    signoff/pending.
 5    minor      The run records did not say what      Run 114 names the router receive    run record                        recorded (runs/114).
                 limits the worst setup and hold       path and the SRAM write-data hold,
                 paths now, nor what would be tried    and the change that would be tried

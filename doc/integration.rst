@@ -433,36 +433,87 @@ shift, take 6 ns of outside delay, which is tighter than the 4 ns that the
 requirements give, so that an abutted pair fits one cycle (section 4.3).
 ins_data[18:0] and ins_data[47] are not read.
 
-Sign-off met every budget at SS, TT and FF in both modes. The worst setup slack
-is +25.7 ps at SS in the functional mode, on the router receive path from
-rtr_rx_data[35], and the worst hold slack +3.5 ps at FF (runs/117).
+The array times these budgets with the Liberty models of the same mode
+(section 6.2). Sign-off met every budget at SS, TT and FF in both modes. The
+worst setup slack is +25.7 ps at SS in the functional mode, on the router
+receive path from rtr_rx_data[35], and the worst hold slack +3.5 ps at FF
+(runs/121).
 
 6.2 Liberty models
 ------------------
 
-One Liberty model is written for each corner from the routed top, in a timing
-run that reads only that corner's libraries, from the functional constraints
-without their set_driving_cell lines and on parasitics extracted from the final
-layout.
+One Liberty model is written for each mode and corner from the routed top, in
+a timing run that reads only that corner's libraries, from the constraints of
+the mode without their set_driving_cell lines and on parasitics extracted from
+the final layout. The functional models are ``txe_top_ss.lib``,
+``txe_top_tt.lib`` and ``txe_top_ff.lib``, and the shift models
+``txe_top_shift_ss.lib``, ``txe_top_shift_tt.lib`` and
+``txe_top_shift_ff.lib``. The shift models are written with the tile's shift
+models inside, on the same parasitics as the functional model of their
+corner.
+
 Each data input that is read has setup and hold arcs to the rising edge of its
 clock, clk or ring_clk, and each output but scan_en_out a clock-to-output arc,
 measured from the clock pin with the macro's tree inside the arc. The outputs
 behind lock-up latches (ring_out_data, ring_out_cmd and scan_out) have
-falling-edge arcs. scan_en is constant in each mode and has no arc. The models
-hold no outside delay, so the budgets of section 6.1 stay in the array's
-constraints (runs/117).
+falling-edge arcs. scan_en is constant in each mode and has no arc. The two
+modes have the same arcs, because the functional constraints time the scan
+ports too, and differ only in their values. The models hold no outside delay,
+so the budgets of section 6.1 stay in the array's constraints.
 
 The 5% derates of the constraints are inside the models' setup and hold values
 and not in their delay arcs. The array therefore derates the macro's delay arcs
 as it derates cells, and leaves its checks as they stand, so that each derate
 counts once (runs/008). rst_n and ring_rst_n have setup arcs alone, to the
 clock pin with the tree's latency inside them, because an arc cannot hold the
-constraints' bound that ignores clock latency. Only the functional mode has
-models.
+constraints' bound that ignores clock latency.
 
-Every boundary arc of each model was compared with flat extracted timing of
-the routed top, at 36 combinations of clock slew, data slew and load, and
-agreed within 2.3 ps at SS, TT and FF, against 10 ps allowed (runs/117).
+Each clock pin also carries the arcs in the following table, which gives what
+each holds and what flat timing gives for it.
+
+======================  =====================================  ====================================
+Arc                     Value in the model                     Flat timing compared with it
+======================  =====================================  ====================================
+min_clock_tree_path,    earliest and latest clock arrival at   the same arrivals, derates off
+max_clock_tree_path     the registers and SRAM clock pins,
+                        without derates
+min_pulse_width         high and low pulse that the clock pin  the same requirement with the
+                        needs, with the derates, without the   credit turned off, and once more
+                        credit for clock reconvergence         with it, as flat timing checks it
+                        pessimism
+minimum_period          shortest period of the register        the shortest period of all
+                        paths, ports left out                  register paths, ports left out
+======================  =====================================  ====================================
+
+The timing tool writes the top's minimum period of clk from the top's own
+register paths and leaves out the tiles', which need 20 to 24 ps longer. The
+view script therefore gives clk the tile's minimum period where it is the
+larger (runs/119).
+
+Every arc of each model was compared with flat extracted timing of the routed
+top and tile under the same constraints, at six clock slews from 5 to 160 ps,
+and the data arcs at six combinations of data slew and load for each. The
+largest differences at the top, model less flat, are given in the following
+table in ps (runs/121). The two modes agreed within 0.1 ps of each other.
+
+==========================================  ==============  ==============  ==============  =======
+Arcs                                        SS              TT              FF              Allowed
+==========================================  ==============  ==============  ==============  =======
+Input setup                                 +2.17           +2.19           +2.22           10
+Input hold                                  -0.69           -0.42           -0.32           10
+Clock to output                             -1.11           -0.87           -0.60           10
+Clock tree paths                            -0.01           -0.01           +0.00           10
+Minimum pulse width                         +0.42           -0.01           +0.01           10
+Minimum pulse width, flat with the credit   +10.2 to +30.2  +7.7 to +21.2   +6.6 to +12.7   -10
+Minimum period, ring_clk                    +1.90           +1.10           +0.86           10
+Minimum period, clk                         +0.30           +0.26           +0.02           10
+==========================================  ==============  ==============  ==============  =======
+
+The models' pulse widths ask for 7 to 30 ps more than flat timing checks,
+because flat timing credits the reconvergence pessimism of the tree and the
+models do not, which errs on the safe side. The tile's models, functional and
+shift, agreed with flat timing within 0.5 ps on every arc at SS, TT and FF,
+and within 0.31 ps on the minimum period.
 
 =======
 7 Views
@@ -484,8 +535,11 @@ Netlist             ``9_final.v`` and                       make final-top  sign
                     joined in ``txe_top.v``                                 databases, scan shift simulation (runs/117)
 SRAM model          ``rtl/macros/fakeram_256x128.v``        committed       the testbench and the gate-level runs, in
                                                                             which a write replaces the row
-Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison within 10 ps (runs/117)
-                    ``_tt.lib``, ``_ff.lib``
+Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison in both modes within 10 ps,
+                    ``_tt.lib``, ``_ff.lib``, and the                       clock arcs included (runs/121), and the
+                    shift models                                            hand-off check, by which each of the six must
+                    ``views/txe_top_shift_ss.lib``,                         parse, hold one cell txe_top and have exactly
+                    ``_tt.lib``, ``_ff.lib``                                the LEF's signal pins and directions (runs/121)
 SPEF                ``views/txe_top_ss.spef``,              make views-top  read by the model comparison and the flat
                     ``_tt.spef``, ``_ff.spef``, and the                     timing check, not checked on their own
                     tile's ``txe_tile_*.spef``
@@ -538,9 +592,14 @@ The integration team must not take the following for granted.
   without checking inside them at the top. The kit has no antenna rules, so
   antennas are not checked.
 
-* The DRC deck ran on every window of the tile, and on 183 of the top's 532
-  windows over three draws of the sign-off command (runs/115). Markers in
-  rules that stock blocks also break are not judged.
+* Sign-off's DRC ran the deck on every window of the tile, and on 417 of the
+  top's 532 windows over 24 draws, with no marker. The 115 others, most of
+  them inside the tiles, over the SRAMs or in sparse channels, were checked
+  only by the kit's deck in a run of the project's own on a wider clip of
+  each window. It found no marker beyond the stock rules in 91 of them, and
+  only the 30 um latch-up rule ACTIVE.LUP.1, which the clip cannot judge, in
+  24. Five of those 24 lie outside the tiles and stay unsettled for that rule
+  (runs/118). Markers in rules that stock blocks also break are not judged.
 
 * The IR-drop figures assume an ideal supply along every M9 strap (section
   3.2). The power is that of one workload at TT and is not a worst case.
@@ -549,10 +608,10 @@ The integration team must not take the following for granted.
   driver sets. It is given with the constraints' BUFx4 driver and for an ideal
   edge (section 4.1).
 
-* The Liberty models cover the functional mode only. Their clock tree path,
-  minimum pulse width and minimum period arcs were not compared with flat
-  timing, and the reset arcs were compared without the constraints' bound
-  (runs/008).
+* The Liberty models' minimum pulse widths ask for up to 30 ps more than flat
+  timing checks, and the minimum period of clk is the tile's, which the view
+  script sets because the timing tool leaves it out (section 6.2). The reset
+  arcs were compared without the constraints' bound (runs/008).
 
 * The testbench checks the lock-up latch on scan_out only in gate-level runs
   of the stitched netlist. The other weaknesses of the testbench are listed

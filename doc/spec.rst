@@ -933,9 +933,9 @@ Channels                                                           2.48 and 8.1 
 Routing                       M1 to M5, no violation, sign-off     M1 to M7, no violation, sign-off
                               (runs/011)                           (runs/112)
 DRC and LVS                   passed in sign-off (runs/011), the   passed in sign-off (runs/112); DRC on
-                              whole die in every draw (runs/115)   417 of 532 windows over 24 draws, the
-                                                                   other 115 by the kit's deck alone
-                                                                   (runs/118)
+                              whole die in every draw (runs/115)   417 of 532 windows over 24 draws; the
+                                                                   other 115 by the kit's deck alone,
+                                                                   open (runs/118)
 Static IR drop                0.14% (runs/011)                     1.19% of VDD, 1.14% of VSS, sign-off;
                                                                    1.33% summed with the tile (runs/112)
 Ring and scan pins                                                 identical offsets, floorplan check

@@ -27,3 +27,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 115_drc_draws,both,drc,-,-,-,-,0,-,-,drc with seeds 2 and 3 at both levels on run 114's GDS: 0 violations; tile whole in every draw; top 183 of 532 windows over three draws
 116_release_candidate,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,make signoff and make handoff in a fresh clone of a18f842 with the new bench: both levels SIGNOFF PASS; --release passes at both levels; all own checks and test-own-checks pass; views identical to run 114; mutants 28 of 30
 117_release,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,release 1.0 (e0bb3e6) from a clean checkout: make signoff SIGNOFF PASS at both levels with goals and record; --release passes at both levels; make handoff with its check; test-own-checks and test-check-handoff pass; branches 234 of 234; views identical to runs 114 and 116
+118_drc_coverage,txe_top,drc,-,-,-,-,0,-,-,top drc with seeds 4 to 24 on run 117's GDS: 0 violations in every draw; 417 of 532 windows drawn over 24 draws; the other 115 checked by the kit's deck on a wider clip (make drc-stand-in) and listed in signoff/pending
+119_shift_models,both,views,-,-,-,-,-,-,-,shift-mode Liberty models of both levels; clock arcs compared with flat timing; top minimum period of clk 24 ps short until the view took the tile's value; data arcs within 0.47 ps (tile) and 2.22 ps (top)
+120_bench_weaknesses,txe_top,bench,-,-,-,-,-,-,-,reset_load (23 reset points of a LOAD) and interlock_saturation (make bench-long) tests; output queue turn rule given in full and checked; core reset paths +45.1 ps setup at SS and +20.3 ps hold at FF flat
+121_release_1_0_1,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,release 1.0.1 (3c0fa10) from a clean checkout: make signoff SIGNOFF PASS at both levels with every own check (compare-models of both modes with clock arcs and bench-long among them); --release passes at both levels; make handoff with its check over six Liberty models; views identical to run 117 but the top's minimum period of clk
