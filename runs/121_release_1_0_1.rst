@@ -96,23 +96,47 @@ printed, in ps, model less flat::
 
     mode   level     corner result   setup    hold  output_late  output_early
     func   txe_tile  ss     PASS     -0.35   +0.01        -0.47         -0.35
+    func   txe_tile  tt     PASS     -0.32   -0.01        -0.28         -0.21
+    func   txe_tile  ff     PASS     -0.31   +0.01        -0.26         -0.21
     func   txe_top   ss     PASS     +2.17   -0.69        -1.11         -0.55
     func   txe_top   tt     PASS     +2.19   -0.42        -0.87         -0.53
     func   txe_top   ff     PASS     +2.22   -0.32        -0.60         -0.45
     shift  txe_tile  ss     PASS     -0.35   +0.01        -0.47         -0.35
+    shift  txe_tile  tt     PASS     -0.32   -0.01        -0.28         -0.21
+    shift  txe_tile  ff     PASS     -0.31   +0.01        -0.26         -0.21
     shift  txe_top   ss     PASS     +2.17   -0.69        -1.11         -0.55
+    shift  txe_top   tt     PASS     +2.19   -0.42        -0.87         -0.53
+    shift  txe_top   ff     PASS     +2.22   -0.32        -0.60         -0.45
 
     mode   level     corner result  tree_min  tree_max  pulse_width  min_period  pulse_width_crpr
     func   txe_tile  ss     PASS       +0.01     +0.00        -0.00       +0.31            +17.89
+    func   txe_tile  tt     PASS       -0.01     -0.00        -0.00       +0.26            +12.69
+    func   txe_tile  ff     PASS       -0.00     +0.00        +0.01       +0.02             +6.13
     func   txe_top   ss     PASS       -0.01     -0.00        +0.42       +1.90            +30.19
     func   txe_top   tt     PASS       -0.00     -0.00        -0.01       +1.11            +21.08
     func   txe_top   ff     PASS       +0.00     +0.00        +0.01       +0.86            +12.73
+    shift  txe_tile  ss     PASS       +0.01     +0.00        -0.00       +0.31            +17.89
+    shift  txe_tile  tt     PASS       -0.01     -0.00        +0.01       +0.26            +12.69
+    shift  txe_tile  ff     PASS       -0.00     +0.00        +0.01       +0.02             +6.13
     shift  txe_top   ss     PASS       -0.01     +0.00        +0.42       +1.90            +30.19
+    shift  txe_top   tt     PASS       -0.00     -0.01        -0.01       +1.11            +21.15
+    shift  txe_top   ff     PASS       +0.00     -0.00        -0.01       +0.86            +12.73
     MODELS AGAINST FLAT PASS
 
-The rows not shown agree with those of the same level and corner in the other
-mode within 0.1 ps. The worst minimum period is now that of ring_clk; clk's
-agrees within 0.30 ps at SS, 0.26 ps at TT and 0.02 ps at FF.
+The worst minimum period at the top is now that of ring_clk; clk's agrees
+within 0.30 ps at SS, 0.26 ps at TT and 0.02 ps at FF. The last column may
+only be positive beyond -10 ps: the models ask for more pulse width than flat
+timing checks with the credit for reconvergence pessimism.
+
+DRC
+===
+
+The release's sign-off run and its release run drew the same 107 windows of
+the top as run 117, with no marker, and make drc-windows found their content
+equal to run 117's window for window. Both checked the tile whole. With the draws of runs/118, which ran on the same GDS content, 417 of
+the top's 532 windows have been checked by sign-off's drc, and the other 115
+only by the kit's deck in make drc-stand-in, which stand open in
+signoff/pending.
 
 Hand-off and checks on bad inputs
 =================================
