@@ -598,8 +598,8 @@ The integration team must not take the following for granted.
   only by the kit's deck in a run of the project's own on a wider clip of
   each window. It found no marker beyond the stock rules in 91 of them, and
   only the 30 um latch-up rule ACTIVE.LUP.1, which the clip cannot judge, in
-  24. Five of those 24 lie outside the tiles and stay unsettled for that rule
-  (runs/118). Markers in rules that stock blocks also break are not judged.
+  24. A clip 31 um wider cleared four of the six of them outside the tiles,
+  and windows (23, 0) and (1, 17) stay unsettled for that rule (runs/118). Markers in rules that stock blocks also break are not judged.
 
 * The IR-drop figures assume an ideal supply along every M9 strap (section
   3.2). The power is that of one workload at TT and is not a worst case.

@@ -117,12 +117,14 @@ which a clip 3 um wider than the window cannot show. The stand-in gave the
 same two markers on windows (24, 0) and (26, 0), which sign-off drew and
 passed with no marker. Given --wide-rules ACTIVE.LUP.1, the script judges such
 a window again on a clip 31 um wider that holds only the front-end layers the
-rule reads, and there windows (26, 0) and (27, 0) showed no marker. That run
-took 6 to 13 GB and 10 to 30 minutes a window; six side by side ran the
-machine out of memory and were stopped, so the other 22 windows were not
-judged this way. 19 of the 24 lie inside the tiles, whose own sign-off checks
-every window whole; windows (4, 0), (23, 0), (1, 17), (23, 18) and (27, 18)
-lie in the top's outer rows and stay unsettled for this rule.
+rule reads. That run takes 6 to 13 GB and 10 to 30 minutes a window, and six
+side by side ran the machine out of memory and were stopped. It was then run
+on the six windows that lie outside the tiles, two at a time, and gave no
+marker on (26, 0), (27, 0), (4, 0), (23, 18) and (27, 18); (23, 0) and (1, 17)
+were not finished. The other 18 of the 24 lie inside the tiles, whose own
+sign-off checks every window of the tile whole, latch-up rule included. The
+latch-up rule therefore stays unsettled by the stand-in in 20 windows, 2 of
+them outside the tiles.
 
 make test-drc-checks saw the window count fail on the sign-off run's draw
 alone (FAIL 425 of 532 windows not drawn) and the stand-in fail on a copy of
@@ -133,7 +135,8 @@ Not run
 =======
 
 The 115 windows were not drawn by the sign-off command, and stay open in
-signoff/pending. The latch-up rule is not settled in 22 of them (above). The stand-in's clip and stock rules are the project's
+signoff/pending. The latch-up rule is not settled by the stand-in in 20 of
+them (above). The stand-in's clip and stock rules are the project's
 reading of how sign-off windows the die, compared with it on one window only.
 The tile was not drawn again, because every sign-off run checks its 28
 windows whole.
