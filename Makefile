@@ -14,6 +14,32 @@ PYTHON   ?= python3
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
 
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# GRADE picks the design that is built, checked and signed off. Empty, the
+# default, is release 1.0.1 at 937.5 MHz; 1ghz is the 1.0 GHz grade. The grade
+# sets the core clock's period, which the constraints read from
+# TXE_CLK_PERIOD_PS, the thresholds that the layout may use, and the names of
+# the sign-off configurations and build folders (txe_tile, txe_top, or
+# txe_tile_1ghz, txe_top_1ghz). Modules, ports and views keep their names.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX  :=
+CLK_PERIOD_PS := 1066.7
+CLK_PERIOD_NS := 1.0667
+FLOW_VTS      := LVT
+else ifeq ($(GRADE),1ghz)
+GRADE_SUFFIX  := _1ghz
+CLK_PERIOD_PS := 1000
+CLK_PERIOD_NS := 1.000
+FLOW_VTS      := LVT SLVT
+else
+$(error GRADE=$(GRADE) is not a grade: leave it empty for release 1.0.1, or give 1ghz)
+endif
+export TXE_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
+export TXE_FLOW_VTS      := $(FLOW_VTS)
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------

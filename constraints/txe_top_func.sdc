@@ -3,11 +3,12 @@
 # ==============================================================================
 
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk      -period 1066.7 [get_ports clk]
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000  [get_ports ring_clk]
 set_clock_uncertainty -setup 32 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
@@ -47,17 +48,17 @@ set ring [at_mean_arrival ring_clk]
 # ------------------------------------------------------------------------------
 # Router port
 # ------------------------------------------------------------------------------
-set_input_delay  {*}$core -max 693 [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
+set_input_delay  {*}$core -max $router_budget [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
-set_output_delay {*}$core -max 693 [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
+set_output_delay {*}$core -max $router_budget [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
 
 # ------------------------------------------------------------------------------
 # Instruction port
 # ------------------------------------------------------------------------------
-set_input_delay  {*}$core -max 480 [get_ports {ins_valid ins_data[*]}]
+set_input_delay  {*}$core -max $ins_budget [get_ports {ins_valid ins_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {ins_valid ins_data[*]}]
-set_output_delay {*}$core -max 480 [get_ports {ins_ready ins_idle}]
+set_output_delay {*}$core -max $ins_budget [get_ports {ins_ready ins_idle}]
 set_output_delay {*}$core -min 0   [get_ports {ins_ready ins_idle}]
 
 # ------------------------------------------------------------------------------
@@ -79,7 +80,7 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_data[*] ring_out_cmd[*]
 # lock-up latch that opens at the falling edge. The scan ports carry no
 # function in this mode, so the inputs keep half of the core period and the
 # outputs, launched at the falling edge, keep 200 ps of outside delay.
-set_input_delay  {*}$core -max 533  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core -max $half_period [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core -max 200  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -97,7 +98,7 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[8]}]
 # because the synchronizer absorbs both edges.
 set_input_delay  {*}$core 0 [get_ports rst_n]
 set_input_delay  {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 1066.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -108,7 +109,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # acknowledge handshake through two-stage synchronizers, with its data held
 # until acknowledged, so each path is bounded to one core period and has no
 # hold relation.
-set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source /opt/signoff/sdc.tcl
+source constraints/grade.tcl
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -76,13 +77,13 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_data[*] ring_out_cmd[*]
 # Router and instruction ports
 # ------------------------------------------------------------------------------
 # The functional budgets are kept, which is stricter than needed at 10 ns.
-set_input_delay  {*}$core -max 693 [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
+set_input_delay  {*}$core -max $router_budget [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {rtr_rx_valid rtr_rx_data[*] rtr_tx_credit rtr_tx_credit_channel[*]}]
-set_output_delay {*}$core -max 693 [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
+set_output_delay {*}$core -max $router_budget [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {rtr_rx_credit rtr_rx_credit_channel[*] rtr_tx_valid rtr_tx_data[*]}]
-set_input_delay  {*}$core -max 480 [get_ports {ins_valid ins_data[*]}]
+set_input_delay  {*}$core -max $ins_budget [get_ports {ins_valid ins_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {ins_valid ins_data[*]}]
-set_output_delay {*}$core -max 480 [get_ports {ins_ready ins_idle}]
+set_output_delay {*}$core -max $ins_budget [get_ports {ins_ready ins_idle}]
 set_output_delay {*}$core -min 0   [get_ports {ins_ready ins_idle}]
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # bench.mk : bench runs kept out of sign-off
 # ==============================================================================
 
-BENCH_LONG_BUILD ?= build/bench_long
+BENCH_LONG_BUILD ?= build/bench_long$(GRADE_SUFFIX)
 BENCH_LONG_RUNS  := +test=interlock_saturation
 
 # ------------------------------------------------------------------------------
@@ -21,7 +21,7 @@ bench-long:
 	    $$(grep -v '^//' tb/bench.f) > $(BENCH_LONG_BUILD)/files.f
 	@status=0; \
 	for run in $(BENCH_LONG_RUNS); do \
-	    plusargs="$$(echo $$run | tr '/' ' ') +period_ns=1.0667"; \
+	    plusargs="$$(echo $$run | tr '/' ' ') +period_ns=$(CLK_PERIOD_NS)"; \
 	    log=$(BENCH_LONG_BUILD)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
 	    start=$$(date +%s); \
 	    $(call simulate_bench,$(BENCH_LONG_BUILD)/files.f,txe_tb,$$plusargs,$$log); \

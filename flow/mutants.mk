@@ -2,7 +2,7 @@
 # mutants.mk : proofs and bench runs for mutation survivors
 # ==============================================================================
 
-MUTANT_BUILD   ?= build/mutants
+MUTANT_BUILD   ?= build/mutants$(GRADE_SUFFIX)
 MUTANT_CASES   := tests/cases/mutants
 MUTANT_PROVE   := $(PYTHON) tests/mutant_proofs/prove.py
 MUTANT_SOURCES := tests/mutant_proofs
@@ -117,7 +117,7 @@ define mutant_bench
     $$(grep -v '^//' tb/bench.f) > $(1)/files.f
 @status=0; \
 for run in $(4); do \
-    plusargs="$$(echo $$run | tr '/' ' ') +period_ns=1.0667"; \
+    plusargs="$$(echo $$run | tr '/' ' ') +period_ns=$(CLK_PERIOD_NS)"; \
     log=$(1)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
     $(call simulate_bench,$(1)/files.f,txe_tb,$$plusargs,$$log); \
     verdict=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \

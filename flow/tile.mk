@@ -3,7 +3,8 @@
 # ==============================================================================
 
 TILE       := txe_tile
-TILE_BUILD := build/$(TILE)
+TILE_NAME  := $(TILE)$(GRADE_SUFFIX)
+TILE_BUILD := build/$(TILE_NAME)
 TILE_FLOW  := flow/$(TILE)
 TILE_RTL   := rtl/txe_tile.v rtl/txe_lane.v rtl/txe_acc.v rtl/txe_clock_gate.v
 TILE_SDC   := constraints/txe_tile_func.sdc
@@ -104,7 +105,7 @@ equiv-tile: $(TILE_BUILD)/5_place.odb
 
 .PHONY: early-tile
 early-tile: $(TILE_BUILD)/5_place.odb
-	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/$(TILE_NAME).toml --early $(TILE_BUILD)/5_place.def
 
 .PHONY: ci-tile
 ci-tile: place-tile constraints-tile check-tile equiv-tile early-tile
@@ -116,6 +117,12 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 KIT_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# A grade whose layout may use SLVT cells streams their layouts too.
+ifneq ($(filter SLVT,$(FLOW_VTS)),)
+KIT_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS  += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 
 # The kit's cells stay instances, under the platform's layer map.
 $(TILE_STAMP)/9_final_gds.sha: $(TILE_BUILD)/9_final.odb flow/lib/stream_gds.py FORCE
@@ -168,17 +175,17 @@ modes-tile: $(TILE_BUILD)/9_final.odb
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-doc/images/txe_tile_placed.png: $(TILE_BUILD)/5_place.odb flow/lib/picture.tcl
+doc/images/$(TILE_NAME)_placed.png: $(TILE_BUILD)/5_place.odb flow/lib/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/5_place.def PICTURE=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(TILE_BUILD)/logs/5_place_picture.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/5_place_picture.log; exit 1; }
 
-doc/images/txe_tile_routed.png: $(TILE_BUILD)/9_final.odb flow/lib/picture.tcl
+doc/images/$(TILE_NAME)_routed.png: $(TILE_BUILD)/9_final.odb flow/lib/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/9_final.def PICTURE=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(TILE_BUILD)/logs/9_final_picture.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/9_final_picture.log; exit 1; }
 
 .PHONY: picture-tile
-picture-tile: doc/images/txe_tile_placed.png doc/images/txe_tile_routed.png
+picture-tile: doc/images/$(TILE_NAME)_placed.png doc/images/$(TILE_NAME)_routed.png

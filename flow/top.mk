@@ -3,7 +3,8 @@
 # ==============================================================================
 
 TOP       := txe_top
-TOP_BUILD := build/$(TOP)
+TOP_NAME  := $(TOP)$(GRADE_SUFFIX)
+TOP_BUILD := build/$(TOP_NAME)
 TOP_FLOW  := flow/$(TOP)
 TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_agen.v \
              rtl/txe_rxq.v rtl/txe_txq.v rtl/txe_bank.v rtl/txe_sram.v rtl/txe_dist.v \
@@ -14,11 +15,11 @@ TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLO
 TOP_STAMP := $(TOP_BUILD)/stamps
 
 # The tile is a hardened block at the top: its abstract and timing views.
-TILE_LEF    ?= build/txe_tile/views/txe_tile.lef
-TILE_LIB_SS ?= build/txe_tile/views/txe_tile_ss.lib
-TILE_LIB_FF ?= build/txe_tile/views/txe_tile_ff.lib
-TILE_LIB_TT ?= build/txe_tile/views/txe_tile_tt.lib
-TILE_GDS    ?= build/txe_tile/9_final.gds
+TILE_LEF    ?= $(TILE_BUILD)/views/$(TILE).lef
+TILE_LIB_SS ?= $(TILE_BUILD)/views/$(TILE)_ss.lib
+TILE_LIB_FF ?= $(TILE_BUILD)/views/$(TILE)_ff.lib
+TILE_LIB_TT ?= $(TILE_BUILD)/views/$(TILE)_tt.lib
+TILE_GDS    ?= $(TILE_BUILD)/9_final.gds
 SRAM_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB    := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -111,7 +112,7 @@ final-top:     $(TOP_BUILD)/9_final.odb $(TOP_TIMING)
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed top.
 TOP_CHECK := $(PYTHON) scripts/check_top_floorplan.py --lef $(SRAM_LEF) --lef $(TILE_LEF) \
-             --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              --settings $(TOP_FLOW)/setup.tcl --settings $(TOP_FLOW)/floorplan.tcl
 
 .PHONY: check-top
@@ -132,7 +133,7 @@ check-top-bad: $(TOP_BUILD)/5_place.odb
 
 .PHONY: early-top
 early-top: $(TOP_BUILD)/5_place.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.def
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_BUILD)/5_place.def
 
 .PHONY: ci-top
 ci-top: place-top check-top check-top-bad
@@ -200,7 +201,7 @@ $(TOP_BUILD)/views/$(TOP)_%.sdc: $(TOP_STAMP)/9_final_%_sdc.sha
 # Everything that chip integration takes, in one folder. The netlist holds the
 # top and the tile, with the tile's parasitics beside the top's for flat
 # timing, and the SRAM's model is the project's own.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 
 HANDOFF_LIBS := $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS))
 
@@ -263,15 +264,15 @@ define top_picture
 	    $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
-doc/images/txe_top_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/picture.tcl
+doc/images/$(TOP_NAME)_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(TOP_BUILD)/5_place.def,$@,0.25,0,$(TOP_BUILD)/logs/5_place_picture.log)
 
-doc/images/txe_top_routed.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
+doc/images/$(TOP_NAME)_routed.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(TOP_BUILD)/9_final.def,$@,0.25,1,$(TOP_BUILD)/logs/9_final_picture.log)
 
 # About 600 pixels wide, for the README.
-doc/images/txe_top_small.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
+doc/images/$(TOP_NAME)_small.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(TOP_BUILD)/9_final.def,$@,0.45,0,$(TOP_BUILD)/logs/9_final_picture_small.log)
 
 .PHONY: picture-top
-picture-top: doc/images/txe_top_placed.png doc/images/txe_top_routed.png doc/images/txe_top_small.png
+picture-top: $(addprefix doc/images/$(TOP_NAME)_,placed.png routed.png small.png)

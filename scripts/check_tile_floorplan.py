@@ -301,6 +301,7 @@ def main():
         os.path.join(lef, "asap7_tech_1x_201209.lef"),
         os.path.join(lef, "asap7sc7p5t_28_L_1x_220121a.lef"),
         os.path.join(lef, "asap7sc7p5t_28_R_1x_220121a.lef"),
+        os.path.join(lef, "asap7sc7p5t_28_SL_1x_220121a.lef"),
     ])
     design = read_def(arguments.def_file)
     settings = read_settings(arguments.settings)

@@ -16,10 +16,12 @@ gds   = "build/txe_tile/9_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/txe_tile_func.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/txe_tile_shift.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 # ------------------------------------------------------------------------------
 # Port budgets of the tile, set by the implementation

@@ -17,10 +17,12 @@ gds   = "build/txe_top/9_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/txe_top_func.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/txe_top_shift.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 # ------------------------------------------------------------------------------
 # Port budgets in the modes that the limits leave open

@@ -6,7 +6,7 @@ source flow/txe_tile/setup.tcl
 source flow/lib/report.tcl
 
 load_stage 5_place $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
@@ -43,7 +43,7 @@ report_stage_timing $timing_report "before repair"
 # paths and their hold is repaired here for the shift mode too. The hold
 # margin covers the few ps that hold loses when the tile is timed flat in the
 # top, and no more, since every ps of it pads some hundred chain hops.
-repair_timing -setup -setup_margin 10
+repair_setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 connect_supplies
 

@@ -7,7 +7,7 @@ source flow/lib/report.tcl
 
 set ::clock_tree_built 1
 load_stage 7_route $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -37,7 +37,7 @@ if {$to_fix > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_setup
     repair_timing -hold
     detailed_placement
     connect_supplies

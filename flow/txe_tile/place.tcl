@@ -5,7 +5,7 @@
 source flow/txe_tile/setup.tcl
 
 load_stage 4_scan $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 

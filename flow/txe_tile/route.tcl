@@ -7,7 +7,7 @@ source flow/lib/report.tcl
 
 set ::clock_tree_built 1
 load_stage 6_cts $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 set_wire_rc -clock -layer M5
 
 set summary $build/reports/7_route_summary.txt
@@ -43,7 +43,7 @@ report_stage_timing $timing_report "global route"
 # repaired here. Each ps of it pads about a hundred chain hops.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_setup -setup_margin 5
 repair_timing -hold
 detailed_placement
 connect_supplies

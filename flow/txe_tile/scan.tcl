@@ -6,7 +6,7 @@ source flow/txe_tile/setup.tcl
 source flow/lib/scan.tcl
 
 load_stage 3_pdn $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 
 # ------------------------------------------------------------------------------
 # Scan flops

@@ -20,6 +20,12 @@ set fill_cells {
     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 }
+# Where the grade allows SLVT, the filler also needs SLVT fillers for the gaps
+# beside SLVT cells.
+if {"SLVT" in [flow_thresholds]} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+        DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
 
 # ------------------------------------------------------------------------------
 # Routing

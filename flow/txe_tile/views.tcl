@@ -12,7 +12,7 @@ source flow/lib/report.tcl
 # fast view takes the slow clock-to-output, which hides hold at the top.
 set corner $::env(CORNER)
 define_corners $corner
-foreach library [kit_libraries LVT [string toupper $corner]] {
+foreach library [flow_libraries [string toupper $corner]] {
     read_liberty -corner $corner $library
 }
 read_db $build/9_final.odb

@@ -7,7 +7,7 @@ source flow/lib/scan.tcl
 
 load_top_modes 5_place
 puts "port buffers kept: [keep_port_buffers]"
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -253,7 +253,7 @@ report_top_timing $report "before repair"
 # Timing repair
 # ------------------------------------------------------------------------------
 # Both modes are loaded, so hold is repaired on the scan shift paths too.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $hold_margin
 set_dont_use $hold_cells

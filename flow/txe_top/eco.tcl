@@ -7,7 +7,7 @@ source flow/txe_top/setup.tcl
 set ::clock_tree_built 1
 load_top_modes 7_route
 puts "port buffers kept: [keep_port_buffers]"
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
@@ -133,7 +133,7 @@ if {$to_fix > 0 || [llength $leaves] > 0} {
     if {$electrical > 0} {
         repair_design
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    repair_setup -setup_margin $eco_setup_margin -skip_pin_swap
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     set_dont_use $hold_cells

@@ -5,7 +5,7 @@
 source flow/txe_top/setup.tcl
 
 load_top_stage 4_scan $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -36,7 +36,7 @@ connect_supplies
 # ------------------------------------------------------------------------------
 # Setup only, keeping the logic as synthesized so that the equivalence check
 # stays simple.
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_setup -setup_margin 10 -skip_pin_swap
 connect_supplies
 
 # ------------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source flow/txe_top/setup.tcl
 set ::clock_tree_built 1
 load_top_modes 6_cts
 puts "port buffers kept: [keep_port_buffers]"
-set_dont_use $dont_use
+use_cells $dont_use
 set_wire_rc -clock -layer M5
 
 set summary       $build/reports/7_route_summary.txt
@@ -62,7 +62,7 @@ foreach check {max_slew max_capacitance max_fanout} {
 if {$electrical > 0} {
     repair_design
 }
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_setup -setup_margin 5 -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells

@@ -6,7 +6,7 @@ source flow/txe_top/setup.tcl
 source flow/lib/scan.tcl
 
 load_top_stage 3_pdn $func_sdc
-set_dont_use $dont_use
+use_cells $dont_use
 
 set block [ord::get_db_block]
 

@@ -26,6 +26,12 @@ set fill_cells {
     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 }
+# Where the grade allows SLVT, the filler also needs SLVT fillers for the gaps
+# beside SLVT cells.
+if {"SLVT" in [flow_thresholds]} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+        DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -60,7 +66,7 @@ proc load_top_stage {stage sdc} {
 # shift_ss and shift_ff, so that every repair sees the scan shift paths too.
 proc corner_libraries {corner} {
     set name [string toupper $corner]
-    return [concat [kit_libraries LVT $name] \
+    return [concat [flow_libraries $name] \
         $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_${name}_nldm_220123.lib \
         $::sram_lib [dict get $::tile_lib $corner]]
 }
