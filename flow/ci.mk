@@ -29,12 +29,29 @@ ci-top-early: $(TOP_BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/txe_top.toml --early $(TOP_BUILD)/5_place.def --out $(CI_BUILD)/top_early
 
 # ------------------------------------------------------------------------------
+# The 1.0 GHz grade
+# ------------------------------------------------------------------------------
+# Lock and design checks of both grade configurations, and the grade's tile
+# through placement with early sign-off. The rest of the grade (routing, the
+# top, bench, coverage, mutants on the grade's period, and every own check)
+# is left to make signoff GRADE=1ghz.
+.PHONY: ci-grade-design ci-grade-tile
+ci-grade-design:
+	$(SIGNOFF) run signoff/txe_tile_1ghz.toml --only lock,design --out $(CI_BUILD)/grade_tile_design
+	$(SIGNOFF) run signoff/txe_top_1ghz.toml --only lock,design --out $(CI_BUILD)/grade_top_design
+
+ci-grade-tile:
+	$(MAKE) --no-print-directory GRADE=1ghz place-tile
+	$(SIGNOFF) run signoff/txe_tile_1ghz.toml --early build/txe_tile_1ghz/5_place.def --out $(CI_BUILD)/grade_tile_early
+
+# ------------------------------------------------------------------------------
 # All steps
 # ------------------------------------------------------------------------------
-# Two lanes run side by side, each step on its own with a log. A step that
+# Three lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
 CI_FUNCTION_STEPS := ci-tile-design ci-function
 CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
+CI_GRADE_STEPS    := ci-grade-design ci-grade-tile
 
 define ci_lane
 	for step in $(1); do \
@@ -53,9 +70,10 @@ ci: check-tools
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@( $(call ci_lane,$(CI_FUNCTION_STEPS)) ) & \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS)) ) & \
+	( $(call ci_lane,$(CI_GRADE_STEPS)) ) & \
 	wait
 	@passed=0; failed=0; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_GRADE_STEPS); do \
 	    line=$$(grep " $$step " $(CI_BUILD)/lanes.txt || echo "FAIL $$step (not reached)"); \
 	    echo "$$line"; \
 	    grep -h '^SIGNOFF\|^figures' $(CI_BUILD)/$$step.log 2>/dev/null | cut -c1-300 || true; \

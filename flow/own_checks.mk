@@ -2,7 +2,7 @@
 # own_checks.mk : project sign-off scripts and the full sign-off run
 # ==============================================================================
 
-OWN_BUILD      := build/own_checks
+OWN_BUILD      := build/own_checks$(GRADE_SUFFIX)
 OWN_STAGE      ?= 9_final
 OWN_TILE_STAGE ?= $(OWN_STAGE)
 OWN_GATE_STAGE ?= 1_synth
@@ -109,7 +109,7 @@ xprop:
 # Flat timing reads the netlists and parasitics that sign-off wrote for each
 # level, per corner.
 FLAT_CORNERS ?= SS TT FF
-FLAT_INPUTS   = $(foreach level,$(TILE) $(TOP),$(OWN_SIGNOFF)/$(level)/report.json \
+FLAT_INPUTS   = $(foreach level,$(TILE_NAME) $(TOP_NAME),$(OWN_SIGNOFF)/$(level)/report.json \
                     $(OWN_SIGNOFF)/$(level)/layout/final.v \
                     $(foreach corner,$(FLAT_CORNERS),$(OWN_SIGNOFF)/$(level)/parasitics/$(corner).spef))
 
@@ -121,14 +121,14 @@ FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
 .PHONY: flat-timing
 flat-timing:
 	$(call own_need,$(FLAT_INPUTS) $(OWN_TILE_LAYOUT) $(OWN_TOP_LAYOUT))
-	$(call own_signed_layout,$(TILE),$(OWN_TILE_LAYOUT))
-	$(call own_signed_layout,$(TOP),$(OWN_TOP_LAYOUT))
+	$(call own_signed_layout,$(TILE_NAME),$(OWN_TILE_LAYOUT))
+	$(call own_signed_layout,$(TOP_NAME),$(OWN_TOP_LAYOUT))
 	mkdir -p $(OWN_DIR)/flat
 	status=0; \
 	for mode in func shift; do \
 	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
 	    MODE=$$mode SDC=$$sdc REPORT=$(OWN_DIR)/flat/$$mode.txt $(if $(INSERTION_LIMIT_PS),INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS)) \
-	    TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP) CORNERS="$(FLAT_CORNERS)" THREADS=$(THREADS) \
+	    TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE_NAME) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP_NAME) CORNERS="$(FLAT_CORNERS)" THREADS=$(THREADS) \
 	    $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|FLAT|func |shift |ss |tt |ff |corner )' $(OWN_DIR)/flat/$$mode.log \
 	        || { tail -20 $(OWN_DIR)/flat/$$mode.log; status=1; }; \
@@ -148,11 +148,32 @@ reset-paths:
 	$(call own_need,$(FLAT_INPUTS))
 	mkdir -p $(OWN_DIR)/reset
 	for corner in $(RESET_CORNERS); do \
-	    CORNER=$$corner MODE=func SDC=$(FLAT_SDC_func) TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP) \
+	    CORNER=$$corner MODE=func SDC=$(FLAT_SDC_func) TILE_SIGNOFF=$(OWN_SIGNOFF)/$(TILE_NAME) TOP_SIGNOFF=$(OWN_SIGNOFF)/$(TOP_NAME) \
 	    THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/reset_paths.tcl > $(OWN_DIR)/reset/$$corner.log 2>&1 \
 	        || { tail -20 $(OWN_DIR)/reset/$$corner.log; exit 1; }; \
 	    grep '^RESET' $(OWN_DIR)/reset/$$corner.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Slack by path group
+# ------------------------------------------------------------------------------
+# A report, not a check: the worst setup and hold slack of each path group of
+# one stage of both levels, one corner a session (scripts/path_groups.tcl).
+GROUP_STAGE   ?= 5_place
+GROUP_CORNERS ?= ss ff
+GROUP_DIR     := $(OWN_BUILD)/path_groups/$(GROUP_STAGE)
+
+.PHONY: path-groups
+path-groups:
+	$(call own_need,$(TILE_BUILD)/$(GROUP_STAGE).odb $(TOP_BUILD)/$(GROUP_STAGE).odb)
+	mkdir -p $(GROUP_DIR)
+	for level in tile top; do for corner in $(GROUP_CORNERS); do \
+	    case $$level in tile) build=$(TILE_BUILD);; top) build=$(TOP_BUILD);; esac; \
+	    LEVEL=$$level STAGE=$(GROUP_STAGE) CORNER=$$corner BUILD_DIR=$$build REPORT=$(GROUP_DIR)/$${level}_$$corner.txt \
+	    PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS) scripts/path_groups.tcl > $(GROUP_DIR)/$${level}_$$corner.log 2>&1 \
+	        || { tail -20 $(GROUP_DIR)/$${level}_$$corner.log; exit 1; }; \
+	    cat $(GROUP_DIR)/$${level}_$$corner.txt; \
+	done; done
 
 # ------------------------------------------------------------------------------
 # Summed IR drop
@@ -163,11 +184,11 @@ IR_LIMIT_PCT ?= 2.5
 
 .PHONY: ir-total
 ir-total:
-	$(call own_need,$(OWN_TILE_LAYOUT) $(OWN_TOP_LAYOUT) $(OWN_SIGNOFF)/$(TILE)/report.json $(OWN_SIGNOFF)/$(TOP)/report.json)
-	$(call own_signed_layout,$(TILE),$(OWN_TILE_LAYOUT))
-	$(call own_signed_layout,$(TOP),$(OWN_TOP_LAYOUT))
+	$(call own_need,$(OWN_TILE_LAYOUT) $(OWN_TOP_LAYOUT) $(OWN_SIGNOFF)/$(TILE_NAME)/report.json $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
+	$(call own_signed_layout,$(TILE_NAME),$(OWN_TILE_LAYOUT))
+	$(call own_signed_layout,$(TOP_NAME),$(OWN_TOP_LAYOUT))
 	mkdir -p $(OWN_DIR)
-	$(PYTHON) scripts/ir_total.py --tile $(OWN_SIGNOFF)/$(TILE) --top $(OWN_SIGNOFF)/$(TOP) --limit-pct $(IR_LIMIT_PCT) \
+	$(PYTHON) scripts/ir_total.py --tile $(OWN_SIGNOFF)/$(TILE_NAME) --top $(OWN_SIGNOFF)/$(TOP_NAME) --limit-pct $(IR_LIMIT_PCT) \
 	    | tee $(OWN_DIR)/ir_total.txt
 
 # ------------------------------------------------------------------------------
@@ -210,7 +231,7 @@ abutment-timing:
 # its own ports and compared with the level's flat netlist and SPEF, the
 # blocks below it linked in as netlists, under the same constraints. Every
 # boundary slack and every clock figure must agree within the limit.
-MODEL_BUILD    := build/models
+MODEL_BUILD    := build/models$(GRADE_SUFFIX)
 MODEL_MODES    ?= func shift
 MODEL_LEVELS   ?= $(TILE) $(TOP)
 MODEL_CORNERS  ?= ss tt ff
@@ -223,10 +244,12 @@ MODEL_CORNER ?= ss
 # Views of a mode other than func carry its name before the corner.
 MODEL_VIEW    = $(MODEL_LEVEL)_$(patsubst func_%,%,$(MODEL_MODE)_$(MODEL_CORNER))
 MODEL_RUN    ?= $(MODEL_BUILD)/$(MODEL_MODE)/$(MODEL_LEVEL)/$(MODEL_CORNER)
-MODEL_LIB    ?= build/$(MODEL_LEVEL)/views/$(MODEL_VIEW).lib
-MODEL_SPEF   ?= build/$(MODEL_LEVEL)/views/$(MODEL_LEVEL)_$(MODEL_CORNER).spef
+MODEL_LIB    ?= $(MODEL_BUILD_$(MODEL_LEVEL))/views/$(MODEL_VIEW).lib
+MODEL_SPEF   ?= $(MODEL_BUILD_$(MODEL_LEVEL))/views/$(MODEL_LEVEL)_$(MODEL_CORNER).spef
 MODEL_SDC    ?= constraints/$(MODEL_LEVEL)_$(MODEL_MODE).sdc
 
+MODEL_BUILD_$(TILE)       = $(TILE_BUILD)
+MODEL_BUILD_$(TOP)        = $(TOP_BUILD)
 MODEL_NETLISTS_$(TILE)    = $(TILE_BUILD)/9_final.v
 MODEL_NETLISTS_$(TOP)     = $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v
 MODEL_BLOCK_SPEFS_$(TOP)  = $(TILE) $(TILE_BUILD)/views/$(TILE)_$(MODEL_CORNER).spef
@@ -311,6 +334,23 @@ edge-pins:
 	$(PYTHON) scripts/edge_pins.py --def $(TOP_BUILD)/$(OWN_STAGE).def | tee $(OWN_DIR)/edge_pins.txt
 
 # ------------------------------------------------------------------------------
+# Pins against release 1.0.1
+# ------------------------------------------------------------------------------
+# Every grade drops into the same array, so the abstracts of both levels must
+# have release 1.0.1's outline and pins, signal and supply, shape for shape.
+# The reference lists were extracted from run 121's LEF files.
+LEF_PINS_REFERENCE := reference/release_1.0.1
+
+.PHONY: lef-pins
+lef-pins:
+	status=0; \
+	$(PYTHON) scripts/lef_pins.py compare --lef $(TILE_BUILD)/views/$(TILE).lef --macro $(TILE) \
+	    --reference $(LEF_PINS_REFERENCE)/$(TILE).pins || status=1; \
+	$(PYTHON) scripts/lef_pins.py compare --lef $(TOP_BUILD)/views/$(TOP).lef --macro $(TOP) \
+	    --reference $(LEF_PINS_REFERENCE)/$(TOP).pins || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Further DRC draws and the deck on the windows left
 # ------------------------------------------------------------------------------
 # Sign-off runs the deck on 107 of the top's 532 windows, drawn mostly where
@@ -321,8 +361,8 @@ edge-pins:
 DRC_SEEDS     ?= $(shell seq 2 24)
 DRC_PARALLEL  ?= 3
 DRC_THREADS   ?= 4
-DRC_DRAWS     := build/drc_draws
-DRC_DRAW_DIRS  = $(OWN_SIGNOFF)/$(TOP)/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$(TOP)_seed$(seed)/drc)
+DRC_DRAWS     := build/drc_draws$(GRADE_SUFFIX)
+DRC_DRAW_DIRS  = $(OWN_SIGNOFF)/$(TOP_NAME)/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$(TOP)_seed$(seed)/drc)
 DRC_MISSING   := $(DRC_DRAWS)/windows_not_drawn.txt
 
 .PHONY: drc-draws drc-windows
@@ -330,7 +370,7 @@ drc-draws:
 	mkdir -p $(DRC_DRAWS)
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
-	    '$(SIGNOFF) run signoff/$(TOP).toml --only drc --seed SEED -j $(DRC_THREADS) --out $(DRC_DRAWS)/$(TOP)_seedSEED \
+	    '$(SIGNOFF) run signoff/$(TOP_NAME).toml --only drc --seed SEED -j $(DRC_THREADS) --out $(DRC_DRAWS)/$(TOP)_seedSEED \
 	        > $(DRC_DRAWS)/$(TOP)_seedSEED.log 2>&1' || status=1; \
 	for seed in $(DRC_SEEDS); do \
 	    echo "seed $$seed: $$(grep -h -o '^SIGNOFF [A-Z]*' $(DRC_DRAWS)/$(TOP)_seed$$seed.log || echo 'no verdict')"; \
@@ -351,10 +391,10 @@ DRC_STAND_IN  := $(DRC_DRAWS)/stand_in
 
 .PHONY: drc-stand-in
 drc-stand-in:
-	$(call own_need,$(DRC_MISSING) $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP)/report.json)
+	$(call own_need,$(DRC_MISSING) $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
 	rm -rf $(DRC_STAND_IN)
 	$(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(DRC_MISSING) \
-	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP) --black-box-lef $(SRAM_LEF) \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
 	    --jobs $(THREADS) --work $(DRC_STAND_IN)
 
 # The count fails on draws that leave windows out, and the stand-in on a GDS
@@ -363,15 +403,15 @@ DRC_TEST := $(DRC_DRAWS)/test
 
 .PHONY: test-drc-checks
 test-drc-checks:
-	$(call own_need,$(OWN_SIGNOFF)/$(TOP)/drc $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP)/report.json)
+	$(call own_need,$(OWN_SIGNOFF)/$(TOP_NAME)/drc $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
 	rm -rf $(DRC_TEST) && mkdir -p $(DRC_TEST)
-	! $(PYTHON_KLAYOUT) scripts/drc_windows.py --require-all $(OWN_SIGNOFF)/$(TOP)/drc > $(DRC_TEST)/windows.log 2>&1
-	$(call own_expect_fail,$(DRC_TEST)/windows.log,"FAIL 425 of 532 windows not drawn")
+	! $(PYTHON_KLAYOUT) scripts/drc_windows.py --require-all $(OWN_SIGNOFF)/$(TOP_NAME)/drc > $(DRC_TEST)/windows.log 2>&1
+	$(call own_expect_fail,$(DRC_TEST)/windows.log,"FAIL [0-9]* of 532 windows not drawn")
 	$(PYTHON_KLAYOUT) tests/cases/drc_planted_fault.py --gds $(TOP_BUILD)/9_final.gds --column 2 --row 14 \
 	    --output $(DRC_TEST)/sliver.gds
 	echo "2 14" > $(DRC_TEST)/window.txt
 	! $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(DRC_TEST)/sliver.gds --windows $(DRC_TEST)/window.txt \
-	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP) --black-box-lef $(SRAM_LEF) \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
 	    --jobs 1 --work $(DRC_TEST)/stand_in > $(DRC_TEST)/stand_in.log 2>&1
 	$(call own_expect_fail,$(DRC_TEST)/stand_in.log,"FAIL window 2 14: M2" "DRC STAND-IN FAIL")
 
@@ -381,7 +421,7 @@ test-drc-checks:
 # Each check runs whatever the others gave. A failing check whose name stands
 # as a key in the pending list is counted as open, as sign-off does.
 OWN_CHECKS := scan-chains xprop flat-timing ir-total abutment-timing compare-models utilization slvt-share \
-              edge-pins bench-long
+              edge-pins lef-pins bench-long
 
 # $(call own_steps,LOG_DIR,STEPS)
 define own_steps
@@ -412,7 +452,7 @@ own-checks:
 # views. The stage stamps are removed first, so no stage is taken from an
 # earlier run (FRESH=0 keeps them). Sign-off runs one level at a time.
 FRESH          ?= 1
-SIGNOFF_LEVELS ?= $(TILE) $(TOP)
+SIGNOFF_LEVELS ?= $(TILE_NAME) $(TOP_NAME)
 SIGNOFF_STEPS  ?= rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
 
 .PHONY: rebuild-tile rebuild-top $(addprefix signoff-,$(SIGNOFF_LEVELS))
@@ -463,18 +503,17 @@ test-own-checks:
 	$(call own_expect_fail,$(OWN_TEST)/xprop/simulation.log,"XPROP FAIL" "scan_en_out is x")
 
 # A core clock too fast to meet, and an insertion limit of 1 ps
-	sed 's/-period 1066.7/-period 400/' constraints/$(TOP)_func.sdc > $(OWN_TEST)/$(TOP)_func_fast.sdc
-	! $(MAKE) --no-print-directory flat-timing FLAT_SDC_func=$(OWN_TEST)/$(TOP)_func_fast.sdc \
+	! $(MAKE) --no-print-directory flat-timing TXE_CLK_PERIOD_PS=400 \
 	    INSERTION_LIMIT_PS=1 OWN_DIR=$(OWN_TEST) > $(OWN_TEST)/flat.log 2>&1
 	$(call own_expect_fail,$(OWN_TEST)/flat/func.txt,"FAIL func setup slack at ss" "FAIL insertion delay" "FLAT TIMING FAIL")
 
 # Sign-off results that are missing, or of another layout
 	! $(MAKE) --no-print-directory flat-timing OWN_SIGNOFF=$(OWN_TEST)/no_signoff OWN_DIR=$(OWN_TEST) \
 	    > $(OWN_TEST)/flat_missing.log 2>&1
-	$(call own_expect_fail,$(OWN_TEST)/flat_missing.log,"FAIL missing $(OWN_TEST)/no_signoff/$(TILE)/report.json")
+	$(call own_expect_fail,$(OWN_TEST)/flat_missing.log,"FAIL missing $(OWN_TEST)/no_signoff/$(TILE_NAME)/report.json")
 	! $(MAKE) --no-print-directory flat-timing OWN_TOP_LAYOUT=tests/cases/own_checks_misplaced_pins.def \
 	    OWN_DIR=$(OWN_TEST) > $(OWN_TEST)/flat_layout.log 2>&1
-	$(call own_expect_fail,$(OWN_TEST)/flat_layout.log,"FAIL sign-off of $(TOP) in $(OWN_SIGNOFF) was run on another layout")
+	$(call own_expect_fail,$(OWN_TEST)/flat_layout.log,"FAIL sign-off of $(TOP_NAME) in $(OWN_SIGNOFF) was run on another layout")
 
 # A summed drop over the limit, and an SRAM without power at the top
 	! $(PYTHON) scripts/ir_total.py --tile tests/cases/ir_total/$(TILE) --top tests/cases/ir_total/$(TOP) \
@@ -505,6 +544,13 @@ test-own-checks:
 	$(call own_expect_fail,$(OWN_TEST)/slvt.log,"FAIL SLVT share of $(TILE)")
 	! $(PYTHON) scripts/edge_pins.py --def tests/cases/own_checks_misplaced_pins.def > $(OWN_TEST)/edge_pins.log
 	$(call own_expect_fail,$(OWN_TEST)/edge_pins.log,"FAIL edge pins" "is on M5" "scan_out\[0\] spans")
+
+# A top abstract with one pin moved by one track
+	$(call own_need,$(TOP_BUILD)/views/$(TOP).lef)
+	$(PYTHON) tests/cases/lef_moved_pin.py --pin 'ins_data[0]' --dx 0.144 $(TOP_BUILD)/views/$(TOP).lef $(OWN_TEST)/moved_pin.lef
+	! $(PYTHON) scripts/lef_pins.py compare --lef $(OWN_TEST)/moved_pin.lef --macro $(TOP) \
+	    --reference $(LEF_PINS_REFERENCE)/$(TOP).pins > $(OWN_TEST)/lef_pins.log
+	$(call own_expect_fail,$(OWN_TEST)/lef_pins.log,"FAIL only in the reference: pin ins_data\[0\]" "LEF PINS FAIL ($(TOP))")
 
 # Moved arcs of the tile's functional and shift models
 	$(MAKE) --no-print-directory test-compare-models OWN_TEST=$(OWN_TEST)

@@ -1,0 +1,99 @@
+# ==============================================================================
+# path_groups.tcl : worst slack of each path group at one corner
+# ==============================================================================
+# A report, not a check. One level's stage is loaded with its functional
+# constraints at one corner, the only one in the session, and the worst setup
+# and hold slack is given for each path group:
+#   register to register    flops to flops
+#   input to register       ports to flops
+#   register to output      flops to ports
+#   input to output         ports to ports
+#   into macros, from macros  SRAM and tile pins at the top
+#   ready decision          from the input queues' count registers, the
+#                           occupancy term of the decision (top only)
+#   receive path            from the router port's receive inputs (top only)
+# A placed stage is timed with its ideal clock and placement parasitics, as
+# the flow's placement report, with the SRAMs' 40-ps lead of that step. A
+# later stage is timed with its built tree on extracted wires.
+#
+# Environment: LEVEL (tile or top), STAGE, CORNER (ss, tt or ff), BUILD_DIR,
+# REPORT, and TXE_CLK_PERIOD_PS and TXE_FLOW_VTS from make.
+
+set level  $::env(LEVEL)
+set stage  $::env(STAGE)
+set corner $::env(CORNER)
+source flow/txe_$level/setup.tcl
+
+define_corners $corner
+set name [string toupper $corner]
+if {$level eq "top"} {
+    set libraries [corner_libraries $corner]
+} else {
+    set libraries [concat [flow_libraries $name] \
+        $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_${name}_nldm_220123.lib]
+}
+foreach library $libraries {
+    read_liberty -corner $corner $library
+}
+read_db $build/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set placed [expr {$stage in {4_scan 5_place}}]
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set ::clock_tree_built 1
+}
+read_constraints $func_sdc
+if {$placed && $level eq "top"} {
+    set_clock_latency -40 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+}
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+set flops   [all_registers -edge_triggered]
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {$level eq "top"} {
+    set macros [get_cells -filter "ref_name == fakeram_256x128 || ref_name == txe_tile" *]
+}
+
+set groups [list \
+    "register to register" [list -from $flops -to $flops] \
+    "input to register"    [list -from $inputs -to $flops] \
+    "register to output"   [list -from $flops -to $outputs] \
+    "input to output"      [list -from $inputs -to $outputs]]
+if {$level eq "top"} {
+    lappend groups \
+        "into macros"    [list -to $macros] \
+        "from macros"    [list -from $macros] \
+        "ready decision" [list -from [get_cells {u_rxq.g_queue*.count*}]] \
+        "receive path"   [list -from [get_ports {rtr_rx_valid rtr_rx_data[*]}]]
+}
+
+proc worst {kind arguments} {
+    set paths [find_timing_paths {*}$arguments -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return [list "" "" ""]
+    }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+set out [open $::env(REPORT) w]
+puts $out "level $level, stage $stage, corner $corner, clk period $::env(TXE_CLK_PERIOD_PS) ps, thresholds [flow_thresholds]"
+puts $out [format "%-22s %9s %9s  %s" group "setup ps" "hold ps" "worst setup path"]
+foreach {group arguments} $groups {
+    lassign [worst max $arguments] setup from to
+    lassign [worst min $arguments] hold
+    set setup_text [expr {$setup eq "" ? "none" : [format %.1f $setup]}]
+    set hold_text  [expr {$hold eq "" ? "none" : [format %.1f $hold]}]
+    puts $out [format "%-22s %9s %9s  %s" $group $setup_text $hold_text \
+        [expr {$setup eq "" ? "" : "$from -> $to"}]]
+}
+puts $out [format "%-22s %9.1f %9.1f" "all" [worst_slack -max] [worst_slack -min]]
+close $out
+puts "PATH GROUPS written to $::env(REPORT)"
