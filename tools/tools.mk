@@ -26,6 +26,12 @@ EQUIV_LIBS := $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
               $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
               $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
+# A grade whose layout may use SLVT cells gives the checker their views too.
+ifneq ($(filter SLVT,$(FLOW_VTS)),)
+EQUIV_LIBS += $(foreach kind,INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz AO_SLVT_SS_nldm_211120.lib.gz \
+                  OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(kind))
+endif
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
