@@ -5,12 +5,14 @@
 # constraints at one corner, the only one in the session, and the worst setup
 # and hold slack is given for each path group:
 #   register to register    flops to flops
+#   into clock gates        enables of the clock gates
 #   input to register       ports to flops
 #   register to output      flops to ports
 #   input to output         ports to ports
 #   into macros, from macros  SRAM and tile pins at the top
-#   ready decision          from the input queues' count registers, the
-#                           occupancy term of the decision (top only)
+#   ready decision          from the sequencer's registers and the input
+#                           queues' occupancy to the address generators,
+#                           queues and banks (top only)
 #   receive path            from the router port's receive inputs (top only)
 # A placed stage is timed with its ideal clock and placement parasitics, as
 # the flow's placement report, with the SRAMs' 40-ps lead of that step. A
@@ -45,7 +47,11 @@ if {$placed} {
     extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
     set ::clock_tree_built 1
 }
-read_constraints $func_sdc
+if {$level eq "top"} {
+    read_mode_constraints func $func_sdc
+} else {
+    read_constraints $func_sdc
+}
 if {$placed && $level eq "top"} {
     set_clock_latency -40 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
 }
@@ -60,8 +66,14 @@ if {$level eq "top"} {
     set macros [get_cells -filter "ref_name == fakeram_256x128 || ref_name == txe_tile" *]
 }
 
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+if {$level eq "top"} {
+    set decision_terms [get_cells {u_seq.* u_rxq.g_queue*.occupied* u_rxq.g_queue*.count*} -filter "is_sequential"]
+    set decision_loads [get_cells {u_agen_* u_rxq.* u_bank*.*} -filter "is_sequential"]
+}
 set groups [list \
     "register to register" [list -from $flops -to $flops] \
+    "into clock gates"     [list -to $gates] \
     "input to register"    [list -from $inputs -to $flops] \
     "register to output"   [list -from $flops -to $outputs] \
     "input to output"      [list -from $inputs -to $outputs]]
@@ -69,7 +81,7 @@ if {$level eq "top"} {
     lappend groups \
         "into macros"    [list -to $macros] \
         "from macros"    [list -from $macros] \
-        "ready decision" [list -from [get_cells {u_rxq.g_queue*.count*}]] \
+        "ready decision" [list -from $decision_terms -to $decision_loads] \
         "receive path"   [list -from [get_ports {rtr_rx_valid rtr_rx_data[*]}]]
 }
 
