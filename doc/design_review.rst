@@ -322,9 +322,9 @@ No.  Severity   Failing case                          Fix                       
                 top's windows, so a marker in the     found.                              24 of the top, ``make             The tile is checked whole in every
                 other four fifths would pass                                              drc-windows`` and ``make          draw, the top on 417 of 532
                 unseen.                                                                   drc-stand-in``                    windows over 24 draws (runs/118).
-                unseen.                                                                   drc-stand-in``                    The other 115, checked by the
-                unseen.                                                                   drc-stand-in``                    kit's deck alone, stay open in
-                unseen.                                                                   drc-stand-in``                    signoff/pending.
+                                                                                                                            The other 115, checked by the
+                                                                                                                            kit's deck alone, stay open in
+                                                                                                                            signoff/pending.
 5    minor      The run records did not say what      Run 114 names the router receive    run record                        recorded (runs/114).
                 limits the worst setup and hold       path and the SRAM write-data hold,
                 paths now, nor what would be tried    and the change that would be tried
