@@ -33,6 +33,40 @@ txe_tile,setup_slack_ns,0.049815
 txe_tile,synth_cells,6738
 txe_tile,timed_endpoints,9275
 txe_tile,wire_length_um,37189.4
+txe_tile_1ghz,bench_gap_length0_pair,2
+txe_tile_1ghz,bench_gap_nop,1
+txe_tile_1ghz,bench_gap_setdesc_a_in_use,3
+txe_tile_1ghz,bench_gap_setdesc_b_in_use,3
+txe_tile_1ghz,bench_gap_setdesc_behind_length0,3
+txe_tile_1ghz,bench_gap_setdesc_next_in_use,3
+txe_tile_1ghz,bench_gap_setdesc_other,1
+txe_tile_1ghz,bench_gap_setdesc_unused_field,0
+txe_tile_1ghz,bench_gap_undefined_opcode,1
+txe_tile_1ghz,bench_issue_rate_macs_length1,1
+txe_tile_1ghz,bench_issue_rate_macs_length33,1
+txe_tile_1ghz,bench_issue_rate_macv_length1,1
+txe_tile_1ghz,bench_issue_rate_macv_length2,1
+txe_tile_1ghz,bench_issue_rate_macv_length33,1
+txe_tile_1ghz,bench_issue_rate_macv_length9,1
+txe_tile_1ghz,bench_ring_reset_sweep_defaults,8
+txe_tile_1ghz,bench_ring_reset_sweep_kept,12
+txe_tile_1ghz,bench_rx_words_per_cycle_load,0.883
+txe_tile_1ghz,bench_rx_words_per_cycle_queue2,1
+txe_tile_1ghz,bench_vectors_per_cycle,0.98
+txe_tile_1ghz,bench_workload_end_ns,6631.5
+txe_tile_1ghz,bench_workload_start_ns,2444.5
+txe_tile_1ghz,cell_area_um2,1329.94
+txe_tile_1ghz,core_area_um2,2298.16
+txe_tile_1ghz,die_area_um2,2408.15
+txe_tile_1ghz,excepted_endpoints,0
+txe_tile_1ghz,exceptions,1
+txe_tile_1ghz,hold_slack_ns,0.004589
+txe_tile_1ghz,period_ns,1
+txe_tile_1ghz,power_mw,2.67732
+txe_tile_1ghz,setup_slack_ns,0.077047
+txe_tile_1ghz,synth_cells,6748
+txe_tile_1ghz,timed_endpoints,9275
+txe_tile_1ghz,wire_length_um,36199.6
 txe_top,bench_gap_length0_pair,2
 txe_top,bench_gap_nop,1
 txe_top,bench_gap_setdesc_a_in_use,3
@@ -73,3 +107,43 @@ txe_top,setup_slack_ns,0.025711
 txe_top,synth_cells,15469
 txe_top,timed_endpoints,31104
 txe_top,wire_length_um,396421
+txe_top_1ghz,bench_gap_length0_pair,2
+txe_top_1ghz,bench_gap_nop,1
+txe_top_1ghz,bench_gap_setdesc_a_in_use,3
+txe_top_1ghz,bench_gap_setdesc_b_in_use,3
+txe_top_1ghz,bench_gap_setdesc_behind_length0,3
+txe_top_1ghz,bench_gap_setdesc_next_in_use,3
+txe_top_1ghz,bench_gap_setdesc_other,1
+txe_top_1ghz,bench_gap_setdesc_unused_field,0
+txe_top_1ghz,bench_gap_undefined_opcode,1
+txe_top_1ghz,bench_issue_rate_macs_length1,1
+txe_top_1ghz,bench_issue_rate_macs_length33,1
+txe_top_1ghz,bench_issue_rate_macv_length1,1
+txe_top_1ghz,bench_issue_rate_macv_length2,1
+txe_top_1ghz,bench_issue_rate_macv_length33,1
+txe_top_1ghz,bench_issue_rate_macv_length9,1
+txe_top_1ghz,bench_reset_load_new,5
+txe_top_1ghz,bench_reset_load_old,18
+txe_top_1ghz,bench_reset_map_defaults,6
+txe_top_1ghz,bench_reset_map_kept,23
+txe_top_1ghz,bench_reset_map_worst_credit_ns,43
+txe_top_1ghz,bench_ring_reset_sweep_defaults,8
+txe_top_1ghz,bench_ring_reset_sweep_kept,12
+txe_top_1ghz,bench_rx_words_per_cycle_load,0.883
+txe_top_1ghz,bench_rx_words_per_cycle_queue2,1
+txe_top_1ghz,bench_vectors_per_cycle,0.98
+txe_top_1ghz,bench_workload_end_ns,6631.5
+txe_top_1ghz,bench_workload_start_ns,2444.5
+txe_top_1ghz,cell_area_um2,4030.26
+txe_top_1ghz,core_area_um2,48308.8
+txe_top_1ghz,die_area_um2,48794.6
+txe_top_1ghz,excepted_endpoints,832
+txe_top_1ghz,exceptions,16
+txe_top_1ghz,hold_slack_ns,0.004194
+txe_top_1ghz,max_delays_ns,11
+txe_top_1ghz,period_ns,1
+txe_top_1ghz,power_mw,87.0944
+txe_top_1ghz,setup_slack_ns,0.02235
+txe_top_1ghz,synth_cells,15754
+txe_top_1ghz,timed_endpoints,31104
+txe_top_1ghz,wire_length_um,392964
