@@ -330,3 +330,53 @@ No.  Severity   Failing case                          Fix                       
                 paths now, nor what would be tried    and the change that would be tried
                 if their margin were lost.            next for each.
 ===  =========  ====================================  ==================================  ================================  ==================================
+
+5 Review of the 1.0 GHz grade
+=============================
+
+The plan of the 1.0 GHz grade (Sparrow-TXE Design Specification, section 13)
+and its locked limits were reviewed in the same way before the grade was
+built, by one reviewer who had no part in them and who hunted the grade
+against its budgets and limits. Every value of the grade's two limit files was
+recomputed from the requirements' shares of the cycle and found to match. The
+findings keep the numbers that the review gave them, and are listed in the
+following table with the same columns as the table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+18   serious    The plan took the top's +25.7 ps as   The grade starts with the worst     run record of the grade's first   passed. No group missed at the
+                its register-to-register slack and    slack by path group at each level   placement with the table by path  grade's placement: tile +42.6 ps
+                derived a 41-ps miss. That figure is  (register to register, input to     group at both levels              with LVT alone, top +150.2 ps
+                the router receive path, which loses  register, register to output, the                                     register to register and +38.6 ps
+                only 23.7 ps at 1.0 GHz, and the      ready decision), from the released                                    on the receive path. Release
+                top's register-to-register slack was  reports and the grade's first                                         1.0.1's top had +90.2 ps register
+                never stated, so the levers were      placement.                                                            to register placed and +68.5 ps
+                sized on an unmeasured figure.                                                                              routed (runs/122).
+19   serious    One more lane register stage is       Lever 3 is limited to what the      the utilization check and the     passed, lever 3 not used. The RTL
+                about 190 scan flops (69 um2) per     fixed outline holds, never inside   locked bench on the grade's RTL,  is unchanged, and the grade's tile
+                tile, and the tile has 34.5 um2 of    C6 to C8, states any latency seen   if lever 3 is used                is at 58.6% (runs/123).
+                headroom to its utilization check,    at the ports, and gets this
+                so it would end near 61.5% and fail.  review.
+                A stage inside C6 to C8 also moves
+                the accumulator write one cycle
+                later, and a DRAIN after a 3-vector
+                MAC then reads entry 2 before its
+                write lands.
+20   minor      The four-state bench fixes its core   The four-state and scan benches     make xprop and make scan-chains   passed in the grade's make
+                half period at 533 ps and reads no    keep their fixed periods, since     in the grade's make signoff       signoff (runs/124).
+                plusarg, so running the locked bench  their verdicts do not depend on
+                at the grade's period would need an   the period.
+                edit of a locked file.
+21   minor      At 1.000 ns the ring clock's edges    Listed as a weakness of the         Testbench, section 7, and make    listed. make bench-phase runs the
+     (not       keep one phase to clk for the whole   grade's bench.                      bench-phase                       crossing tests at 1.0013 ns, at
+     shown)     bench run, so each crossing                                                                                 which the ring clock's edge walks
+                handshake is simulated at one phase                                                                         through the core cycle every 77
+                only.                                                                                                       ring cycles, and all four pass.
+22   minor      SLVT and the late capture leaves of   Hold at FF on the receive path and  run records of the grade's        passed. Receive path hold at FF
+     (not       the receive path both eat its hold    the ready decision's slack are      placement and routed sign-off     +7.2 ps placed and +6.9 ps routed,
+     shown)     margin at FF, and the ready decision  followed from the first placement.  with both paths' slacks           ready decision +150.2 ps placed
+                reads the late-leaf count registers                                                                         and +122.7 ps routed at SS
+                with about 23 ps of placed slack                                                                            (runs/122). Sign-off hold at FF
+                left at 1.0 GHz.                                                                                            +4.2 ps at the top (runs/124).
+===  =========  ====================================  ==================================  ================================  ==================================
