@@ -620,3 +620,113 @@ The integration team must not take the following for granted.
 * The sign-off command adds the 4 mW of each SRAM at full rate to the power
   that the SRAM's Liberty view gives, so the power and drop figures count
   about 6.7 mW for each SRAM (section 3.3).
+
+========================
+9 Speed grade of 1.0 GHz
+========================
+
+Release 1.1 adds a grade of the macro whose core clock runs at 1.0 GHz, for
+arrays whose serial lanes run 32 Gb/s. The grade is the same cell, txe_top,
+with the same outline, pins, pin layers and offsets, supply straps, function
+and port behaviour as release 1.0.1, so the two are exchanged in the array
+without any change of its floorplan or routing. Its abstract equals release
+1.0.1's in all 225 pin shapes of its 201 pins (make lef-pins, runs/124).
+Sections 2, 3.1, 4.2 to 4.3 and 5 hold for the grade as written. This section
+gives what differs. Both levels of the grade give SIGNOFF PASS from a clean
+checkout with the release bars (runs/124).
+
+9.1 Views
+---------
+
+make handoff GRADE=1ghz collects the grade's views into
+``build/handoff_1ghz/``, with the same file names as in section 7, from the
+build folders ``build/txe_top_1ghz/`` and ``build/txe_tile_1ghz/``. They are
+made and checked as in section 7. The grade's netlist holds SLVT cells of the
+kit (names ending in _SL) beside the LVT cells, so a gate-level simulation
+and the GDS merge of the array need the kit's SLVT models and layouts, which
+the grade's GDS already holds.
+
+9.2 Budgets
+-----------
+
+The grade's port budgets keep the shares of the cycle of section 6.1, as
+given in the following table in ps. Every other entry of section 6.1 stands,
+the ring, scan and shift-mode budgets of 4 and 6 ns among them.
+
+=============================================  ========  =========  =========
+Ports                                          Clock     1.0.1      Grade
+=============================================  ========  =========  =========
+clk period, functional mode                    clk       1,066.7    1,000
+Router port (rtr_*), in and out, both modes    clk       693        650
+Instruction port (ins_*), in and out, both     clk       480        450
+modes
+scan_in[7:0] in the functional mode            clk       533        500
+=============================================  ========  =========  =========
+
+Sign-off met every budget of the grade at SS, TT and FF in both modes. The
+worst setup slack is +22.4 ps at SS in the functional mode, on the router
+receive path from rtr_rx_data[36], and the worst hold slack +4.2 ps at FF,
+from the row buffer into bank 1's write data register (runs/124).
+
+9.3 Insertion delay
+-------------------
+
+The grade's tree has the structure of section 4.1. The project's flat timing
+check measures its insertion delay and skew as for release 1.0.1, at every one
+of the 20,699 register and SRAM clock pins with the constraints' BUFx4 driver,
+and gives the figures in the following table, in ps (runs/124).
+
+======  ==========  ========  =====  ==============  ===============  ==============
+Corner  Insertion   Earliest  Skew   Top registers,  Tile registers,  SRAM clock
+        (max)       pin              mean            mean             pins
+======  ==========  ========  =====  ==============  ===============  ==============
+SS      315.6       231.0     84.5   286.6           291.9            231.0 to 251.8
+TT      232.5       168.2     64.3   209.5           218.4            168.2 to 185.5
+FF      185.6       132.9     52.6   166.2           176.2            132.9 to 148.4
+Limit   595                   100
+======  ==========  ========  =====  ==============  ===============  ==============
+
+The insertion-delay report handed off gives, for an ideal edge at the pin,
+296.6 ps at SS, 221.1 ps at TT and 178.5 ps at FF, with 83.8, 63.4 and 51.8 ps
+of skew over the top's registers, SRAMs and tile clock pins' registers.
+
+9.4 Liberty models
+------------------
+
+The grade's six Liberty models are written and compared with flat extracted
+timing as in section 6.2. Their clk minimum period is the tile's, as there.
+All twelve models of the two levels agreed with flat timing, and the largest
+differences at the top, model less flat, are given in the following table in
+ps (runs/124). The two modes agreed within 0.01 ps of each other.
+
+==========================================  ==============  ==============  ==============  =======
+Arcs                                        SS              TT              FF              Allowed
+==========================================  ==============  ==============  ==============  =======
+Input setup                                 +3.34           +3.36           +3.38           10
+Input hold                                  -0.57           -0.94           -1.08           10
+Clock to output                             -0.96           -0.57           -0.47           10
+Clock tree paths                            +0.00           -0.00           -0.00           10
+Minimum pulse width                         +0.33           +0.30           -0.01           10
+Minimum pulse width, flat with the credit   +12.0 to +29.6  +8.1 to +21.0   +5.0 to +17.5   -10
+Minimum period                              +0.32           +0.13           +0.13           10
+==========================================  ==============  ==============  ==============  =======
+
+The tile's models agreed within 0.48 ps on every data arc and within 0.34 ps
+on its clock arcs at SS, TT and FF.
+
+9.5 Power
+---------
+
+The grade's power on the workload at TT is 87.1 mW, against 81.7 mW at
+937.5 MHz, of which 78.6 mW are the SRAMs' and tiles' as the sign-off command
+counts them, with 4.3 mW for each SRAM at full rate. Leakage is 1.08 mW, 1.2%
+of the whole (1.3% at 937.5 MHz). The static IR drop of the two levels adds
+up to 1.39% of VDD and 1.34% of VSS (runs/124). These figures rest on the
+SRAM's typical-only view and are estimates.
+
+9.6 Caveats
+-----------
+
+The caveats of section 8 hold for the grade. Besides them, the testbench runs
+the grade's crossings of the ring clock at one phase to clk (Testbench,
+section 7), and the grade's DRC covers the windows given in runs/125.

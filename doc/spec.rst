@@ -619,10 +619,11 @@ VDD and 1.14% of VSS at 81.7 mW, and the two levels add up to 1.33% and 1.27%
 21.6 um, at which the top's drop at SS was 1.73%.
 
 LVT is the main threshold. SLVT is at most 28% of the cells at each level.
-Synthesis and the layout flow map only to the kit's LVT cells, because the SLVT
-libraries are not read and RVT cells are excluded, so neither level is expected
-to hold an SLVT cell. The project's script counts the share on each level's
-final layout.
+Synthesis maps only to the kit's LVT cells and RVT cells are excluded. At
+937.5 MHz the layout flow does not read the SLVT libraries, so neither level
+holds an SLVT cell. The 1.0 GHz grade lets setup repair alone take SLVT
+(section 13.3). The project's script counts the share on each level's final
+layout.
 
 ================
 8 Timing budgets
@@ -992,6 +993,9 @@ Utilization (utilization)    scripts/utilization.py            the tile is withi
 SLVT share (slvt-share)      scripts/slvt_share.py             at most 28% of the cells of each level are SLVT
 Edge pins (edge-pins)        scripts/edge_pins.py              all 20 west and east pairs are on M6, each pair
                                                                with one shape at one offset
+Pins of release 1.0.1        scripts/lef_pins.py,              the top's abstract has release 1.0.1's outline
+(lef-pins)                   reference/release_1.0.1/          and every pin shape, signal and supply, on the
+                                                               same layer and at the same place
 Floorplan and scan targets   scripts/check_tile_floorplan.py,  the placed level keeps its utilization, keep-outs,
 (ci-tile, ci-top)            scripts/check_top_floorplan.py    pin sides, macro orientation, chains and their
                                                                lock-up latches, tap distance and routing layers
@@ -1017,8 +1021,9 @@ DRC stand-in (drc-stand-in)  scripts/drc_stand_in.py           the kit's deck, r
 make test-own-checks runs every check of the table but the floorplan checks
 once on an input with a known fault (a chain cut, an unknown output, a clock too
 fast to meet, a missing sign-off folder, a summed drop of 2.6%, a clock that
-falls late, a sparse tile of SLVT cells and misplaced abutment pins, among them
-those in tests/cases) and requires it to fail and name the fault. The top's
+falls late, a sparse tile of SLVT cells, misplaced abutment pins and a top
+abstract with one pin moved by a track, among them those in tests/cases) and
+requires it to fail and name the fault. The top's
 floorplan check runs in CI on a damaged copy of the placed top (check-top-bad)
 and must fail there on every fault, the lock-up latch of a chain among them,
 and the tile's was seen to fail on a damaged layout in runs/002. make
@@ -1062,7 +1067,8 @@ gives SIGNOFF PASS at both levels and the project's checks pass. CI runs the
 testbench, coverage and mutants of the top, takes the tile through placement
 with its floorplan check, equivalence and early sign-off, runs early sign-off on
 the top's placed DEF, and takes the top through placement with its floorplan
-check.
+check. For the 1.0 GHz grade it runs the lock and design checks of both
+levels and early sign-off on the grade's placed tile.
 
 Both levels have passed whole sign-off runs, the tile in runs/011 and the top
 in runs/112, and the project's checks pass on the same databases. With the RTL
@@ -1070,3 +1076,129 @@ frozen and the outline fixed, make signoff repeated all of them from a clean
 checkout of release 1.0, and the release bars of the sign-off command pass at
 both levels (runs/117), so the design is signed off.
 
+
+==========================
+13 Speed grade of 1.0 GHz
+==========================
+
+The 1.0 GHz grade serves arrays whose serial lanes run 32 Gb/s, one 32-bit
+fabric word per core cycle. It drops into the same array as release 1.0.1, so
+it keeps the outline, the LEF pins with their layers and offsets, the supply
+straps, the function and port behaviour, and the bounds of 595 ps on insertion
+delay and 100 ps on skew. Only the core clock's period and the budgets that
+follow it change.
+
+13.1 Names and build
+--------------------
+
+Both grades build from one checkout. The make variable GRADE picks one, and
+its default builds release 1.0.1. The names of each grade are given in the
+following table.
+
+=======================  ==================================  ==========================================
+Item                     937.5 MHz (release 1.0.1)           1.0 GHz grade (GRADE=1ghz)
+=======================  ==================================  ==========================================
+Sign-off configuration   signoff/txe_tile.toml,              signoff/txe_tile_1ghz.toml,
+                         signoff/txe_top.toml                signoff/txe_top_1ghz.toml
+Locked limits            txe_tile.limits.toml,               txe_tile_1ghz.limits.toml,
+                         txe_top.limits.toml                 txe_top_1ghz.limits.toml
+Design file              designs/txe_tile.json, design.json  designs/txe_tile_1ghz.json,
+                                                             designs/txe_top_1ghz.json
+Build folders            build/txe_tile, build/txe_top       build/txe_tile_1ghz, build/txe_top_1ghz
+Hand-off folder          build/handoff                       build/handoff_1ghz
+Thresholds in layout     LVT                                 LVT, and SLVT in setup repair only
+=======================  ==================================  ==========================================
+
+Modules, clocks, modes, ports and view names are the same in both grades. The
+grade sets TXE_CLK_PERIOD_PS, which every constraint file reads through
+``constraints/grade.tcl``, and sign-off passes the same variable from each
+mode of its configuration. There is one constraint file for each level and
+mode.
+
+13.2 Budgets
+------------
+
+Every budget of the core clock is the same share of the period as at
+937.5 MHz, rounded to the picosecond, as given in the following table. The
+ring and scan pins in shift mode, the uncertainties and the derates are the
+same in both grades.
+
+=======================================  ===========  ===========  ===========
+Budget                                   Share        937.5 MHz    1.0 GHz
+=======================================  ===========  ===========  ===========
+clk period, func                                      1,066.7 ps   1,000 ps
+Router port, outside delay in and out    65%          693 ps       650 ps
+Instruction port, outside delay          45%          480 ps       450 ps
+Tile ports, and scan inputs in func      50%          533 ps       500 ps
+SRAM power at full rate                               4.0 mW       4.3 mW
+=======================================  ===========  ===========  ===========
+
+On the terms of section 8, the paths on the engine's side get the budgets in
+the following table, in ps of path before the 5% derate.
+
+==============================  ===========  ===========
+Path                            937.5 MHz    1.0 GHz
+==============================  ===========  ===========
+Register to register            850          787
+Router port input               285          263
+Router port output              297          274
+Instruction port input          488          453
+Instruction port output         500          465
+Tile input                      437          406
+Tile output                     449          417
+==============================  ===========  ===========
+
+At 1.0 GHz a register-to-register path loses 63 ps of path and the router
+receive path 22 ps, on a port register window that the receive registers
+already use (section 8.2).
+
+13.3 Closure
+------------
+
+The grade's levers were taken in the order of the plan, each only if the one
+before could not close: SLVT on failing paths, then placement and clock within
+the port register window and the skew bound, then the RTL. Before any of them,
+the worst slack of each path group was measured on release 1.0.1 and on the
+grade's first placement (runs/122). Synthesis reads the grade's constraints
+and maps to LVT alone. At 1,000 ps it shortened the tile's worst path by about
+56 ps, so the tile's placement kept +42.6 ps at SS with LVT alone where the
+plan had feared a miss of 17 ps. No path group missed at either level.
+
+Lever 1 alone was used. The layout flow reads the SLVT libraries of the grade
+but holds every SLVT cell as unusable, except inside setup repair, so that
+electrical repair, hold repair and the clock tree stay on LVT and SLVT lands
+only on the cells of paths that fail the repair's margin. The flow's placement
+and clock steps are those of release 1.0.1, with the same regions, pin order
+and port register window, and the RTL is unchanged.
+
+The top's pins and supply straps come from the floorplan script and match
+release 1.0.1's abstract shape for shape (make lef-pins). The tile's pins stay
+in their lane's region of the north edge, but the pin placer orders them
+inside it by the grade's netlist, so the tile's own pins differ from release
+1.0.1's. The array never sees them.
+
+13.4 Results
+------------
+
+The grade's results from a clean checkout of release 1.1 are given in the
+following table beside release 1.0.1's (runs/121, runs/124). Both levels of
+the grade give SIGNOFF PASS with the release bars, and every project check
+passes. The top's figures rest on the SRAM's typical-only view and are
+estimates.
+
+================================  ======================  ======================
+Figure                            Release 1.0.1           1.0 GHz grade
+================================  ======================  ======================
+Tile setup at SS, hold at FF      +49.8 ps, +4.9 ps       +77.0 ps, +4.6 ps
+Top setup at SS, hold at FF       +25.7 ps, +3.5 ps       +22.4 ps, +4.2 ps
+Flat setup at SS, hold at FF      +29.3 ps, +4.1 ps       +21.7 ps, +4.2 ps
+Insertion delay, skew at SS       333.3 ps, 81.7 ps       315.6 ps, 84.5 ps
+Cells, tile and top, placed       8,133 and 22,672        8,098 and 22,361
+Utilization, tile and top         58.5% and 52.4%         58.6% and 52.9%
+SLVT share, tile and top          0% and 0%               1.6% and 2.5%
+IR drop of VDD, both levels       1.33%                   1.39%
+Power at TT, leakage share        81.7 mW, 1.3%           87.1 mW, 1.2%
+Throughput                        0.980 vectors a cycle   0.980 vectors a cycle
+Models against flat timing        within 2.3 ps           within 3.4 ps
+Top abstract                      reference               equal, 225 shapes
+================================  ======================  ======================
