@@ -75,3 +75,6 @@ help:
 	@echo "constraints-tile check-tile equiv-tile early-tile         tile checks"
 	@echo "test-check-tile picture-tile                              floorplan check on bad input, picture"
 	@echo "ci-tile                                                   tile flow and checks for CI"
+	@echo "place-top final-top views-top gds-top handoff             top stages and hand-off views"
+	@echo "signoff own-checks path-groups drc-draws drc-stand-in     sign-off, own checks and reports"
+	@echo "GRADE=1ghz with any target                                the 1.0 GHz grade (default: release 1.0.1)"
