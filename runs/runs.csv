@@ -31,3 +31,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 119_shift_models,both,views,-,-,-,-,-,-,-,shift-mode Liberty models of both levels; clock arcs compared with flat timing; top minimum period of clk 24 ps short until the view took the tile's value; data arcs within 0.47 ps (tile) and 2.22 ps (top)
 120_bench_weaknesses,txe_top,bench,-,-,-,-,-,-,-,reset_load (23 reset points of a LOAD) and interlock_saturation (make bench-long) tests; output queue turn rule given in full and checked; core reset paths +45.1 ps setup at SS and +20.3 ps hold at FF flat
 121_release_1_0_1,both,sign-off,25.7,0.0,3.5,19,0,3910.6,22672,release 1.0.1 (3c0fa10) from a clean checkout: make signoff SIGNOFF PASS at both levels with every own check (compare-models of both modes with clock arcs and bench-long among them); --release passes at both levels; make handoff with its check over six Liberty models; views identical to run 117 but the top's minimum period of clk
+122_grade_first_placement,both,placement,38.6,0.0,7.2,-,-,4030.3,22361,1.0 GHz grade: slack by path group of release 1.0.1 and the grade's first placement; no group misses (tile +42.6 ps with LVT alone); lever 1 alone
+123_grade_signoff,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,1.0 GHz grade in the working checkout: SLVT for setup repair only after the first build swapped 755 tile cells in electrical repair; SIGNOFF PASS at both levels with --record
+124_release_1_1,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,release 1.1 (e6ab956) from a clean checkout: make signoff GRADE=1ghz SIGNOFF PASS at both grade levels with every own check; --release passes at both; make handoff GRADE=1ghz with its check; make signoff of release 1.0.1 on the same checkout SIGNOFF PASS with views identical to run 121
