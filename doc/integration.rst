@@ -19,7 +19,8 @@ core drives the instruction port on the south edge. The macro contains eight
 hardened lane tiles (txe_tile), eight fakeram_256x128 SRAMs and the top-level
 logic. Both levels are signed off at release 1.0, by make signoff from a clean
 checkout of the release commit with the release bars of the sign-off command
-(runs/117).
+(runs/117). Release 1.1 adds a grade of the same macro at 1.0 GHz, signed off
+in the same way, whose differences are given in section 9 (runs/124).
 
 Every figure below names the run that measured it, under ``runs/``. The
 function of each port is specified in the Sparrow-TXE Interface Specification,
