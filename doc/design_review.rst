@@ -377,6 +377,8 @@ No.  Severity   Failing case                          Fix                       
      (not       the receive path both eat its hold    the ready decision's slack are      placement and routed sign-off     +7.2 ps placed and +6.9 ps routed,
      shown)     margin at FF, and the ready decision  followed from the first placement.  with both paths' slacks           ready decision +150.2 ps placed
                 reads the late-leaf count registers                                                                         and +122.7 ps routed at SS
-                with about 23 ps of placed slack                                                                            (runs/122). Sign-off hold at FF
-                left at 1.0 GHz.                                                                                            +4.2 ps at the top (runs/124).
+                with about 23 ps of placed slack                                                                            (runs/122). Sign-off's worst hold
+                left at 1.0 GHz.                                                                                            at FF is +4.2 ps at the top, on
+                                                                                                                            the SRAM write data, not on the
+                                                                                                                            receive path (runs/124).
 ===  =========  ====================================  ==================================  ================================  ==================================
