@@ -34,3 +34,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 122_grade_first_placement,both,placement,38.6,0.0,7.2,-,-,4030.3,22361,1.0 GHz grade: slack by path group of release 1.0.1 and the grade's first placement; no group misses (tile +42.6 ps with LVT alone); lever 1 alone
 123_grade_signoff,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,1.0 GHz grade in the working checkout: SLVT for setup repair only after the first build swapped 755 tile cells in electrical repair; SIGNOFF PASS at both levels with --record
 124_release_1_1,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,release 1.1 (e6ab956) from a clean checkout: make signoff GRADE=1ghz SIGNOFF PASS at both grade levels with every own check; --release passes at both; make handoff GRADE=1ghz with its check; make signoff of release 1.0.1 on the same checkout SIGNOFF PASS with views identical to run 121
+125_grade_drc_coverage,txe_top_1ghz,drc,-,-,-,-,0,-,-,grade top drc with seeds 2 to 24 on run 123's GDS: 0 violations in every draw; 406 of 532 windows drawn over 24 draws; the other 126 checked by the kit's deck on a wider clip (make drc-stand-in GRADE=1ghz): 99 clean and 27 with only the latch-up rule; 3 of those cleared on a 31 um wider clip; listed in signoff/pending
