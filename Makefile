@@ -40,6 +40,36 @@ endif
 export TXE_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
 export TXE_FLOW_VTS      := $(FLOW_VTS)
 
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# ECO picks a change made on the grade's routed top. Empty, the default, is
+# the grade as released; eco1 is the credit clamp of release 1.2, whose top is
+# txe_top_eco1 or txe_top_1ghz_eco1 and whose RTL, model and bench are patched
+# copies under build/. make eco and make signoff-eco set it themselves.
+ECO ?=
+ifeq ($(ECO),)
+ECO_SUFFIX :=
+else ifeq ($(ECO),eco1)
+ECO_SUFFIX := _eco1
+else
+$(error ECO=$(ECO) is not an ECO: leave it empty for the released top, or give eco1)
+endif
+ECO_NAME := eco1_credit_clamp
+ECO_DIR  := eco/$(ECO_NAME)
+ECO_SRC  := build/$(ECO_NAME)
+
+# Build folders of the top and of its checks carry both suffixes.
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
+
+# An ECO leaves the tile as released, so its model comparisons are the base's.
+# Its four-state run takes the ECO's final netlist, since synthesis of the
+# patched RTL is not the layout's netlist.
+ifneq ($(ECO),)
+MODEL_LEVELS   ?= txe_top
+OWN_GATE_STAGE ?= 9_final
+endif
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------
@@ -63,6 +93,7 @@ include flow/ci.mk
 include flow/own_checks.mk
 include flow/mutants.mk
 include flow/bench.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Help

@@ -2,7 +2,7 @@
 # bench.mk : bench runs kept out of sign-off
 # ==============================================================================
 
-BENCH_LONG_BUILD ?= build/bench_long$(GRADE_SUFFIX)
+BENCH_LONG_BUILD ?= build/bench_long$(LEVEL_SUFFIX)
 BENCH_LONG_RUNS  := +test=interlock_saturation
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # mutants.mk : proofs and bench runs for mutation survivors
 # ==============================================================================
 
-MUTANT_BUILD   ?= build/mutants$(GRADE_SUFFIX)
+MUTANT_BUILD   ?= build/mutants$(LEVEL_SUFFIX)
 MUTANT_CASES   := tests/cases/mutants
 MUTANT_PROVE   := $(PYTHON) tests/mutant_proofs/prove.py
 MUTANT_SOURCES := tests/mutant_proofs

@@ -2,7 +2,7 @@
 # own_checks.mk : project sign-off scripts and the full sign-off run
 # ==============================================================================
 
-OWN_BUILD      := build/own_checks$(GRADE_SUFFIX)
+OWN_BUILD      := build/own_checks$(LEVEL_SUFFIX)
 OWN_STAGE      ?= 9_final
 OWN_TILE_STAGE ?= $(OWN_STAGE)
 OWN_GATE_STAGE ?= 1_synth
@@ -161,13 +161,14 @@ reset-paths:
 # one stage of both levels, one corner a session (scripts/path_groups.tcl).
 GROUP_STAGE   ?= 5_place
 GROUP_CORNERS ?= ss ff
+GROUP_LEVELS  ?= tile top
 GROUP_DIR     := $(OWN_BUILD)/path_groups/$(GROUP_STAGE)
 
 .PHONY: path-groups
 path-groups:
 	$(call own_need,$(TILE_BUILD)/$(GROUP_STAGE).odb $(TOP_BUILD)/$(GROUP_STAGE).odb)
 	mkdir -p $(GROUP_DIR)
-	for level in tile top; do for corner in $(GROUP_CORNERS); do \
+	for level in $(GROUP_LEVELS); do for corner in $(GROUP_CORNERS); do \
 	    case $$level in tile) build=$(TILE_BUILD);; top) build=$(TOP_BUILD);; esac; \
 	    LEVEL=$$level STAGE=$(GROUP_STAGE) CORNER=$$corner BUILD_DIR=$$build REPORT=$(GROUP_DIR)/$${level}_$$corner.txt \
 	    TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_TT=$(TILE_LIB_TT) TILE_LIB_FF=$(TILE_LIB_FF) \
@@ -232,7 +233,7 @@ abutment-timing:
 # its own ports and compared with the level's flat netlist and SPEF, the
 # blocks below it linked in as netlists, under the same constraints. Every
 # boundary slack and every clock figure must agree within the limit.
-MODEL_BUILD    := build/models$(GRADE_SUFFIX)
+MODEL_BUILD    := build/models$(LEVEL_SUFFIX)
 MODEL_MODES    ?= func shift
 MODEL_LEVELS   ?= $(TILE) $(TOP)
 MODEL_CORNERS  ?= ss tt ff
@@ -360,7 +361,7 @@ lef-pins:
 DRC_SEEDS     ?= $(shell seq 2 24)
 DRC_PARALLEL  ?= 3
 DRC_THREADS   ?= 4
-DRC_DRAWS     := build/drc_draws$(GRADE_SUFFIX)
+DRC_DRAWS     := build/drc_draws$(LEVEL_SUFFIX)
 DRC_DRAW_DIRS  = $(OWN_SIGNOFF)/$(TOP_NAME)/drc $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$(TOP)_seed$(seed)/drc)
 DRC_MISSING   := $(DRC_DRAWS)/windows_not_drawn.txt
 

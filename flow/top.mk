@@ -3,12 +3,17 @@
 # ==============================================================================
 
 TOP       := txe_top
-TOP_NAME  := $(TOP)$(GRADE_SUFFIX)
+TOP_NAME  := $(TOP)$(LEVEL_SUFFIX)
 TOP_BUILD := build/$(TOP_NAME)
 TOP_FLOW  := flow/$(TOP)
 TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_agen.v \
              rtl/txe_rxq.v rtl/txe_txq.v rtl/txe_bank.v rtl/txe_sram.v rtl/txe_dist.v \
              rtl/txe_row.v rtl/txe_ring.v rtl/txe_sync.v rtl/txe_reset_sync.v rtl/txe_lockup.v rtl/txe_clock_gate.v
+# An ECO's top synthesizes its patched copy of the RTL, for the equivalence
+# checks, while its layout comes from the ECO script.
+ifneq ($(ECO),)
+TOP_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+endif
 TOP_SDC   := constraints/txe_top_func.sdc
 TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
 TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl $(PNR_HOOKS)
@@ -37,6 +42,7 @@ $(TOP_STAMP)/1_synth.sha: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SS) $(TILE_LEF) tools
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMP)/1_synth.sha
 	$(call synthesize,$(TOP_BUILD),$(TOP),$(TOP_SDC),$(TOP_RTL),$(TILE_LIB_SS) $(SRAM_LIB),$(TILE_LEF) $(SRAM_LEF))
 
+ifeq ($(ECO),)
 $(TOP_STAMP)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMP)/2_floorplan.sha
@@ -77,6 +83,8 @@ $(TOP_STAMP)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SETUP
 $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
 	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/eco.tcl,8_eco)
 	cat $(TOP_BUILD)/reports/8_eco_summary.txt
+
+endif
 
 $(TOP_STAMP)/9_final.sha: $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
 	$(stamp)
@@ -201,7 +209,7 @@ $(TOP_BUILD)/views/$(TOP)_%.sdc: $(TOP_STAMP)/9_final_%_sdc.sha
 # Everything that chip integration takes, in one folder. The netlist holds the
 # top and the tile, with the tile's parasitics beside the top's for flat
 # timing, and the SRAM's model is the project's own.
-HANDOFF := build/handoff$(GRADE_SUFFIX)
+HANDOFF := build/handoff$(LEVEL_SUFFIX)
 
 HANDOFF_LIBS := $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS))
 

@@ -14,6 +14,9 @@
 #                           queues' occupancy to the address generators,
 #                           queues and banks (top only)
 #   receive path            from the router port's receive inputs (top only)
+#   output queues           into the output queues' registers and clock
+#                           gates, where the credit counters and every
+#                           register fed by send stand (top only)
 # A placed stage is timed with its ideal clock and placement parasitics, as
 # the flow's placement report, with the SRAMs' 40-ps lead of that step. A
 # later stage is timed with its built tree on extracted wires.
@@ -82,7 +85,8 @@ if {$level eq "top"} {
         "into macros"    [list -to $macros] \
         "from macros"    [list -from $macros] \
         "ready decision" [list -from $decision_terms -to $decision_loads] \
-        "receive path"   [list -from [get_ports {rtr_rx_valid rtr_rx_data[*]}]]
+        "receive path"   [list -from [get_ports {rtr_rx_valid rtr_rx_data[*]}]] \
+        "output queues"  [list -to [get_cells u_txq.* -filter "is_sequential"]]
 }
 
 proc worst {kind arguments} {

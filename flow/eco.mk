@@ -1,0 +1,167 @@
+# ==============================================================================
+# eco.mk : credit clamp ECO on the routed top of each grade
+# ==============================================================================
+
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_STAMP   := $(ECO_SRC).sha
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+# The RTL, model and bench are copied under build/ and patched there, so the
+# released files stay as they are. Both grades share the copy.
+ECO_ORIGINALS := $(sort $(wildcard rtl/*.v rtl/macros/*.v model/*.sv tb/*.sv tb/*.f tb/scan/*.sv tb/xprop/*.sv))
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_ORIGINALS) FORCE
+	$(stamp)
+$(ECO_SRC)/applied.txt: $(ECO_STAMP)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_ORIGINALS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/$$(basename $$patch).log 2>&1 \
+	        || { cat $(ECO_SRC)/$$(basename $$patch).log; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/rtl/%.v $(ECO_SRC)/model/%.sv $(ECO_SRC)/tb/%.sv: $(ECO_SRC)/applied.txt ;
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The ECO starts from the grade's final database as make builds it. The cut
+# nets are located in the base's netlist, the script adds the gates on that
+# database, and the top's final stage, views and GDS follow as for the base.
+BASE_NAME    := $(TOP)$(GRADE_SUFFIX)
+BASE_BUILD   := build/$(BASE_NAME)
+ECO_LIBERTY  := $(EQUIV_LIBS)
+
+ifneq ($(ECO),)
+$(TOP_STAMP)/8_eco.sha: $(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v $(ECO_DIR)/layout.tcl $(ECO_DIR)/locate_cuts.py \
+                        $(TOP_VIEWS) $(TOP_SETUP) $(TOP_MODES) FORCE
+	$(stamp)
+$(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	cp $(BASE_BUILD)/9_final.odb $(TOP_BUILD)/base.odb
+	$(PYTHON) $(ECO_DIR)/locate_cuts.py --netlist $(BASE_BUILD)/9_final.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --output $(TOP_BUILD)/cuts.tcl | tee $(TOP_BUILD)/logs/8_eco_cuts.log
+	$(call place_and_route,$(TOP_BUILD),$(ECO_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
+	cat $(TOP_BUILD)/reports/8_eco_summary.txt
+endif
+
+# make eco builds the base's final database where it is missing, then the
+# ECO's final database, GDS and views.
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory final-top ECO=
+	$(MAKE) --no-print-directory ECO=eco1 rebuild-top
+
+# ------------------------------------------------------------------------------
+# Excess credit cases
+# ------------------------------------------------------------------------------
+# Each case of the excess_credit run is run alone with the patched bench, on
+# the released RTL (every case must fail), on the patched RTL, and on
+# netlists (ECO_CASE_NETLISTS, top and tile). ECO_CASE_EXPECT is PASS or FAIL.
+ECO_CASES         := excess_credit_full excess_credit_idle excess_credit_zero excess_credit_map_load excess_credit_shared
+ECO_CASE_RTL      ?= patched
+ECO_CASE_NETLISTS ?=
+ECO_CASE_EXPECT   ?= PASS
+ECO_CASE_BUILD    ?= build/eco_cases/$(if $(ECO_CASE_NETLISTS),netlist,$(ECO_CASE_RTL))
+ECO_BENCH_FILES    = $(addprefix $(ECO_SRC)/,$(filter-out //%,$(shell grep -v '^//' tb/bench.f)))
+ECO_RTL_released   = $(OWN_RTL)
+ECO_RTL_patched    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(OWN_RTL))
+
+.PHONY: eco-cases
+eco-cases: $(ECO_SRC)/applied.txt
+	rm -rf $(ECO_CASE_BUILD) && mkdir -p $(ECO_CASE_BUILD)
+	$(call own_cell_models,$(ECO_CASE_BUILD)/cells.v,$(ECO_CASE_NETLISTS),$(if $(ECO_CASE_NETLISTS),,$(OWN_RTL_CELLS)))
+	printf '%s\n' $(OWN_KIT_MODELS) $(ECO_CASE_BUILD)/cells.v $(OWN_SRAM_MODEL) \
+	    $(or $(ECO_CASE_NETLISTS),$(ECO_RTL_$(ECO_CASE_RTL))) $(ECO_BENCH_FILES) > $(ECO_CASE_BUILD)/files.f
+	status=0; \
+	for case in $(ECO_CASES); do \
+	    log=$(ECO_CASE_BUILD)/$$case.log; \
+	    $(call simulate_bench,$(ECO_CASE_BUILD)/files.f,txe_tb,+test=$$case +period_ns=$(CLK_PERIOD_NS),$$log); \
+	    verdict=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	    verdict=$${verdict#BENCH }; \
+	    echo "$$case: $${verdict:-no verdict}, expected $(ECO_CASE_EXPECT)"; \
+	    [ "$$verdict" = "$(ECO_CASE_EXPECT)" ] || status=1; \
+	    if [ "$$verdict" = FAIL ]; then grep -m3 -i 'error' $$log | sed 's/^/    /'; fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Base netlist against the patched RTL
+# ------------------------------------------------------------------------------
+# Sign-off's rtl check of the base's layout against the patched RTL must fail,
+# and only at the registers listed beforehand: the credit counters and every
+# register fed by send.
+ECO_POINTS_RUN := build/eco_base_points$(GRADE_SUFFIX)
+
+.PHONY: eco-base-points
+eco-base-points: $(ECO_SRC)/applied.txt
+	$(call own_need,$(BASE_BUILD)/9_final.def)
+	! $(SIGNOFF) run signoff/$(TOP_NAME).toml --only rtl -D layout=$(BASE_NAME) -j $(THREADS) --out $(ECO_POINTS_RUN) \
+	    > $(ECO_POINTS_RUN).log 2>&1
+	grep -q '^FAIL  rtl' $(ECO_POINTS_RUN).log
+	$(PYTHON) $(ECO_DIR)/compare_points.py --points $(ECO_POINTS_RUN)/rtl/points.txt --expected $(ECO_DIR)/expected_points.txt
+
+# ------------------------------------------------------------------------------
+# DRC of the changed windows
+# ------------------------------------------------------------------------------
+# Every window of the die that holds an added cell or a rerouted wire must
+# be drawn by sign-off's DRC, in its run or in a further draw, or else it
+# gets the kit's deck in the stand-in.
+ECO_DRC     := $(DRC_DRAWS)/eco_windows
+ECO_DRC_DIRS = $(OWN_SIGNOFF)/$(TOP_NAME)/drc $(wildcard $(DRC_DRAWS)/$(TOP)_seed*/drc)
+
+.PHONY: eco-drc
+eco-drc:
+	$(call own_need,$(BASE_BUILD)/9_final.def $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
+	$(call own_signed_layout,$(TOP_NAME),$(TOP_BUILD)/9_final.def)
+	rm -rf $(ECO_DRC) && mkdir -p $(ECO_DRC)
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py --jobs $(THREADS) --missing $(ECO_DRC)/not_drawn.txt $(ECO_DRC_DIRS) \
+	    > $(ECO_DRC)/draws.log 2>&1 || { tail -5 $(ECO_DRC)/draws.log; exit 1; }
+	$(PYTHON) $(ECO_DIR)/eco_windows.py --base $(BASE_BUILD)/9_final.def --eco $(TOP_BUILD)/9_final.def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) --not-drawn $(ECO_DRC)/not_drawn.txt --output $(ECO_DRC)/windows.txt
+	if [ -s $(ECO_DRC)/windows.txt ]; then \
+	    $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(ECO_DRC)/windows.txt \
+	        --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
+	        --jobs $(THREADS) --work $(ECO_DRC)/stand_in; \
+	else \
+	    echo "every changed window was drawn by sign-off's DRC"; \
+	fi
+
+# Every case alone on the released and patched RTL, and at gate level on the
+# base's and the ECO's final netlists, each with the grade's tile.
+.PHONY: eco-case-runs
+eco-case-runs:
+	$(call own_need,$(BASE_BUILD)/9_final.v $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v)
+	status=0; \
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_RTL=released ECO_CASE_EXPECT=FAIL \
+	    ECO_CASE_BUILD=$(OWN_DIR)/cases/released_rtl || status=1; \
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_RTL=patched ECO_CASE_EXPECT=PASS \
+	    ECO_CASE_BUILD=$(OWN_DIR)/cases/patched_rtl || status=1; \
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_NETLISTS="$(BASE_BUILD)/9_final.v $(TILE_BUILD)/9_final.v" ECO_CASE_EXPECT=FAIL \
+	    ECO_CASE_BUILD=$(OWN_DIR)/cases/base_netlist || status=1; \
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_NETLISTS="$(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v" ECO_CASE_EXPECT=PASS \
+	    ECO_CASE_BUILD=$(OWN_DIR)/cases/eco_netlist || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+# The base's database is built where it is missing. The ECO is then made
+# again from it, the tile is signed off for the levels check, and the ECO's
+# top gets sign-off, every own check of the base and the ECO's own.
+ECO_CHECKS := $(OWN_CHECKS) eco-base-points eco-case-runs eco-drc
+
+.PHONY: signoff-eco eco-signoff-steps
+signoff-eco:
+	$(MAKE) --no-print-directory final-top gds-top ECO=
+	$(MAKE) --no-print-directory ECO=eco1 eco-signoff-steps
+
+eco-signoff-steps:
+	@if [ "$(FRESH)" = 1 ]; then rm -rf $(TOP_STAMP); fi
+	$(call own_steps,$(OWN_BUILD)/signoff,eco-sources synth-top rebuild-top signoff-$(TILE_NAME) signoff-$(TOP_NAME) $(ECO_CHECKS))
