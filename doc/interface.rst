@@ -602,16 +602,45 @@ decrements for each word sent, and increments for each credit on rtr_tx_credit
 whose rtr_tx_credit_channel equals the queue's channel. If both queues have
 that channel, the credit goes to queue 0. A credit on any other channel is
 ignored. A credit that arrives in the cycle in which a word of its queue leaves
-is counted as well. The counter does not saturate. It counts modulo 16, so the
-router must never return more credits than the start value plus the words it
-has received.
+is counted as well.
+
+From release 1.2 the counter is clamped at the queue's credit start value. A
+credit that finds the counter at the start value is dropped, as is a credit
+that arrives in the cycle of the mapping copy, and a dropped credit cannot be
+spent in its cycle. In releases 1.0.1 and 1.1 the counter does not saturate.
+It counts modulo 16, so there the router must never return more credits than
+the start value plus the words it has received. With such a router both
+behave the same in every cycle, because a credit comes back only for an
+outstanding word, at least two cycles after its send has lowered the counter.
+The cases in which they differ are given in the following table, each for a
+router that returns credits it does not owe.
+
+=============================  ==================================  ==================================
+Case                           Releases 1.0.1 and 1.1              Release 1.2
+=============================  ==================================  ==================================
+A credit with the counter at   counted, so the queue can have one  dropped, so the router never holds
+its start value                word more outstanding than the      more words than the start value
+                               router holds
+16 minus the start value       the counter wraps to 0 and the      the counter stays at the start
+excess credits on an idle      queue never sends again             value and the queue sends its next
+queue (12 at 4)                                                    words
+A credit on channel 0 in the   the counter and channel still hold  dropped, and no word leaves before
+cycle of the mapping copy,     0, so a waiting head word leaves    the copy
+with words waiting             on channel 0, and the load of the
+                               start value ignores that send
+Start value 0                  the queue sends one word for each   the queue never sends, and every
+                               credit on its channel               credit is dropped
+Both queues on one channel     queue 0 takes every credit, and     the same, and queue 0 drops the
+                               queue 1 stops after its start       credits beyond its start value
+                               value of words
+=============================  ==================================  ==================================
 
 Words pushed into an output queue before the mapping copy wait for it. The
 router holds no credits of the element before the copy and must return none,
 because the copy loads the start values over whatever the counters hold.
 
 A queue may send when it holds a word and has a credit, and a returned credit
-can be spent at once (section 8.1). One word leaves per cycle on
+that is counted can be spent at once (section 8.1). One word leaves per cycle on
 rtr_tx_valid and rtr_tx_data, with the queue's channel in bits [36:32], and
 the words of one queue leave in order. The queue that sends in a cycle is
 given in the following table.
@@ -931,8 +960,10 @@ two input queues mapped to one channel   only the lower-numbered queue is mapped
                                          the other gets no credits and no words
 two output queues on one channel         both send on that channel, and its
                                          credits go to queue 0
-more credits returned than words sent    the credit counter wraps modulo 16, which
-plus the start value                     the router must never cause
+more credits returned than words sent    releases 1.0.1 and 1.1: the credit counter
+plus the start value                     wraps modulo 16, which the router must
+                                         never cause. Release 1.2: the excess
+                                         credits are dropped (section 9.4)
 both output queues able to send          the queue that did not send the last
                                          word goes (section 9.4)
 SETDESC of a descriptor that the         the SETDESC waits, with every
