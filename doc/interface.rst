@@ -637,7 +637,9 @@ Both queues on one channel     queue 0 takes every credit, and     the same, and
 
 Words pushed into an output queue before the mapping copy wait for it. The
 router holds no credits of the element before the copy and must return none,
-because the copy loads the start values over whatever the counters hold.
+because the copy loads the start values over whatever the counters hold. In
+release 1.2 a credit that comes before the copy is dropped, because the start
+values are 0 from the core reset until the copy.
 
 A queue may send when it holds a word and has a credit, and a returned credit
 that is counted can be spent at once (section 8.1). One word leaves per cycle on

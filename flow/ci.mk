@@ -45,13 +45,30 @@ ci-grade-tile:
 	$(SIGNOFF) run signoff/txe_tile_1ghz.toml --early build/txe_tile_1ghz/5_place.def --out $(CI_BUILD)/grade_tile_early
 
 # ------------------------------------------------------------------------------
+# The credit clamp ECO
+# ------------------------------------------------------------------------------
+# The patches are applied to copies, the patched bench runs in full on the
+# patched RTL with the ECO's configuration, the excess credit cases run alone
+# on the released RTL (each must fail) and on the patched RTL, and both ECO
+# configurations pass lock and design. The layout ECO, its sign-off and every
+# own check on it are left to make signoff-eco.
+.PHONY: ci-eco
+ci-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/txe_top_eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_BUILD)/eco_function
+	$(SIGNOFF) run signoff/txe_top_1ghz_eco1.toml --only lock,design --out $(CI_BUILD)/grade_eco_design
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_RTL=released ECO_CASE_EXPECT=FAIL ECO_CASE_BUILD=$(CI_BUILD)/eco_released
+	$(MAKE) --no-print-directory eco-cases ECO_CASE_RTL=patched ECO_CASE_EXPECT=PASS ECO_CASE_BUILD=$(CI_BUILD)/eco_patched
+	$(MAKE) --no-print-directory test-eco-checks
+
+# ------------------------------------------------------------------------------
 # All steps
 # ------------------------------------------------------------------------------
 # Three lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
 CI_FUNCTION_STEPS := ci-tile-design ci-function
 CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
-CI_GRADE_STEPS    := ci-grade-design ci-grade-tile
+CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco
 
 define ci_lane
 	for step in $(1); do \

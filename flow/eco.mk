@@ -165,3 +165,83 @@ signoff-eco:
 eco-signoff-steps:
 	@if [ "$(FRESH)" = 1 ]; then rm -rf $(TOP_STAMP); fi
 	$(call own_steps,$(OWN_BUILD)/signoff,eco-sources synth-top rebuild-top signoff-$(TILE_NAME) signoff-$(TOP_NAME) $(ECO_CHECKS))
+
+# ------------------------------------------------------------------------------
+# Mutants of the clamp
+# ------------------------------------------------------------------------------
+# Each mutant of mutants.txt replaces the patched output queues and runs the
+# excess credit cases, the queue tests and the workload. It is killed when a
+# run fails; a survivor fails the target.
+ECO_MUTANT_BUILD ?= build/eco_mutants
+ECO_MUTANTS      ?= $(ECO_DIR)/mutants.txt
+ECO_MUTANT_RUNS  := +test=excess_credit +test=queues,shared_channel,full_pop,both_queues +test=workload
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/applied.txt
+	rm -rf $(ECO_MUTANT_BUILD) && mkdir -p $(ECO_MUTANT_BUILD)
+	$(call own_cell_models,$(ECO_MUTANT_BUILD)/cells.v,,$(OWN_RTL_CELLS))
+	$(PYTHON) $(ECO_DIR)/clamp_mutants.py --source $(ECO_SRC)/rtl/txe_txq.v --mutants $(ECO_MUTANTS) \
+	    --output $(ECO_MUTANT_BUILD) > $(ECO_MUTANT_BUILD)/names.txt
+	survivors=0; \
+	for name in $$(cat $(ECO_MUTANT_BUILD)/names.txt); do \
+	    printf '%s\n' $(OWN_KIT_MODELS) $(ECO_MUTANT_BUILD)/cells.v $(OWN_SRAM_MODEL) \
+	        $(filter-out $(ECO_SRC)/rtl/txe_txq.v,$(ECO_RTL_patched)) $(ECO_MUTANT_BUILD)/$$name/txe_txq.v \
+	        $(ECO_BENCH_FILES) > $(ECO_MUTANT_BUILD)/$$name/files.f; \
+	    killed_by=""; \
+	    for run in $(ECO_MUTANT_RUNS); do \
+	        log=$(ECO_MUTANT_BUILD)/$$name/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
+	        $(call simulate_bench,$(ECO_MUTANT_BUILD)/$$name/files.f,txe_tb,$$run +period_ns=$(CLK_PERIOD_NS),$$log); \
+	        verdict=$$(grep -o '^BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	        [ "$$verdict" = "BENCH PASS" ] && continue; \
+	        [ "$$verdict" = "BENCH FAIL" ] && killed_by=$$run || killed_by="no verdict"; \
+	        break; \
+	    done; \
+	    case "$$killed_by" in \
+	        "") echo "SURVIVED $$name"; survivors=$$((survivors + 1));; \
+	        "no verdict") echo "ERROR    $$name: a run gave no verdict"; survivors=$$((survivors + 1));; \
+	        *) echo "killed   $$name by $$killed_by";; \
+	    esac; \
+	done; \
+	echo "$$(wc -l < $(ECO_MUTANT_BUILD)/names.txt) clamp mutants, $$survivors survived or gave no verdict"; \
+	test $$survivors = 0
+
+# ------------------------------------------------------------------------------
+# Picture of the changed area
+# ------------------------------------------------------------------------------
+ifneq ($(ECO),)
+doc/images/$(TOP_NAME)_changes.png: $(TOP_BUILD)/9_final.odb $(ECO_DIR)/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_BUILD)/9_final.def PICTURE=$(abspath $@) \
+	    $(OPENROAD) -no_init -no_splash -exit $(ECO_DIR)/picture.tcl > $(TOP_BUILD)/logs/9_final_picture_changes.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/9_final_picture_changes.log; exit 1; }
+endif
+
+.PHONY: picture-eco
+picture-eco:
+	$(MAKE) --no-print-directory ECO=eco1 doc/images/$(TOP)$(GRADE_SUFFIX)_eco1_changes.png
+
+# ------------------------------------------------------------------------------
+# ECO checks on bad inputs
+# ------------------------------------------------------------------------------
+# The points comparison must refuse a list with a register missing, one too
+# many and an undecided point, the case runs must refuse the released RTL
+# where they expect a pass, and the clamp's mutant runs must report the one
+# mutant that no run can catch, which drops the redundant map_load term of
+# the accepted credit.
+ECO_TEST := build/eco_test
+
+.PHONY: test-eco-checks
+test-eco-checks: $(ECO_SRC)/applied.txt
+	rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	! $(PYTHON) $(ECO_DIR)/compare_points.py --points tests/cases/eco_points_faulty.txt \
+	    --expected $(ECO_DIR)/expected_points.txt > $(ECO_TEST)/points.log
+	$(call own_expect_fail,$(ECO_TEST)/points.log,"FAIL unexpected point: undecided" \
+	    "FAIL differs but not expected: u_rxq.rtr_rx_credit_q" "FAIL expected but not differing: u_txq.rtr_tx_valid_q" \
+	    "ECO POINTS FAIL")
+	! $(MAKE) --no-print-directory eco-cases ECO_CASE_RTL=released ECO_CASE_EXPECT=PASS \
+	    ECO_CASE_BUILD=$(ECO_TEST)/cases > $(ECO_TEST)/cases.log 2>&1
+	$(call own_expect_fail,$(ECO_TEST)/cases.log,"excess_credit_idle: FAIL")
+	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=tests/cases/eco_mutant_equivalent.txt \
+	    ECO_MUTANT_BUILD=$(ECO_TEST)/mutants > $(ECO_TEST)/mutants.log 2>&1
+	$(call own_expect_fail,$(ECO_TEST)/mutants.log,"SURVIVED map_load_kept" "1 clamp mutants")
+	echo "the ECO's checks failed on their bad inputs"

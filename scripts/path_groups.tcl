@@ -17,6 +17,9 @@
 #   output queues           into the output queues' registers and clock
 #                           gates, where the credit counters and every
 #                           register fed by send stand (top only)
+#   credit counters         into the output queues' credit counters (top only)
+#   returned credit         from the returned credit registers, through the
+#                           queues' ready terms and credit updates (top only)
 # A placed stage is timed with its ideal clock and placement parasitics, as
 # the flow's placement report, with the SRAMs' 40-ps lead of that step. A
 # later stage is timed with its built tree on extracted wires.
@@ -86,7 +89,9 @@ if {$level eq "top"} {
         "from macros"    [list -from $macros] \
         "ready decision" [list -from $decision_terms -to $decision_loads] \
         "receive path"   [list -from [get_ports {rtr_rx_valid rtr_rx_data[*]}]] \
-        "output queues"  [list -to [get_cells u_txq.* -filter "is_sequential"]]
+        "output queues"  [list -to [get_cells u_txq.* -filter "is_sequential"]] \
+        "credit counters" [list -to [get_cells u_txq.g_queue*.credit* -filter "is_sequential"]] \
+        "returned credit" [list -from [get_cells u_txq.credit_return* -filter "is_sequential"]]
 }
 
 proc worst {kind arguments} {

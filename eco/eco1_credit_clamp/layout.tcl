@@ -106,32 +106,52 @@ set added   {}
 set removed {}
 set touched {}
 
-proc add_cell {name master_name connections {extra_places {}}} {
-    set master [$::db findMaster $master_name]
-    set inst [odb::dbInst_create $::block $master $name]
-    set x 0
-    set y 0
-    set places $extra_places
+proc add_cell {name master_name connections} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
     dict for {pin net} $connections {
         [$inst findITerm $pin] connect $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $inst && [[$iterm getInst] isPlaced]} {
-                lappend places [[$iterm getInst] getLocation]
-                break
-            }
-        }
         if {$net ni $::touched} {
             lappend ::touched $net
         }
     }
-    foreach place $places {
-        incr x [lindex $place 0]
-        incr y [lindex $place 1]
-    }
-    set target_x [expr {$x / max(1, [llength $places])}]
-    set target_y [expr {$y / max(1, [llength $places])}]
+    lappend ::added $name
+    return $inst
+}
 
-    lassign [take_sites [$master getWidth] $target_x $target_y] site_x site_y fillers
+# A new gate goes to the fillers nearest the mean place of the placed cells
+# on its new nets, once every connection is made, or of those on all its
+# nets where none of the first is placed yet. The base's nets can run far,
+# so the new nets come first.
+proc place_cell {name} {
+    set inst [$::block findInst $name]
+    set neighbours {}
+    foreach new_only {1 0} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {$new_only && ![string match eco1_* [$net getName]]} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst ne $inst && [$other_inst isPlaced] && $other_inst ni $neighbours} {
+                    lappend neighbours $other_inst
+                }
+            }
+        }
+        if {[llength $neighbours]} break
+    }
+    if {![llength $neighbours]} {
+        error "eco: $name has no placed neighbour"
+    }
+    set x 0
+    set y 0
+    foreach other $neighbours {
+        lassign [$other getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+    }
+    set master [$inst getMaster]
+    lassign [take_sites [$master getWidth] [expr {$x / [llength $neighbours]}] [expr {$y / [llength $neighbours]}]] \
+        site_x site_y fillers
     set orient [[$::block findInst [lindex $fillers 0]] getOrient]
     foreach filler $fillers {
         odb::dbInst_destroy [$::block findInst $filler]
@@ -140,8 +160,6 @@ proc add_cell {name master_name connections {extra_places {}}} {
     $inst setOrient $orient
     $inst setLocation $site_x $site_y
     $inst setPlacementStatus PLACED
-    lappend ::added $name
-    return $inst
 }
 
 proc new_net {name} {
@@ -207,19 +225,21 @@ foreach queue {0 1} {
         set term [dict get [dict create counter $at_start ready $start_zero] $side]
         set output [new_net ${prefix}_${side}_credit]
         set pins {}
-        set places {}
         foreach load $loads {
             lassign $load load_name load_pin
-            set iterm [[$block findInst $load_name] findITerm $load_pin]
-            lappend pins $iterm
-            lappend places [[$iterm getInst] getLocation]
+            lappend pins [[$block findInst $load_name] findITerm $load_pin]
         }
-        add_cell ${prefix}_${side}_credit_gate $gate [dict create A $returned_low B $map_load_net C $term Y $output] $places
+        add_cell ${prefix}_${side}_credit_gate $gate [dict create A $returned_low B $map_load_net C $term Y $output]
         foreach iterm $pins {
             $iterm disconnect
             $iterm connect $output
         }
     }
+}
+
+# The shared inverter goes last, beside the four gates that it drives
+foreach name [concat [lrange $added 1 end] [lindex $added 0]] {
+    place_cell $name
 }
 
 # ------------------------------------------------------------------------------

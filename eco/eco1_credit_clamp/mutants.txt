@@ -1,7 +1,9 @@
 # Mutants of the clamp in the patched txe_txq.v, one a line: name, then the
 # text that it replaces and the text that it puts in, separated by " => ".
-# Every mutant must fail the excess_credit run or the queue tests.
-map_load_kept      & ~map_load & (credit != {1'b0, start}) => & (credit != {1'b0, start})
+# Every mutant must fail the excess_credit run, the queue tests or the
+# workload. The map_load term of accepted is left out: the counter loads its
+# start value in that cycle whatever accepted is, so dropping the term
+# changes no register. It is there for the ready term's sake.
 clamp_removed      (credit != {1'b0, start}) => 1'b1
 clamp_inverted     (credit != {1'b0, start}) => (credit == {1'b0, start})
 clamp_top_bit      (credit != {1'b0, start}) => (credit != {1'b1, start})
