@@ -70,8 +70,8 @@ ECO_CASE_NETLISTS ?=
 ECO_CASE_EXPECT   ?= PASS
 ECO_CASE_BUILD    ?= build/eco_cases/$(if $(ECO_CASE_NETLISTS),netlist,$(ECO_CASE_RTL))
 ECO_BENCH_FILES    = $(addprefix $(ECO_SRC)/,$(filter-out //%,$(shell grep -v '^//' tb/bench.f)))
-ECO_RTL_released   = $(OWN_RTL)
-ECO_RTL_patched    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(OWN_RTL))
+ECO_RTL_released   = $(patsubst $(ECO_SRC)/rtl/%,rtl/%,$(OWN_RTL))
+ECO_RTL_patched    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(ECO_RTL_released))
 
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/applied.txt
