@@ -157,6 +157,10 @@ eco-case-runs:
 # top gets sign-off, every own check of the base and the ECO's own.
 ECO_CHECKS := $(OWN_CHECKS) eco-base-points eco-case-runs eco-drc
 
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(call own_steps,$(OWN_DIR)/logs,$(ECO_CHECKS))
+
 .PHONY: signoff-eco eco-signoff-steps
 signoff-eco:
 	$(MAKE) --no-print-directory final-top gds-top ECO=
@@ -245,3 +249,17 @@ test-eco-checks: $(ECO_SRC)/applied.txt
 	    ECO_MUTANT_BUILD=$(ECO_TEST)/mutants > $(ECO_TEST)/mutants.log 2>&1
 	$(call own_expect_fail,$(ECO_TEST)/mutants.log,"SURVIVED map_load_kept" "1 clamp mutants")
 	echo "the ECO's checks failed on their bad inputs"
+
+# ------------------------------------------------------------------------------
+# Views against the base's
+# ------------------------------------------------------------------------------
+# A report, not a check: the abstract must be the base's byte for byte, and
+# the largest change of any Liberty table of each mode and corner is printed,
+# in the views' units (ps and fF).
+.PHONY: eco-view-delta
+eco-view-delta:
+	$(call own_need,$(BASE_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef)
+	cmp $(BASE_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef && echo "abstract equal to the base's"
+	for view in $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS)); do \
+	    $(PYTHON) scripts/liberty_delta.py $(BASE_BUILD)/views/$$view $(TOP_BUILD)/views/$$view || exit 1; \
+	done

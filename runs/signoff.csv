@@ -147,3 +147,83 @@ txe_top_1ghz,setup_slack_ns,0.02235
 txe_top_1ghz,synth_cells,15754
 txe_top_1ghz,timed_endpoints,31104
 txe_top_1ghz,wire_length_um,392964
+txe_top_1ghz_eco1,bench_gap_length0_pair,2
+txe_top_1ghz_eco1,bench_gap_nop,1
+txe_top_1ghz_eco1,bench_gap_setdesc_a_in_use,3
+txe_top_1ghz_eco1,bench_gap_setdesc_b_in_use,3
+txe_top_1ghz_eco1,bench_gap_setdesc_behind_length0,3
+txe_top_1ghz_eco1,bench_gap_setdesc_next_in_use,3
+txe_top_1ghz_eco1,bench_gap_setdesc_other,1
+txe_top_1ghz_eco1,bench_gap_setdesc_unused_field,0
+txe_top_1ghz_eco1,bench_gap_undefined_opcode,1
+txe_top_1ghz_eco1,bench_issue_rate_macs_length1,1
+txe_top_1ghz_eco1,bench_issue_rate_macs_length33,1
+txe_top_1ghz_eco1,bench_issue_rate_macv_length1,1
+txe_top_1ghz_eco1,bench_issue_rate_macv_length2,1
+txe_top_1ghz_eco1,bench_issue_rate_macv_length33,1
+txe_top_1ghz_eco1,bench_issue_rate_macv_length9,1
+txe_top_1ghz_eco1,bench_reset_load_new,5
+txe_top_1ghz_eco1,bench_reset_load_old,18
+txe_top_1ghz_eco1,bench_reset_map_defaults,6
+txe_top_1ghz_eco1,bench_reset_map_kept,23
+txe_top_1ghz_eco1,bench_reset_map_worst_credit_ns,43
+txe_top_1ghz_eco1,bench_ring_reset_sweep_defaults,8
+txe_top_1ghz_eco1,bench_ring_reset_sweep_kept,12
+txe_top_1ghz_eco1,bench_rx_words_per_cycle_load,0.883
+txe_top_1ghz_eco1,bench_rx_words_per_cycle_queue2,1
+txe_top_1ghz_eco1,bench_vectors_per_cycle,0.98
+txe_top_1ghz_eco1,bench_workload_end_ns,6631.5
+txe_top_1ghz_eco1,bench_workload_start_ns,2444.5
+txe_top_1ghz_eco1,cell_area_um2,4032.08
+txe_top_1ghz_eco1,core_area_um2,48308.8
+txe_top_1ghz_eco1,die_area_um2,48794.6
+txe_top_1ghz_eco1,excepted_endpoints,832
+txe_top_1ghz_eco1,exceptions,16
+txe_top_1ghz_eco1,hold_slack_ns,0.004204
+txe_top_1ghz_eco1,max_delays_ns,11
+txe_top_1ghz_eco1,period_ns,1
+txe_top_1ghz_eco1,power_mw,87.0948
+txe_top_1ghz_eco1,setup_slack_ns,0.023093
+txe_top_1ghz_eco1,synth_cells,15423
+txe_top_1ghz_eco1,timed_endpoints,31104
+txe_top_1ghz_eco1,wire_length_um,393152
+txe_top_eco1,bench_gap_length0_pair,2
+txe_top_eco1,bench_gap_nop,1
+txe_top_eco1,bench_gap_setdesc_a_in_use,3
+txe_top_eco1,bench_gap_setdesc_b_in_use,3
+txe_top_eco1,bench_gap_setdesc_behind_length0,3
+txe_top_eco1,bench_gap_setdesc_next_in_use,3
+txe_top_eco1,bench_gap_setdesc_other,1
+txe_top_eco1,bench_gap_setdesc_unused_field,0
+txe_top_eco1,bench_gap_undefined_opcode,1
+txe_top_eco1,bench_issue_rate_macs_length1,1
+txe_top_eco1,bench_issue_rate_macs_length33,1
+txe_top_eco1,bench_issue_rate_macv_length1,1
+txe_top_eco1,bench_issue_rate_macv_length2,1
+txe_top_eco1,bench_issue_rate_macv_length33,1
+txe_top_eco1,bench_issue_rate_macv_length9,1
+txe_top_eco1,bench_reset_load_new,5
+txe_top_eco1,bench_reset_load_old,18
+txe_top_eco1,bench_reset_map_defaults,6
+txe_top_eco1,bench_reset_map_kept,23
+txe_top_eco1,bench_reset_map_worst_credit_ns,43.7
+txe_top_eco1,bench_ring_reset_sweep_defaults,8
+txe_top_eco1,bench_ring_reset_sweep_kept,12
+txe_top_eco1,bench_rx_words_per_cycle_load,0.883
+txe_top_eco1,bench_rx_words_per_cycle_queue2,1
+txe_top_eco1,bench_vectors_per_cycle,0.98
+txe_top_eco1,bench_workload_end_ns,7062.8
+txe_top_eco1,bench_workload_start_ns,2599.4
+txe_top_eco1,cell_area_um2,3912.38
+txe_top_eco1,core_area_um2,48308.8
+txe_top_eco1,die_area_um2,48794.6
+txe_top_eco1,excepted_endpoints,832
+txe_top_eco1,exceptions,16
+txe_top_eco1,hold_slack_ns,0.003559
+txe_top_eco1,max_delays_ns,11.0667
+txe_top_eco1,period_ns,1.0667
+txe_top_eco1,power_mw,81.6559
+txe_top_eco1,setup_slack_ns,0.025711
+txe_top_eco1,synth_cells,15726
+txe_top_eco1,timed_endpoints,31104
+txe_top_eco1,wire_length_um,396587
