@@ -33,8 +33,10 @@ OWN_TILE_LAYOUT  ?= $(OWN_TILE_DB:.odb=.def)
 OWN_TOP_LAYOUT   ?= $(OWN_TOP_DB:.odb=.def)
 
 # $(call own_signed_layout,LEVEL,LAYOUT)
+# An ECO's record also holds the digest of its frozen start, so the digest
+# is taken from the entry of the layout's own path.
 define own_signed_layout
-	recorded=$$(grep -o '"[^"]*\.def": *"[0-9a-f]*"' $(OWN_SIGNOFF)/$(1)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
+	recorded=$$(grep -o '"$(2)": *"[0-9a-f]*"' $(OWN_SIGNOFF)/$(1)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
 	test "$$recorded" = "$$(sha256sum < $(2) | cut -c1-64)" \
 	    || { echo "FAIL sign-off of $(1) in $(OWN_SIGNOFF) was run on another layout than $(2)"; exit 1; }
 endef
