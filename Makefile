@@ -67,6 +67,7 @@ LEVEL_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
 # patched RTL is not the layout's netlist.
 ifneq ($(ECO),)
 MODEL_LEVELS   ?= txe_top
+MODEL_PARALLEL ?= 3
 OWN_GATE_STAGE ?= 9_final
 endif
 

@@ -282,11 +282,17 @@ MODEL_REPORTS = $(foreach mode,$(MODEL_MODES),$(foreach level,$(MODEL_LEVELS),$(
                     $(MODEL_BUILD)/$(mode)/$(level)/$(corner)/report.txt)))
 
 .PHONY: compare-models compare-model
+# MODEL_PARALLEL comparisons run side by side, each with its own log.
+MODEL_PARALLEL ?= 1
+
 compare-models:
+	mkdir -p $(MODEL_BUILD)
 	status=0; \
 	for mode in $(MODEL_MODES); do for level in $(MODEL_LEVELS); do for corner in $(MODEL_CORNERS); do \
-	    $(MAKE) --no-print-directory compare-model MODEL_MODE=$$mode MODEL_LEVEL=$$level MODEL_CORNER=$$corner || status=1; \
-	done; done; done; \
+	    echo "$$mode $$level $$corner"; \
+	done; done; done | xargs -P $(MODEL_PARALLEL) -L 1 sh -c \
+	    '$(MAKE) --no-print-directory compare-model MODEL_MODE=$$0 MODEL_LEVEL=$$1 MODEL_CORNER=$$2 \
+	        > $(MODEL_BUILD)/$$0_$$1_$$2.log 2>&1; code=$$?; cat $(MODEL_BUILD)/$$0_$$1_$$2.log; exit $$code' || status=1; \
 	$(PYTHON) scripts/compare_models.py summary $(MODEL_REPORTS) || status=1; \
 	exit $$status
 
