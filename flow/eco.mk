@@ -161,6 +161,11 @@ ECO_CHECKS := $(OWN_CHECKS) eco-base-points eco-case-runs eco-drc
 eco-own-checks:
 	$(call own_steps,$(OWN_DIR)/logs,$(ECO_CHECKS))
 
+# The ECO's own checks without the model comparison, while working.
+.PHONY: own-steps-quick
+own-steps-quick:
+	$(call own_steps,$(OWN_DIR)/logs,$(filter-out compare-models,$(ECO_CHECKS)))
+
 .PHONY: signoff-eco eco-signoff-steps
 signoff-eco:
 	$(MAKE) --no-print-directory final-top gds-top ECO=
