@@ -114,6 +114,10 @@ eco-base-points: $(ECO_SRC)/applied.txt
 # be drawn by sign-off's DRC, in its run or in a further draw, or else it
 # gets the kit's deck in the stand-in.
 ECO_DRC     := $(DRC_DRAWS)/eco_windows
+
+# The latch-up rule reads 30 um around a well, beyond the stand-in's clip, so
+# a window whose only markers break it is judged again on a clip 31 um wider.
+ECO_DRC_WIDE_RULES ?= ACTIVE.LUP.1
 ECO_DRC_DIRS = $(OWN_SIGNOFF)/$(TOP_NAME)/drc $(wildcard $(DRC_DRAWS)/$(TOP)_seed*/drc)
 
 .PHONY: eco-drc
@@ -128,7 +132,7 @@ eco-drc:
 	if [ -s $(ECO_DRC)/windows.txt ]; then \
 	    $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(ECO_DRC)/windows.txt \
 	        --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
-	        --jobs $(THREADS) --work $(ECO_DRC)/stand_in; \
+	        --wide-rules $(ECO_DRC_WIDE_RULES) --jobs $(THREADS) --work $(ECO_DRC)/stand_in; \
 	else \
 	    echo "every changed window was drawn by sign-off's DRC"; \
 	fi
@@ -153,8 +157,9 @@ eco-case-runs:
 # Sign-off of the ECO
 # ------------------------------------------------------------------------------
 # The base's database is built where it is missing. The ECO is then made
-# again from it, the tile is signed off for the levels check, and the ECO's
-# top gets sign-off, every own check of the base and the ECO's own.
+# again from it, the tile is signed off for the levels check where it has no
+# sign-off record yet (make signoff of the base leaves one), and the ECO's top
+# gets sign-off, every own check of the base and the ECO's own.
 ECO_CHECKS := $(OWN_CHECKS) eco-base-points eco-case-runs eco-drc
 
 .PHONY: eco-own-checks
@@ -173,7 +178,8 @@ signoff-eco:
 
 eco-signoff-steps:
 	@if [ "$(FRESH)" = 1 ]; then rm -rf $(TOP_STAMP); fi
-	$(call own_steps,$(OWN_BUILD)/signoff,eco-sources synth-top rebuild-top signoff-$(TILE_NAME) signoff-$(TOP_NAME) $(ECO_CHECKS))
+	$(call own_steps,$(OWN_BUILD)/signoff,eco-sources synth-top rebuild-top \
+	    $(if $(wildcard $(OWN_SIGNOFF)/$(TILE_NAME)/report.json),,signoff-$(TILE_NAME)) signoff-$(TOP_NAME) $(ECO_CHECKS))
 
 # ------------------------------------------------------------------------------
 # Mutants of the clamp
