@@ -35,3 +35,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 123_grade_signoff,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,1.0 GHz grade in the working checkout: SLVT for setup repair only after the first build swapped 755 tile cells in electrical repair; SIGNOFF PASS at both levels with --record
 124_release_1_1,both,sign-off,22.4,0.0,4.2,8,0,4030.3,22361,release 1.1 (e6ab956) from a clean checkout: make signoff GRADE=1ghz SIGNOFF PASS at both grade levels with every own check; --release passes at both; make handoff GRADE=1ghz with its check; make signoff of release 1.0.1 on the same checkout SIGNOFF PASS with views identical to run 121
 125_grade_drc_coverage,txe_top_1ghz,drc,-,-,-,-,0,-,-,grade top drc with seeds 2 to 24 on run 123's GDS: 0 violations in every draw; 406 of 532 windows drawn over 24 draws; the other 126 checked by the kit's deck on a wider clip (make drc-stand-in GRADE=1ghz): 99 clean and 27 with only the latch-up rule; 3 of those cleared on a 31 um wider clip; listed in signoff/pending
+126_credit_clamp_eco_release_1_0_1,txe_top_eco1,eco sign-off,25.7,0.0,3.6,-,0,3912.4,22687,credit clamp ECO on release 1.0.1's final database: 15 gates on filler sites; 32 touched nets and 4 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record; base netlist differs from the patched RTL at exactly the 60 listed registers
+127_credit_clamp_eco_release_1_1,txe_top_1ghz_eco1,eco sign-off,23.1,0.0,4.2,-,0,4032.1,22376,credit clamp ECO on release 1.1's final database: the same 15 gates; 32 touched nets and 6 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record
