@@ -382,3 +382,53 @@ No.  Severity   Failing case                          Fix                       
                                                                                                                             the SRAM write data, not on the
                                                                                                                             receive path (runs/124).
 ===  =========  ====================================  ==================================  ================================  ==================================
+
+===================================
+6 Review of the credit clamp ECO
+===================================
+
+The plan of the credit clamp ECO of release 1.2 (Sparrow-TXE Design
+Specification, section 14) was given, with the requirements, the rest of the
+plan and the released RTL and interface of the output queues, to one reviewer
+who had no part in it. The reviewer hunted the change in ordinary operation,
+at limits and mode changes, and against the budgets and the frozen-layout
+rules, and found legal traffic unchanged in every cycle, tx_credit_start a
+core-domain register that ring updates do not move, the router port paths and
+the sequencer's one-cycle decision untouched, and the [frozen] table within
+what the check accepts. The findings are listed in the following table with
+the same columns as the table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+23   serious    In the map_load cycle the start       A credit in the map_load cycle is   excess_credit_map_load, which     passed. The case fails alone on
+                value is already 4 while the          dropped. The ready term is written  must fail on the released RTL     the released RTL and on both
+                queue's counter and channel still     as the returned credit with         and netlist                       bases' netlists, and passes on the
+                hold 0. A faulty credit on channel    map_load low and a start value                                        patched RTL and on both ECO
+                0 then counts as accepted, the        other than 0, which is exact while                                    netlists (runs/126, runs/127).
+                waiting head word leaves tagged       the counter is 0 and keeps the
+                channel 0, and the load of 4          compare off the send path.
+                ignores the send, so the router
+                holds 5 words against 4.
+24   serious    The bench case as planned cannot      Start value 0 asserts that no word  excess_credit_zero and            passed, on the same runs as row
+                pass on the patched RTL. At start     leaves and ends with a core reset.  excess_credit_shared              23. The full-rate case as planned
+                value 0 the queue never sends, so a   The shared channel drives queue 0                                     could not pass either: an excess
+                STORE to it never ends. With both     alone and bounds each queue by its                                    credit while words are held looks
+                queues on one channel, queue 1 never  own start value.                                                      like an owed one, so its extra
+                gets a credit and the channel has 8                                                                         credits come only where the
+                words out against a start value of                                                                          counter is at its start value
+                4 with no excess credit.                                                                                    (Testbench, section 8.4).
+25   minor      16 excess credits on an idle queue    The idle case gives 16 minus the    excess_credit run on the          passed. Each of the five cases
+                with start value 4 wrap the released  start value excess credits, and     released RTL and netlist, each    fails alone on the released RTL and
+                counter back to 4, so that case       each case must fail on the          case alone                        on both bases' netlists (make
+                cannot fail on the released RTL.      released RTL on its own.                                              eco-case-runs).
+26   minor      At start value 0 with a word held     The expected failing points list    Sign-off's rtl check of the base  passed. The base netlists differ
+                and a credit returned, the released   every register fed by send. The     netlist against the patched RTL,  from the patched RTL at exactly the
+                ready is 1 and the patched ready is   ECO script finds the nets that it   compared with the list; equiv     60 listed registers in both grades
+                0, so the base netlist differs from   cuts by their function of named     and frozen of the ECO             (make eco-base-points), and equiv,
+                the patched RTL at about 60           registers, and its goals come from  configurations                    rtl and frozen pass on both ECOs.
+                registers fed by send, not at the     the cones that it replaces.
+                credit counters alone. ready is no
+                register, and its net name does not
+                survive synthesis.
+===  =========  ====================================  ==================================  ================================  ==================================

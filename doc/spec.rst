@@ -1202,3 +1202,132 @@ Throughput                        0.980 vectors a cycle   0.980 vectors a cycle
 Models against flat timing        within 2.3 ps           within 3.4 ps
 Top abstract                      reference               equal, 225 shapes
 ================================  ======================  ======================
+
+==================================
+14 Credit clamp ECO (release 1.2)
+==================================
+
+Release 1.2 clamps each output queue's credit counter at its credit start
+value, so that a router that returns more credits than it owes can neither
+make the element overrun its buffer nor wrap the counter to 0 and stop the
+queue (Sparrow-TXE Interface Specification, section 9.4). In an array of about
+200,000 elements one faulty router port would otherwise corrupt or stop a
+neighbour's traffic. Both grades' layouts are signed off and their tiles are
+not affected, so the change is made as an ECO on the routed top of each grade.
+The released RTL, constraints, layout scripts and views stay as they are, and
+make still rebuilds releases 1.0.1 and 1.1 from them.
+
+14.1 Change
+-----------
+
+In txe_txq the credit that a queue accepts is the returned credit with
+map_load low and the counter different from the queue's start value
+(tx_credit_start, loaded one cycle before map_load and stable from then on).
+The accepted credit replaces the returned one in the counter's update. In the
+term of the queue's ready that spends a credit at once, which counts only
+while the counter is 0, the accepted credit reduces to the returned credit
+with map_load low and a start value other than 0, and it is written so, which
+keeps the 4-bit compare off the send path. No register, port, ring byte,
+latency or reset behaviour changes, and legal traffic sees no change in any
+cycle, because a credit comes back only for an outstanding word, at least two
+cycles after its send has lowered the counter.
+
+14.2 Names and build
+--------------------
+
+The ECO's names are given in the following table. The patches of the RTL and
+of the bench are shared by both grades. The reference model needs no change,
+because it holds no credits.
+
+=============================  ====================================  ====================================
+Item                           937.5 MHz                             1.0 GHz
+=============================  ====================================  ====================================
+Base database                  release 1.0.1, build/txe_top          release 1.1, build/txe_top_1ghz
+Sign-off configuration         signoff/txe_top_eco1.toml             signoff/txe_top_1ghz_eco1.toml
+Limits                         the base's locked                     the base's locked
+                               txe_top.limits.toml                   txe_top_1ghz.limits.toml
+Design file                    designs/txe_top_eco1.json             designs/txe_top_1ghz_eco1.json
+Build folder                   build/txe_top_eco1                    build/txe_top_1ghz_eco1
+Hand-off folder                build/handoff_eco1                    build/handoff_1ghz_eco1
+Patches and ECO scripts        eco/eco1_credit_clamp/                eco/eco1_credit_clamp/
+=============================  ====================================  ====================================
+
+make eco (GRADE picks the base) copies rtl/, model/ and tb/ to
+build/eco1_credit_clamp/ and applies the patches there, builds the base's
+final database where it is missing, and runs the ECO on it. make signoff-eco
+then runs sign-off and the project's checks on the ECO. The make variable
+ECO=eco1, which both targets set, gives the top and its check folders the
+suffix _eco1 and leaves the tile as released.
+
+14.3 Gate-level change
+----------------------
+
+Synthesis does not keep the names of the nets inside the credit cones, so the
+nets to cut are found by their function. The layout script's helper gives every
+register and macro output random values, with the returned channel biased
+towards the queues' channels so that both match often, simulates the
+combinational cones from the cells' Liberty functions, and takes the net that
+equals a queue's returned credit, or its inverse, on 512 patterns. It then
+splits that net's loads: a load whose fan-out reaches only the queue's credit
+register is on the counter's side, any other is on the ready side.
+
+In the final netlists of both grades each queue's returned credit stands on
+one net, inverted, with two loads: an input of the first full adder of the
+credit update (counter side) and an input of the gate that forms the queue's
+inverted ready (ready side). The ECO keeps that net and puts a new gate in
+front of each load. Every register is a scan flop with QN alone, so each
+register input below is its inverse. The gates are given in the following
+table.
+
+===============================  ==============  ==========================================================
+Gate                             Cell            Function
+===============================  ==============  ==========================================================
+map_load inverter (shared)       INVx1           map_load from the register's QN
+three bit compares (per queue)   XNOR2x1         credit bit i equals start bit i, i = 0 to 2
+counter at start (per queue)     AND4x1          the three compares and credit bit 3 low
+start value 0 (per queue)        AND3x1          all three start bits low
+counter side (per queue)         OR3x1           inverse of the accepted credit: returned credit low,
+                                                 map_load, or counter at start
+ready side (per queue)           OR3x1           inverse of the ready term: returned credit low,
+                                                 map_load, or start value 0
+===============================  ==============  ==========================================================
+
+The ECO's goals in its sign-off configuration follow from this logic. It adds
+15 cells and removes none, since the new gates take only sites that held
+fillers and decaps, which the [frozen] check does not count. No cell moves or
+changes size. The nets whose pins change are the 15 new nets, the 15 register
+outputs that gain a load (four credit and three start bits a queue, and
+map_load) and the two returned-credit nets that lose theirs, 32 in all. The
+detailed router may move neighbouring wires to reach the new pins, which is
+bounded at 8 nets, about one for every two new gates, so nets_rerouted is held
+to 40.
+
+14.4 Verification
+-----------------
+
+The patched bench adds the run excess_credit with five cases (Testbench,
+section 8), each of which fails alone on the released RTL and on the bases'
+netlists and passes on the patched RTL and on the ECO netlists (make
+eco-case-runs). The run joins the queue tests' run in the ECO's sign-off
+configuration, so the bench keeps twelve runs. Every other run gives the
+base's results, with 0.980 vectors per cycle. Sign-off's coverage and mutants
+run on the patched RTL, and make eco-mutants runs nine mutants of the clamp,
+each of which fails the excess credit run.
+
+Sign-off's equiv and rtl checks prove each ECO netlist equal to the patched
+RTL. The base netlist compared with the patched RTL must fail, and only at the
+points written down before the run (eco/eco1_credit_clamp/expected_points.txt).
+They are the 60 registers fed by send: each queue's four credit bits, three
+count bits, held flag and two read pointer bits, the last queue bit, the
+empty flag, rtr_tx_valid_q and the 37 bits of rtr_tx_data. The register
+count and the read pointer change because a send can differ, and the port
+register because its clock gate's enable is the send. make eco-base-points
+runs that comparison.
+
+Before this plan was carried out, it was reviewed as the plan of the grade was
+(Sparrow-TXE Design Review, section 6). Two of the bench's cases as first
+planned could not pass on the patched RTL. A third, a full-rate case in which
+no queue may ever have more words outstanding than its start value, cannot
+pass on any clamp either, because an excess credit while words are held looks
+like an owed one. That case sends its excess credits only where the counter is
+at its start value.
