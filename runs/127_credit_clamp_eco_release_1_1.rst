@@ -120,8 +120,21 @@ the base's (make eco-view-delta GRADE=1ghz):
 the abstract is the base's byte for byte, and no table of the six Liberty
 views moved by more than 0.54.
 
+Own checks in the working checkout
+==================================
+
+make own-steps-quick ECO=eco1 GRADE=1ghz ran every own check of the ECO but the model
+comparison, on this database. Scan chains, the four-state run, flat timing
+(+21.7 ps setup at SS and +4.2 ps hold at FF), the summed IR drop (1.389% (VDD) and 1.340% (VSS)),
+abutment timing, utilization, SLVT share, edge pins, LEF pins, bench-long,
+eco-base-points and eco-case-runs passed. eco-case-runs ran each excess
+credit case alone: every case failed on the released RTL and on the base's
+final netlist at gate level, and passed on the patched RTL and on the ECO's
+final netlist. eco-drc listed the changed windows that sign-off's draw had
+missed and ran the kit's deck on them, and is reported with run 128.
+
 Not run here
 ============
 
-The project's own checks on this ECO, its DRC windows and its hand-off are
-in run 128, from a clean checkout.
+The model comparison, the ECO's hand-off and the DRC of the changed windows
+are in run 128, from a clean checkout.
