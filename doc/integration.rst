@@ -731,3 +731,53 @@ SRAM's typical-only view and are estimates.
 The caveats of section 8 hold for the grade. Besides them, the testbench runs
 the grade's crossings of the ring clock at one phase to clk (Testbench,
 section 7), and the grade's DRC covers the windows given in runs/125.
+
+=====================================
+10 Release 1.2, the credit clamp ECO
+=====================================
+
+Release 1.2 clamps each output queue's credit counter at its credit start
+value (Interface Specification, section 9.4). It is made as an ECO on the
+routed top of each grade, so it comes as two macros, txe_top_eco1 at
+937.5 MHz and txe_top_1ghz_eco1 at 1.0 GHz, each the same cell txe_top with
+the outline, pins, supply straps, tiles and clock tree of its base. Sections
+2 to 9 hold for each as for its base. This section gives what differs.
+
+10.1 What the array sees
+------------------------
+
+A router that returns credits as section 9 of the interface specifies sees
+no change in any cycle. A router that returns more credits than it owes now
+finds them dropped where the counter is at its start value, and no queue
+sends before the mapping copy. In the layout, 15 gates are added to each
+top's netlist and GDS, on sites that held fillers and decaps beside the
+output queues, west of bank 0's first SRAM, and 36 nets at 937.5 MHz and 38
+at 1.0 GHz are routed again. No other cell moves, and no register, port,
+pin or strap changes.
+
+The views that change and those that stay as the base's are given in the
+following table.
+
+==================  ==================================================  ================================
+View                Release 1.2 against its base                        Shown by
+==================  ==================================================  ================================
+LEF abstract        equal to the base's byte for byte, and so to        make eco-view-delta, make
+                    release 1.0.1's pins shape for shape                lef-pins
+Netlist, GDS        15 gates added, 24 fillers and decaps taken out     the ECO's change list, sign-off's
+                                                                        frozen check
+SPEF                the touched nets and their neighbours               not compared
+Liberty, six views  written again from the ECO's database, no table     make eco-view-delta, model
+                    moved by more than 0.09 (937.5 MHz) or 0.54         comparison
+                    (1.0 GHz), in ps and fF
+SDC                 the base's constraints                              sign-off's timing checks
+Insertion delay     the base's report, line for line                    runs/126, runs/127
+Port budgets        the base's                                          sign-off's sdc and slack checks
+==================  ==================================================  ================================
+
+10.2 Views
+----------
+
+make handoff ECO=eco1 collects the 937.5 MHz ECO's views into
+``build/handoff_eco1/``, and make handoff ECO=eco1 GRADE=1ghz the 1.0 GHz
+ECO's into ``build/handoff_1ghz_eco1/``, with the file names of section 7
+and the same check. The tile views in them are the base's.
