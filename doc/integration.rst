@@ -781,3 +781,27 @@ make handoff ECO=eco1 collects the 937.5 MHz ECO's views into
 ``build/handoff_eco1/``, and make handoff ECO=eco1 GRADE=1ghz the 1.0 GHz
 ECO's into ``build/handoff_1ghz_eco1/``, with the file names of section 7
 and the same check. The tile views in them are the base's.
+
+10.3 Liberty models and power
+-----------------------------
+
+The ECOs' six Liberty models each were compared with flat extracted timing as
+in section 6.2, at SS, TT and FF in both modes. All passed within 10 ps. The
+largest differences, model less flat, were +2.21 ps on an input setup arc and
++1.90 ps on the minimum period at 937.5 MHz, and +3.38 ps on an input setup
+arc and +0.33 ps on a clock arc at 1.0 GHz, the same as the bases' within
+0.1 ps (runs/128). The tiles' models are the bases'.
+
+Power on the workload at TT is 81.66 mW at 937.5 MHz and 87.09 mW at
+1.0 GHz, within 0.01 mW of the bases', and the static IR drop of the two
+levels adds up to 1.33% and 1.39% of VDD, as for the bases (runs/128). These
+figures rest on the SRAM's typical-only view and are estimates.
+
+10.4 Caveats
+------------
+
+The caveats of sections 8 and 9.6 hold for the ECOs. An excess credit that
+the router returns while words of its queue are outstanding cannot be told
+from an owed one, and the clamp takes it, so the router then holds one word
+more than the start value (Testbench, section 8.4). The DRC of the windows
+that the ECO changed is given in runs/128.

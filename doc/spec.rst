@@ -1331,3 +1331,34 @@ no queue may ever have more words outstanding than its start value, cannot
 pass on any clamp either, because an excess credit while words are held looks
 like an owed one. That case sends its excess credits only where the counter is
 at its start value.
+
+14.5 Results
+------------
+
+The ECOs' results from a clean checkout are given in the following table
+beside their bases' (runs/128). Both ECO configurations give SIGNOFF PASS
+with the release bars, their [frozen] tables and goals, and every project
+check passes on the ECO databases but the DRC of the changed windows. Of the
+windows that sign-off's draw missed, the kit's deck leaves the 30 um latch-up
+rule unsettled in two for each grade, which stand in signoff/pending. The routed databases are the same DEF for DEF as those of the
+working checkout (runs/126, runs/127). The figures that rest on the SRAM's
+typical-only view are estimates.
+
+================================  ==============  ==============  ==============  ==============
+Figure                            Release 1.0.1   ECO on 1.0.1    Release 1.1     ECO on 1.1
+================================  ==============  ==============  ==============  ==============
+Top setup at SS, hold at FF       +25.7, +3.5 ps  +25.7, +3.6 ps  +22.4, +4.2 ps  +23.1, +4.2 ps
+Flat setup at SS, hold at FF      +29.3, +4.1 ps  +29.3, +4.1 ps  +21.7, +4.2 ps  +21.7, +4.2 ps
+Returned credit paths, setup SS   +265.8 ps       +243.6 ps       +164.5 ps       +137.3 ps
+Credit counters, setup SS         +297.4 ps       +269.7 ps       +316.1 ps       +275.8 ps
+Cells added, removed, moved       none            15, 0, 0        none            15, 0, 0
+Nets rerouted                     none            36              none            38
+Top cells placed                  22,672          22,687          22,361          22,376
+Power at TT, workload             81.66 mW        81.66 mW        87.09 mW        87.09 mW
+Summed IR drop of VDD             1.33%           1.33%           1.39%           1.39%
+Throughput, vectors a cycle       0.980           0.980           0.980           0.980
+================================  ==============  ==============  ==============  ==============
+
+The slack of the returned credit's and the credit counters' paths comes from
+make path-groups on the flow's extraction (runs/126, runs/127). Every other
+figure is sign-off's or a project check's.
