@@ -126,7 +126,7 @@ working checkout. The 1.0 GHz ECO's step was stopped at 05:17 during its
 first wide run, and its 3 um results were printed again from the reports it
 had left (drc_stand_in.py --reuse). The 937.5 MHz ECO's step was stopped at
 05:39 during its first wide run, which was left to go on alone, with the
-second started beside it by hand. Neither of the two had ended at 06:20, when this record was written. Both steps therefore count as
+second started beside it by hand. Neither of the two had ended at 06:00, when this record was written. Both steps therefore count as
 failed in their make signoff-eco summaries, and the latch-up rule in those
 windows stays open in signoff/pending under eco-drc.
 
