@@ -120,16 +120,16 @@ stock rules in 4 at 937.5 MHz and 5 at 1.0 GHz, and only ACTIVE.LUP.1, the
 first SRAM, outside the tiles, where the gates were added.
 
 The step then judges such windows again on a clip 31 um wider. One such run
-took 13 to 19 GB, and with four sign-off runs and two of these beside each
-other the machine ran out of memory, which had already stopped a run of the
-working checkout. The 1.0 GHz ECO's step was stopped at 05:17 during its first
-wide run, and its 3 um results were printed again from the reports it had left
-(drc_stand_in.py --reuse). The 937.5 MHz ECO's step was stopped at 05:39
-during its first wide run, which was left to go on alone, with the second
-started beside it by hand. Neither of the two had ended at 06:00, when this
-record was written. Both steps therefore count as failed in their make
-signoff-eco summaries, and the latch-up rule in those windows stays open in
-signoff/pending under eco-drc.
+took 13 to 19 GB. With two of them beside the release runs the machine came
+within 3 GB of its 47 GB, and the kernel had already stopped one such run of
+the working checkout for want of memory. The 1.0 GHz ECO's step was stopped at
+05:17 during its first wide run, and its 3 um results were printed again from
+the reports it had left (drc_stand_in.py --reuse). The 937.5 MHz ECO's step
+was stopped at 05:39 during its first wide run, which was left to go on alone,
+with the second started beside it by hand. Neither of the two had ended at
+06:00, when this record was written. Both steps therefore count as failed in
+their make signoff-eco summaries, and the latch-up rule in those windows stays
+open in signoff/pending under eco-drc.
 
 Not run
 =======
