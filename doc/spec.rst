@@ -1339,8 +1339,9 @@ The ECOs' results from a clean checkout are given in the following table
 beside their bases' (runs/128). Both ECO configurations give SIGNOFF PASS
 with the release bars, their [frozen] tables and goals, and every project
 check passes on the ECO databases but the DRC of the changed windows. Of the
-windows that sign-off's draw missed, the kit's deck leaves the 30 um latch-up
-rule unsettled in two for each grade, which stand in signoff/pending. The routed databases are the same DEF for DEF as those of the
+windows that sign-off's draw missed, the kit's deck cleared all six at
+937.5 MHz and left the 30 um latch-up rule unsettled in two of seven at
+1.0 GHz, which stand in signoff/pending. The routed databases are the same DEF for DEF as those of the
 working checkout (runs/126, runs/127). The figures that rest on the SRAM's
 typical-only view are estimates.
 

@@ -126,15 +126,25 @@ the working checkout for want of memory. The 1.0 GHz ECO's step was stopped at
 05:17 during its first wide run, and its 3 um results were printed again from
 the reports it had left (drc_stand_in.py --reuse). The 937.5 MHz ECO's step
 was stopped at 05:39 during its first wide run, which was left to go on alone,
-with the second started beside it by hand. Neither of the two had ended at
-06:00, when this record was written. Both steps therefore count as failed in
-their make signoff-eco summaries, and the latch-up rule in those windows stays
-open in signoff/pending under eco-drc.
+with the second started beside it by hand. Both ended by 06:25 with no marker
+of the rule, and the stand-in on the reports left, with --reuse, then passed::
+
+    window 9 13: ACTIVE.LUP.1 judged again on a clip 31 um wider, 0 markers of it
+    window 9 16: ACTIVE.LUP.1 judged again on a clip 31 um wider, 0 markers of it
+    6 windows checked by the deck, 0 with markers beyond the stock rules, 3947 stock markers
+    DRC STAND-IN PASS
+
+Every window that the clamp changed on release 1.0.1 is thus clean, by
+sign-off's draw or by the kit's deck. The 1.0 GHz ECO's two wide runs were
+started again once the machine was free, too late for this release. Both
+eco-drc steps count as failed in their make signoff-eco summaries, and the
+latch-up rule in (9, 12) and (9, 13) of txe_top_1ghz_eco1 stays open in
+signoff/pending under eco-drc.
 
 Not run
 =======
 
-The wide clips of the 1.0 GHz ECO's two windows, and the end of the 937.5 MHz ECO's two. The
-windows of both bases that no draw reached stay as runs 118 and 125 left
-them, in signoff/pending. make eco-drc of each grade, with its wide runs one
-after another on a machine with nothing else to run, is the next step.
+The wide clips of the 1.0 GHz ECO's two windows. The windows of both bases
+that no draw reached stay as runs 118 and 125 left them, in signoff/pending.
+make eco-drc GRADE=1ghz ECO=eco1, with its wide runs on a machine with nothing
+else to run, is the next step.

@@ -37,4 +37,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 125_grade_drc_coverage,txe_top_1ghz,drc,-,-,-,-,0,-,-,grade top drc with seeds 2 to 24 on run 123's GDS: 0 violations in every draw; 406 of 532 windows drawn over 24 draws; the other 126 checked by the kit's deck on a wider clip (make drc-stand-in GRADE=1ghz): 99 clean and 27 with only the latch-up rule; 3 of those cleared on a 31 um wider clip; listed in signoff/pending
 126_credit_clamp_eco_release_1_0_1,txe_top_eco1,eco sign-off,25.7,0.0,3.6,-,0,3912.4,22687,credit clamp ECO on release 1.0.1's final database: 15 gates on filler sites; 32 touched nets and 4 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record; base netlist differs from the patched RTL at exactly the 60 listed registers
 127_credit_clamp_eco_release_1_1,txe_top_1ghz_eco1,eco sign-off,23.1,0.0,4.2,-,0,4032.1,22376,credit clamp ECO on release 1.1's final database: the same 15 gates; 32 touched nets and 6 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record
-128_release_1_2,both,sign-off,23.1,0.0,3.6,-,0,-,-,release 1.2 from a clean checkout (bases at 6ad4f2a; ECOs at 8938040 and 6e772b7): make signoff of both bases SIGNOFF PASS with every own check and 29 views identical to runs 121 and 124; make signoff-eco of both grades SIGNOFF PASS with every own check but eco-drc; --release passes at both ECOs; hand-off of all four with checks; latch-up rule unsettled in two changed windows per ECO (signoff/pending eco-drc)
+128_release_1_2,both,sign-off,23.1,0.0,3.6,-,0,-,-,release 1.2 from a clean checkout (bases at 6ad4f2a; ECOs at 8938040 and 6e772b7): make signoff of both bases SIGNOFF PASS with every own check and 29 views identical to runs 121 and 124; make signoff-eco of both grades SIGNOFF PASS with every own check but eco-drc; --release passes at both ECOs; hand-off of all four with checks; every changed window of the 1.0.1 ECO clean by sign-off or the kit's deck; latch-up rule unsettled in two changed windows of the 1.1 ECO (signoff/pending eco-drc)
