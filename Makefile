@@ -41,26 +41,55 @@ export TXE_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
 export TXE_FLOW_VTS      := $(FLOW_VTS)
 
 # ------------------------------------------------------------------------------
+# Revision
+# ------------------------------------------------------------------------------
+# REV picks the layout revision. Empty, the default, is revision A, so that
+# releases 1.0.1 to 1.2 rebuild as released; b is revision B, release 1.0.1
+# with spare-cell groups at both levels, made for the 937.5 MHz grade only.
+# Its levels, configurations and build folders carry the suffix _revb, while
+# modules and views keep their names.
+REV ?=
+ifeq ($(REV),)
+REV_SUFFIX :=
+else ifeq ($(REV)$(GRADE),b)
+REV_SUFFIX := _revb
+else
+$(error REV=$(REV) GRADE=$(GRADE) is not a revision: leave REV empty, or give REV=b without GRADE)
+endif
+export TXE_REV := $(REV)
+
+# ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# ECO picks a change made on the grade's routed top. Empty, the default, is
-# the grade as released; eco1 is the credit clamp of release 1.2, whose top is
-# txe_top_eco1 or txe_top_1ghz_eco1 and whose RTL, model and bench are patched
-# copies under build/. make eco and make signoff-eco set it themselves.
+# ECO picks a change made on the routed top. Empty, the default, is the top
+# as released. eco1 is the credit clamp of release 1.2 on revision A, whose
+# top is txe_top_eco1 or txe_top_1ghz_eco1. eco2 is the same clamp made in
+# metal alone on revision B's spares (release 1.3), whose top is
+# txe_top_revb_eco2. Both take the RTL, model and bench patches of eco1's
+# folder (ECO_DIR), as patched copies under build/. ECO_LAYOUT_DIR holds the
+# layout script of each. make eco and make signoff-eco set ECO themselves.
 ECO ?=
 ifeq ($(ECO),)
 ECO_SUFFIX :=
-else ifeq ($(ECO),eco1)
-ECO_SUFFIX := _eco1
+else ifeq ($(ECO)$(REV),eco1)
+ECO_SUFFIX     := _eco1
+ECO_LAYOUT_DIR := eco/eco1_credit_clamp
+else ifeq ($(ECO)$(REV),eco2b)
+ECO_SUFFIX     := _eco2
+ECO_LAYOUT_DIR := eco/eco2_credit_clamp_metal
 else
-$(error ECO=$(ECO) is not an ECO: leave it empty for the released top, or give eco1)
+$(error ECO=$(ECO) REV=$(REV) is not an ECO: leave ECO empty, give eco1 on revision A or eco2 with REV=b)
 endif
 ECO_NAME := eco1_credit_clamp
+
+# The ECO that make eco, make signoff-eco and make picture-eco take on each
+# revision.
+REV_ECO := $(if $(REV),eco2,eco1)
 ECO_DIR  := eco/$(ECO_NAME)
 ECO_SRC  := build/$(ECO_NAME)
 
-# Build folders of the top and of its checks carry both suffixes.
-LEVEL_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
+# Build folders of the top and of its checks carry every suffix.
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(REV_SUFFIX)$(ECO_SUFFIX)
 
 # An ECO leaves the tile as released, so its model comparisons are the base's.
 # Its four-state run takes the ECO's final netlist, since synthesis of the
@@ -95,6 +124,7 @@ include flow/own_checks.mk
 include flow/mutants.mk
 include flow/bench.mk
 include flow/eco.mk
+include flow/spares.mk
 
 # ------------------------------------------------------------------------------
 # Help
@@ -110,3 +140,4 @@ help:
 	@echo "place-top final-top views-top gds-top handoff             top stages and hand-off views"
 	@echo "signoff own-checks path-groups drc-draws drc-stand-in     sign-off, own checks and reports"
 	@echo "GRADE=1ghz with any target                                the 1.0 GHz grade (default: release 1.0.1)"
+	@echo "REV=b with any target                                     revision B with spare cells (release 1.3)"

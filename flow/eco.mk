@@ -34,12 +34,12 @@ $(ECO_SRC)/rtl/%.v $(ECO_SRC)/model/%.sv $(ECO_SRC)/tb/%.sv: $(ECO_SRC)/applied.
 # The ECO starts from the grade's final database as make builds it. The cut
 # nets are located in the base's netlist, the script adds the gates on that
 # database, and the top's final stage, views and GDS follow as for the base.
-BASE_NAME    := $(TOP)$(GRADE_SUFFIX)
+BASE_NAME    := $(TOP)$(GRADE_SUFFIX)$(REV_SUFFIX)
 BASE_BUILD   := build/$(BASE_NAME)
 ECO_LIBERTY  := $(EQUIV_LIBS)
 
 ifneq ($(ECO),)
-$(TOP_STAMP)/8_eco.sha: $(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v $(ECO_DIR)/layout.tcl $(ECO_DIR)/locate_cuts.py \
+$(TOP_STAMP)/8_eco.sha: $(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v $(ECO_LAYOUT_DIR)/layout.tcl $(ECO_DIR)/locate_cuts.py \
                         $(TOP_VIEWS) $(TOP_SETUP) $(TOP_MODES) FORCE
 	$(stamp)
 $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
@@ -47,7 +47,7 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
 	cp $(BASE_BUILD)/9_final.odb $(TOP_BUILD)/base.odb
 	$(PYTHON) $(ECO_DIR)/locate_cuts.py --netlist $(BASE_BUILD)/9_final.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	    --output $(TOP_BUILD)/cuts.tcl | tee $(TOP_BUILD)/logs/8_eco_cuts.log
-	$(call place_and_route,$(TOP_BUILD),$(ECO_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
+	$(call place_and_route,$(TOP_BUILD),$(ECO_LAYOUT_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
 	cat $(TOP_BUILD)/reports/8_eco_summary.txt
 endif
 
@@ -56,7 +56,7 @@ endif
 .PHONY: eco
 eco:
 	$(MAKE) --no-print-directory final-top ECO=
-	$(MAKE) --no-print-directory ECO=eco1 rebuild-top
+	$(MAKE) --no-print-directory ECO=$(REV_ECO) rebuild-top
 
 # ------------------------------------------------------------------------------
 # Excess credit cases
@@ -97,7 +97,7 @@ eco-cases: $(ECO_SRC)/applied.txt
 # Sign-off's rtl check of the base's layout against the patched RTL must fail,
 # and only at the registers listed beforehand: the credit counters and every
 # register fed by send.
-ECO_POINTS_RUN := build/eco_base_points$(GRADE_SUFFIX)
+ECO_POINTS_RUN := build/eco_base_points$(GRADE_SUFFIX)$(REV_SUFFIX)
 
 .PHONY: eco-base-points
 eco-base-points: $(ECO_SRC)/applied.txt
@@ -176,7 +176,7 @@ own-steps-quick:
 .PHONY: signoff-eco eco-signoff-steps
 signoff-eco:
 	$(MAKE) --no-print-directory final-top gds-top ECO=
-	$(MAKE) --no-print-directory ECO=eco1 eco-signoff-steps
+	$(MAKE) --no-print-directory ECO=$(REV_ECO) eco-signoff-steps
 
 eco-signoff-steps:
 	@if [ "$(FRESH)" = 1 ]; then rm -rf $(TOP_STAMP); fi
@@ -226,16 +226,16 @@ eco-mutants: $(ECO_SRC)/applied.txt
 # Picture of the changed area
 # ------------------------------------------------------------------------------
 ifneq ($(ECO),)
-doc/images/$(TOP_NAME)_changes.png: $(TOP_BUILD)/9_final.odb $(ECO_DIR)/picture.tcl
+doc/images/$(TOP_NAME)_changes.png: $(TOP_BUILD)/9_final.odb $(ECO_LAYOUT_DIR)/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_BUILD)/9_final.def PICTURE=$(abspath $@) \
-	    $(OPENROAD) -no_init -no_splash -exit $(ECO_DIR)/picture.tcl > $(TOP_BUILD)/logs/9_final_picture_changes.log 2>&1 \
+	    $(OPENROAD) -no_init -no_splash -exit $(ECO_LAYOUT_DIR)/picture.tcl > $(TOP_BUILD)/logs/9_final_picture_changes.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/9_final_picture_changes.log; exit 1; }
 endif
 
 .PHONY: picture-eco
 picture-eco:
-	$(MAKE) --no-print-directory ECO=eco1 doc/images/$(TOP)$(GRADE_SUFFIX)_eco1_changes.png
+	$(MAKE) --no-print-directory ECO=$(REV_ECO) doc/images/$(TOP)$(GRADE_SUFFIX)$(REV_SUFFIX)_$(REV_ECO)_changes.png
 
 # ------------------------------------------------------------------------------
 # ECO checks on bad inputs

@@ -62,13 +62,14 @@ endef
 # $(call own_scan_shift,DIR,LEVEL,NETLISTS)
 # Chain lengths and inversions come from the netlists. Every chain then
 # shifts a random pattern, which must leave its scan output after exactly
-# that many clock edges.
+# that many clock edges. In revision B the spare flops must be the only
+# flops outside the chains.
 define own_scan_shift
 	rm -rf $(1) && mkdir -p $(1)
 	$(call own_cell_models,$(1)/cells.v,$(3),)
 	$(PYTHON) scripts/scan_chains.py --level $(2) $(addprefix --netlist ,$(3)) \
 	    $(addprefix --lef ,$(OWN_KIT_LEFS) $(SRAM_LEF)) --package $(1)/chains.sv --summary $(1)/chains.json \
-	    | tee $(1)/chains.txt
+	    $(if $(REV),--spares 'spare_*_flop_*') | tee $(1)/chains.txt
 	printf '%s\n' $(OWN_KIT_MODELS) $(1)/cells.v $(OWN_SRAM_MODEL) $(3) $(1)/chains.sv \
 	    tb/scan/$(2)_scan_tb.sv > $(1)/files.f
 	$(call simulate_zero_delay,$(1)/files.f,$(2)_scan_tb,$(OWN_SEED),$(1)/simulation.log)
@@ -350,13 +351,16 @@ edge-pins:
 # release 1.0.1's outline and pins, signal and supply, shape for shape. The
 # reference list was extracted from run 121's LEF. The tile's pins stay in
 # their lane's region, but their order inside it follows the netlist, which
-# the array never sees.
+# the array never sees. Revision B keeps release 1.0.1's netlist, so its
+# tile's pins are compared too.
 LEF_PINS_REFERENCE := reference/release_1.0.1
 
 .PHONY: lef-pins
 lef-pins:
 	$(PYTHON) scripts/lef_pins.py compare --lef $(TOP_BUILD)/views/$(TOP).lef --macro $(TOP) \
 	    --reference $(LEF_PINS_REFERENCE)/$(TOP).pins
+	$(if $(REV),$(PYTHON) scripts/lef_pins.py compare --lef $(TILE_BUILD)/views/$(TILE).lef --macro $(TILE) \
+	    --reference $(LEF_PINS_REFERENCE)/$(TILE).pins)
 
 # ------------------------------------------------------------------------------
 # Further DRC draws and the deck on the windows left
@@ -430,6 +434,9 @@ test-drc-checks:
 # as a key in the pending list is counted as open, as sign-off does.
 OWN_CHECKS := scan-chains xprop flat-timing ir-total abutment-timing compare-models utilization slvt-share \
               edge-pins lef-pins bench-long
+ifneq ($(REV),)
+OWN_CHECKS += spare-figures
+endif
 
 # $(call own_steps,LOG_DIR,STEPS)
 define own_steps

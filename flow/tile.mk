@@ -3,7 +3,7 @@
 # ==============================================================================
 
 TILE       := txe_tile
-TILE_NAME  := $(TILE)$(GRADE_SUFFIX)
+TILE_NAME  := $(TILE)$(GRADE_SUFFIX)$(REV_SUFFIX)
 TILE_BUILD := build/$(TILE_NAME)
 TILE_FLOW  := flow/$(TILE)
 TILE_RTL   := rtl/txe_tile.v rtl/txe_lane.v rtl/txe_acc.v rtl/txe_clock_gate.v
@@ -35,10 +35,13 @@ $(TILE_STAMP)/4_scan.sha: $(TILE_BUILD)/3_pdn.odb $(TILE_FLOW)/scan.tcl flow/lib
 $(TILE_BUILD)/4_scan.odb: $(TILE_STAMP)/4_scan.sha
 	$(call place_and_route,$(TILE_BUILD),$(TILE_FLOW)/scan.tcl,4_scan)
 
-$(TILE_STAMP)/5_place.sha: $(TILE_BUILD)/4_scan.odb $(TILE_FLOW)/place.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+# Revision B places its spare groups in this stage.
+TILE_PLACE := $(TILE_FLOW)/place$(REV_SUFFIX).tcl $(if $(REV),flow/lib/spares.tcl)
+
+$(TILE_STAMP)/5_place.sha: $(TILE_BUILD)/4_scan.odb $(TILE_PLACE) $(TILE_SETUP) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE_BUILD)/5_place.odb: $(TILE_STAMP)/5_place.sha
-	$(call place_and_route,$(TILE_BUILD),$(TILE_FLOW)/place.tcl,5_place)
+	$(call place_and_route,$(TILE_BUILD),$(firstword $(TILE_PLACE)),5_place)
 	grep -A4 '^setup at ss' $(TILE_BUILD)/reports/5_place_timing.txt
 
 $(TILE_STAMP)/6_cts.sha: $(TILE_BUILD)/5_place.odb $(TILE_FLOW)/cts.tcl $(TILE_LATE) $(TILE_SDC) FORCE

@@ -59,10 +59,13 @@ $(TOP_STAMP)/4_scan.sha: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/scan.tcl flow/lib/sc
 $(TOP_BUILD)/4_scan.odb: $(TOP_STAMP)/4_scan.sha
 	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/scan.tcl,4_scan)
 
-$(TOP_STAMP)/5_place.sha: $(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+# Revision B places its spare groups in this stage.
+TOP_PLACE := $(TOP_FLOW)/place$(REV_SUFFIX).tcl $(if $(REV),flow/lib/spares.tcl)
+
+$(TOP_STAMP)/5_place.sha: $(TOP_BUILD)/4_scan.odb $(TOP_PLACE) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/5_place.odb: $(TOP_STAMP)/5_place.sha
-	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/place.tcl,5_place)
+	$(call place_and_route,$(TOP_BUILD),$(firstword $(TOP_PLACE)),5_place)
 	grep -A4 '^setup at ss' $(TOP_BUILD)/reports/5_place_timing.txt
 
 $(TOP_STAMP)/6_cts.sha: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl flow/lib/scan.tcl $(TOP_SETUP) $(TOP_MODES) FORCE
@@ -284,3 +287,20 @@ doc/images/$(TOP_NAME)_small.png: $(TOP_BUILD)/9_final.odb $(TOP_FLOW)/picture.t
 
 .PHONY: picture-top
 picture-top: $(addprefix doc/images/$(TOP_NAME)_,placed.png routed.png small.png)
+
+# Revision B's spare groups, highlighted on each level's final layout.
+# $(call spare_picture,DEF,LEFS,PICTURE,MICRONS_PER_PIXEL,LOG)
+define spare_picture
+	mkdir -p $(dir $(3))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE=$(abspath $(3)) PICTURE_RESOLUTION=$(4) \
+	    $(OPENROAD) -no_init -no_splash -exit flow/lib/picture_spares.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
+
+doc/images/$(TILE_NAME)_spares.png: $(TILE_BUILD)/9_final.odb flow/lib/picture_spares.tcl
+	$(call spare_picture,$(TILE_BUILD)/9_final.def,,$@,0.05,$(TILE_BUILD)/logs/9_final_picture_spares.log)
+
+doc/images/$(TOP_NAME)_spares.png: $(TOP_BUILD)/9_final.odb flow/lib/picture_spares.tcl
+	$(call spare_picture,$(TOP_BUILD)/9_final.def,$(SRAM_LEF) $(TILE_LEF),$@,0.25,$(TOP_BUILD)/logs/9_final_picture_spares.log)
+
+.PHONY: picture-spares
+picture-spares: doc/images/$(TILE_NAME)_spares.png doc/images/$(TOP_NAME)_spares.png

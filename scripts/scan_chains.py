@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -15,6 +16,7 @@ from design_views import ViewError
 REPEATER = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 # A lock-up latch, open while its clock is low, passes D to Q without a shift
 # cycle of its own and without inversion.
 LOCKUP = re.compile(r"^DLL")
@@ -83,7 +85,7 @@ class Connectivity:
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-def trace(connectivity, start, end, tile_chain):
+def trace(connectivity, start, end, tile_chain, members=None):
     """Walks one chain from its input port to its output port."""
     module = connectivity.module
 
@@ -113,6 +115,8 @@ def trace(connectivity, start, end, tile_chain):
         instance, pin, parity = following[0]
         inversion ^= parity
         if instance is None:
+            if members is not None:
+                members.update(dict.fromkeys(flops, start))
             return {"length": length, "inversion": inversion, "tiles": tiles,
                     "level_flops": len(flops), "first": flops[:1], "last": flops[-1:],
                     "lockups": lockups, "ends_in_lockup": last_step is not None and last_step in lockups}
@@ -141,7 +145,7 @@ def trace(connectivity, start, end, tile_chain):
             raise ViewError(f"{start}: {instance} drives no scan output net")
 
 
-def chains_of(level, modules, macros):
+def chains_of(level, modules, macros, members=None):
     if level not in modules:
         raise ViewError(f"module {level} is not in the netlists")
     tile_chain = None
@@ -154,8 +158,19 @@ def chains_of(level, modules, macros):
     if len(ports_in) != len(ports_out):
         raise ViewError(f"{level}: {len(ports_in)} scan inputs against {len(ports_out)} scan outputs")
     pairs = sorted(zip(ports_in, ports_out), key=lambda pair: port_index(pair[0]))
-    return [trace(connectivity, port_in, port_out, tile_chain) | {"in": port_in, "out": port_out}
+    return [trace(connectivity, port_in, port_out, tile_chain, members) | {"in": port_in, "out": port_out}
             for port_in, port_out in pairs]
+
+
+def outside_chains(module, members, pattern):
+    """Spare flops by name, and faults unless they are exactly the flops outside the chains."""
+    flops = {name for name, (master, _) in module.instances.items() if FLOP.match(master)}
+    spares = sorted(name for name in flops if fnmatch.fnmatchcase(name, pattern))
+    faults = [f"spare flop {name} is in the chain from {members[name]}" for name in spares if name in members]
+    faults += [f"flop {name} is in no chain and is not a spare" for name in sorted(flops - set(members) - set(spares))]
+    if not spares:
+        faults.append(f"no flop matches {pattern}")
+    return spares, faults
 
 
 def port_index(port):
@@ -186,12 +201,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--package", required=True, help="SystemVerilog package for the testbench")
     parser.add_argument("--summary", required=True, help="chains as JSON")
+    parser.add_argument("--spares", help="names of the spare flops, the only flops allowed outside the chains")
     arguments = parser.parse_args()
 
+    members = {}
     try:
         macros = design_views.read_lef(arguments.lef)
         modules = design_views.read_netlist(arguments.netlist)
-        chains = chains_of(arguments.level, modules, macros)
+        chains = chains_of(arguments.level, modules, macros, members)
         write_package(chains, arguments.package)
         with open(arguments.summary, "w") as summary:
             json.dump(chains, summary, indent=2)
@@ -204,6 +221,18 @@ def main():
         print(f"{index:<7}{chain['in']:<14}{chain['out']:<14}{chain['length']:>7}{chain['level_flops']:>7}"
               f"  {'yes' if chain['inversion'] else 'no':<7}  {'yes' if chain['ends_in_lockup'] else 'no':<7}"
               f"  {' '.join(chain['tiles']) or '-'}")
+    if arguments.spares is None:
+        return 0
+
+    spares, faults = outside_chains(modules[arguments.level], members, arguments.spares)
+    print(f"\nspare flops {len(spares)}")
+    for index in range(0, len(spares), 5):
+        print("  " + "  ".join(f"{name:<18}" for name in spares[index:index + 5]).rstrip())
+    for fault in faults:
+        print(f"FAIL scan chains of {arguments.level}: {fault}")
+    if faults:
+        return 1
+    print(f"PASS the spare flops are the only flops of {arguments.level} outside the chains")
     return 0
 
 

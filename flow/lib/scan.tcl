@@ -287,7 +287,8 @@ proc scan_net_place {net} {
     return [list [$box xMin] [$box yMin]]
 }
 
-# Buffers left driving nothing after a restitch are taken out.
+# Buffers left driving nothing after a restitch are taken out. A spare
+# buffer, which is dont_touch, stays.
 proc scan_remove_idle_buffers {} {
     set removed 0
     set again 1
@@ -295,6 +296,7 @@ proc scan_remove_idle_buffers {} {
         set again 0
         foreach inst [[ord::get_db_block] getInsts] {
             if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
             set output [$inst findITerm Y]
             set net [$output getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
