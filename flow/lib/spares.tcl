@@ -78,9 +78,10 @@ proc spare_free_segments {} {
 # ------------------------------------------------------------------------------
 # The free rows are sampled every sample um. Groups are then chosen one at a
 # time, each at the sample that brings the most uncovered samples within
-# reach um, until every sample is covered. This sets the count by the reach
-# alone, and long thin channels get groups along their length. Each place is
-# then moved to the nearest free row segment that holds the group's width.
+# reach um, until every sample is covered, and a group that later ones made
+# redundant is dropped. This sets the count by the reach alone, and long thin
+# channels get groups along their length. Each place is then moved to the
+# nearest free row segment that holds the group's width.
 proc spare_group_points {reach sample width} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -147,7 +148,7 @@ proc spare_group_points {reach sample width} {
             }
             incr index
         }
-        lappend chosen [lindex $samples $best]
+        lappend chosen $best
         foreach other [lindex $near $best] {
             if {[lindex $covered $other]} continue
             lset covered $other 1
@@ -158,9 +159,34 @@ proc spare_group_points {reach sample width} {
         }
     }
 
+    # Groups that a later choice made redundant are dropped, latest first.
+    set count [lrepeat [llength $samples] 0]
+    foreach index $chosen {
+        foreach other [lindex $near $index] {
+            lset count $other [expr {[lindex $count $other] + 1}]
+        }
+    }
+    set kept {}
+    foreach index [lreverse $chosen] {
+        set needed 0
+        foreach other [lindex $near $index] {
+            if {[lindex $count $other] < 2} {
+                set needed 1
+                break
+            }
+        }
+        if {$needed} {
+            lappend kept $index
+        } else {
+            foreach other [lindex $near $index] {
+                lset count $other [expr {[lindex $count $other] - 1}]
+            }
+        }
+    }
+
     # Nearest segment that holds the group
     set points {}
-    foreach point $chosen {
+    foreach point [lmap index [lreverse $kept] {lindex $samples $index}] {
         lassign $point centre_x centre_y
         set best ""
         foreach segment $segments {
