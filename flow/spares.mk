@@ -49,7 +49,7 @@ test-spare-figures:
 	$(call own_expect_fail,$(SPARE_TEST)/faults.txt,"FAIL group spare_02 has no XNOR2" \
 	    "FAIL net spare_11_high reaches spare_10_nand2_0/A outside its group" \
 	    "FAIL spare_10_nand2_0/A is on spare_11_high" "FAIL spare_01_inv_0/Y drives net op_a\[0\]" \
-	    "FAIL reach of [A-Za-z0-9 -]* 1[5-9]\.[0-9]* um from" "SPARE FIGURES FAIL")
+	    "FAIL reach of inverter [0-9.]* um from" "SPARE FIGURES FAIL")
 
 # A component that cannot be read, and a missing layout
 	$(PYTHON) tests/cases/spare_faults.py --garble spare_00_inv_0 $(TILE_BUILD)/5_place.def $(SPARE_TEST)/garbled.def
