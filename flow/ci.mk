@@ -62,13 +62,32 @@ ci-eco:
 	$(MAKE) --no-print-directory test-eco-checks
 
 # ------------------------------------------------------------------------------
+# Revision B and the metal-only clamp
+# ------------------------------------------------------------------------------
+# Lock and design checks of the three configurations, and revision B's tile
+# through placement with its spare figures and early sign-off. Routing, the
+# top, the ECO and every own check on them are left to make signoff REV=b and
+# make signoff-eco REV=b.
+REVB_CONFIGS := txe_tile_revb txe_top_revb txe_top_revb_eco2
+
+.PHONY: ci-revb-design ci-revb-tile
+ci-revb-design:
+	for config in $(REVB_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --only lock,design --out $(CI_BUILD)/$${config}_design || exit 1; \
+	done
+
+ci-revb-tile:
+	$(MAKE) --no-print-directory REV=b place-tile spare-figures-placed
+	$(SIGNOFF) run signoff/txe_tile_revb.toml --early build/txe_tile_revb/5_place.def --out $(CI_BUILD)/revb_tile_early
+
+# ------------------------------------------------------------------------------
 # All steps
 # ------------------------------------------------------------------------------
 # Three lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
 CI_FUNCTION_STEPS := ci-tile-design ci-function
 CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
-CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco
+CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco ci-revb-design ci-revb-tile
 
 define ci_lane
 	for step in $(1); do \

@@ -42,6 +42,21 @@ ifneq ($(ECO),)
 $(TOP_STAMP)/8_eco.sha: $(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v $(ECO_LAYOUT_DIR)/layout.tcl $(ECO_DIR)/locate_cuts.py \
                         $(TOP_VIEWS) $(TOP_SETUP) $(TOP_MODES) FORCE
 	$(stamp)
+ifeq ($(ECO),eco2)
+# The metal-only clamp also lists the wiring and via layers whose shapes
+# differ from the base's, which are the masks that it costs.
+$(TOP_STAMP)/8_eco.sha: $(ECO_LAYOUT_DIR)/changed_layers.py
+$(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	cp $(BASE_BUILD)/9_final.odb $(TOP_BUILD)/base.odb
+	$(PYTHON) $(ECO_DIR)/locate_cuts.py --netlist $(BASE_BUILD)/9_final.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --output $(TOP_BUILD)/cuts.tcl | tee $(TOP_BUILD)/logs/8_eco_cuts.log
+	$(call place_and_route,$(TOP_BUILD),$(ECO_LAYOUT_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
+	$(PYTHON) $(ECO_LAYOUT_DIR)/changed_layers.py --base $(BASE_BUILD)/9_final.def --eco $(TOP_BUILD)/8_eco.def \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(TOP_BUILD)/reports/8_eco_layers.txt > /dev/null
+	cat $(TOP_BUILD)/reports/8_eco_summary.txt
+	tail -2 $(TOP_BUILD)/reports/8_eco_layers.txt
+else
 $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cp $(BASE_BUILD)/9_final.odb $(TOP_BUILD)/base.odb
@@ -49,6 +64,7 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
 	    --output $(TOP_BUILD)/cuts.tcl | tee $(TOP_BUILD)/logs/8_eco_cuts.log
 	$(call place_and_route,$(TOP_BUILD),$(ECO_LAYOUT_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
 	cat $(TOP_BUILD)/reports/8_eco_summary.txt
+endif
 endif
 
 # make eco builds the base's final database where it is missing, then the
