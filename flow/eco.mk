@@ -43,15 +43,18 @@ $(TOP_STAMP)/8_eco.sha: $(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v $(ECO_
                         $(TOP_VIEWS) $(TOP_SETUP) $(TOP_MODES) FORCE
 	$(stamp)
 ifeq ($(ECO),eco2)
-# The metal-only clamp also lists the wiring and via layers whose shapes
-# differ from the base's, which are the masks that it costs.
-$(TOP_STAMP)/8_eco.sha: $(ECO_LAYOUT_DIR)/changed_layers.py
+# The metal-only clamp holds the clock wires with a hook of the layout tool,
+# and also lists the wiring and via layers whose shapes differ from the
+# base's, which are the masks that it costs.
+ECO_HOOKS := tools/eco_hooks.tcl
+
+$(TOP_STAMP)/8_eco.sha: $(ECO_LAYOUT_DIR)/changed_layers.py $(ECO_HOOKS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_STAMP)/8_eco.sha
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cp $(BASE_BUILD)/9_final.odb $(TOP_BUILD)/base.odb
 	$(PYTHON) $(ECO_DIR)/locate_cuts.py --netlist $(BASE_BUILD)/9_final.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	    --output $(TOP_BUILD)/cuts.tcl | tee $(TOP_BUILD)/logs/8_eco_cuts.log
-	$(call place_and_route,$(TOP_BUILD),$(ECO_LAYOUT_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl)
+	$(call place_and_route,$(TOP_BUILD),$(ECO_LAYOUT_DIR)/layout.tcl,8_eco,ECO_CUTS=$(TOP_BUILD)/cuts.tcl ECO_HOOKS=$(ECO_HOOKS))
 	$(PYTHON) $(ECO_LAYOUT_DIR)/changed_layers.py --base $(BASE_BUILD)/9_final.def --eco $(TOP_BUILD)/8_eco.def \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(TOP_BUILD)/reports/8_eco_layers.txt > /dev/null
 	cat $(TOP_BUILD)/reports/8_eco_summary.txt

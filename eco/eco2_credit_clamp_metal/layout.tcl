@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/txe_top/setup.tcl
+source $::env(ECO_HOOKS)
 source $::env(ECO_CUTS)
 
 set ::clock_tree_built 1
@@ -260,22 +261,7 @@ set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            lassign [$shape getViaXY] x y
-            odb::dbSBox_create $special $via $x $y NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
+    wire_as_special_wires $net
     $wire detach
     $net setSpecial
     lappend held [list $net $wire]
