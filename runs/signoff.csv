@@ -67,6 +67,40 @@ txe_tile_1ghz,setup_slack_ns,0.077047
 txe_tile_1ghz,synth_cells,6748
 txe_tile_1ghz,timed_endpoints,9275
 txe_tile_1ghz,wire_length_um,36199.6
+txe_tile_revb,bench_gap_length0_pair,2
+txe_tile_revb,bench_gap_nop,1
+txe_tile_revb,bench_gap_setdesc_a_in_use,3
+txe_tile_revb,bench_gap_setdesc_b_in_use,3
+txe_tile_revb,bench_gap_setdesc_behind_length0,3
+txe_tile_revb,bench_gap_setdesc_next_in_use,3
+txe_tile_revb,bench_gap_setdesc_other,1
+txe_tile_revb,bench_gap_setdesc_unused_field,0
+txe_tile_revb,bench_gap_undefined_opcode,1
+txe_tile_revb,bench_issue_rate_macs_length1,1
+txe_tile_revb,bench_issue_rate_macs_length33,1
+txe_tile_revb,bench_issue_rate_macv_length1,1
+txe_tile_revb,bench_issue_rate_macv_length2,1
+txe_tile_revb,bench_issue_rate_macv_length33,1
+txe_tile_revb,bench_issue_rate_macv_length9,1
+txe_tile_revb,bench_ring_reset_sweep_defaults,8
+txe_tile_revb,bench_ring_reset_sweep_kept,12
+txe_tile_revb,bench_rx_words_per_cycle_load,0.883
+txe_tile_revb,bench_rx_words_per_cycle_queue2,1
+txe_tile_revb,bench_vectors_per_cycle,0.98
+txe_tile_revb,bench_workload_end_ns,7062.8
+txe_tile_revb,bench_workload_start_ns,2599.4
+txe_tile_revb,cell_area_um2,1333.5
+txe_tile_revb,core_area_um2,2298.16
+txe_tile_revb,die_area_um2,2408.15
+txe_tile_revb,excepted_endpoints,0
+txe_tile_revb,exceptions,1
+txe_tile_revb,hold_slack_ns,0.00536
+txe_tile_revb,period_ns,1.0667
+txe_tile_revb,power_mw,2.57502
+txe_tile_revb,setup_slack_ns,0.046188
+txe_tile_revb,synth_cells,6738
+txe_tile_revb,timed_endpoints,9275
+txe_tile_revb,wire_length_um,37169.8
 txe_top,bench_gap_length0_pair,2
 txe_top,bench_gap_nop,1
 txe_top,bench_gap_setdesc_a_in_use,3
@@ -227,3 +261,43 @@ txe_top_eco1,setup_slack_ns,0.025711
 txe_top_eco1,synth_cells,15726
 txe_top_eco1,timed_endpoints,31104
 txe_top_eco1,wire_length_um,396587
+txe_top_revb,bench_gap_length0_pair,2
+txe_top_revb,bench_gap_nop,1
+txe_top_revb,bench_gap_setdesc_a_in_use,3
+txe_top_revb,bench_gap_setdesc_b_in_use,3
+txe_top_revb,bench_gap_setdesc_behind_length0,3
+txe_top_revb,bench_gap_setdesc_next_in_use,3
+txe_top_revb,bench_gap_setdesc_other,1
+txe_top_revb,bench_gap_setdesc_unused_field,0
+txe_top_revb,bench_gap_undefined_opcode,1
+txe_top_revb,bench_issue_rate_macs_length1,1
+txe_top_revb,bench_issue_rate_macs_length33,1
+txe_top_revb,bench_issue_rate_macv_length1,1
+txe_top_revb,bench_issue_rate_macv_length2,1
+txe_top_revb,bench_issue_rate_macv_length33,1
+txe_top_revb,bench_issue_rate_macv_length9,1
+txe_top_revb,bench_reset_load_new,5
+txe_top_revb,bench_reset_load_old,18
+txe_top_revb,bench_reset_map_defaults,6
+txe_top_revb,bench_reset_map_kept,23
+txe_top_revb,bench_reset_map_worst_credit_ns,43.7
+txe_top_revb,bench_ring_reset_sweep_defaults,8
+txe_top_revb,bench_ring_reset_sweep_kept,12
+txe_top_revb,bench_rx_words_per_cycle_load,0.883
+txe_top_revb,bench_rx_words_per_cycle_queue2,1
+txe_top_revb,bench_vectors_per_cycle,0.98
+txe_top_revb,bench_workload_end_ns,7062.8
+txe_top_revb,bench_workload_start_ns,2599.4
+txe_top_revb,cell_area_um2,4090.75
+txe_top_revb,core_area_um2,48308.8
+txe_top_revb,die_area_um2,48794.6
+txe_top_revb,excepted_endpoints,832
+txe_top_revb,exceptions,16
+txe_top_revb,hold_slack_ns,0.004511
+txe_top_revb,max_delays_ns,11.0667
+txe_top_revb,period_ns,1.0667
+txe_top_revb,power_mw,61.6569
+txe_top_revb,setup_slack_ns,0.022783
+txe_top_revb,synth_cells,15700
+txe_top_revb,timed_endpoints,31104
+txe_top_revb,wire_length_um,388635
