@@ -135,8 +135,9 @@ eco-base-points: $(ECO_SRC)/applied.txt
 ECO_DRC     := $(DRC_DRAWS)/eco_windows
 
 # The latch-up rule reads 30 um around a well, beyond the stand-in's clip, so
-# a window whose only markers break it is judged again on a clip 31 um wider.
-# One such run took up to 13 GB, so the deck runs one window at a time.
+# a window whose only markers break it is judged again on a clip 31 um wider,
+# by the project's latch-up script (scripts/latchup_windows.py). The deck
+# took over an hour and 25 GB for one such clip, so it judges them no more.
 ECO_DRC_WIDE_RULES ?= ACTIVE.LUP.1
 ECO_DRC_JOBS       ?= 1
 ECO_DRC_DIRS = $(OWN_SIGNOFF)/$(TOP_NAME)/drc $(wildcard $(DRC_DRAWS)/$(TOP)_seed*/drc)
@@ -153,7 +154,8 @@ eco-drc:
 	if [ -s $(ECO_DRC)/windows.txt ]; then \
 	    $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(ECO_DRC)/windows.txt \
 	        --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
-	        --wide-rules $(ECO_DRC_WIDE_RULES) --jobs $(ECO_DRC_JOBS) --work $(ECO_DRC)/stand_in; \
+	        --wide-rules $(ECO_DRC_WIDE_RULES) $(if $(ECO_DRC_WIDE_RULES),--wide-latchup) --jobs $(ECO_DRC_JOBS) \
+	        --work $(ECO_DRC)/stand_in; \
 	else \
 	    echo "every changed window was drawn by sign-off's DRC"; \
 	fi

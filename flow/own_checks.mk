@@ -407,7 +407,27 @@ drc-stand-in:
 	rm -rf $(DRC_STAND_IN)
 	$(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(DRC_MISSING) \
 	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
-	    --jobs $(THREADS) --work $(DRC_STAND_IN)
+	    --wide-rules ACTIVE.LUP.1 --wide-latchup --jobs $(THREADS) --work $(DRC_STAND_IN)
+
+# The latch-up rule alone, on a clip 31 um wider than each window of
+# LATCHUP_WINDOWS ('column row' lines), by the project's own script. The
+# check must fail where the tap cell's layout is emptied.
+LATCHUP_WINDOWS ?= $(DRC_DRAWS)/latchup_windows.txt
+LATCHUP_TEST    := $(DRC_DRAWS)/test_latchup
+
+.PHONY: drc-latchup test-latchup
+drc-latchup:
+	$(call own_need,$(TOP_BUILD)/9_final.gds $(LATCHUP_WINDOWS))
+	$(PYTHON_KLAYOUT) scripts/latchup_windows.py --gds $(TOP_BUILD)/9_final.gds --windows $(LATCHUP_WINDOWS)
+
+test-latchup:
+	$(call own_need,$(TOP_BUILD)/9_final.gds)
+	rm -rf $(LATCHUP_TEST) && mkdir -p $(LATCHUP_TEST)
+	$(PYTHON_KLAYOUT) tests/cases/latchup_no_taps.py --gds $(TOP_BUILD)/9_final.gds --output $(LATCHUP_TEST)/no_taps.gds
+	echo "23 0" > $(LATCHUP_TEST)/window.txt
+	! $(PYTHON_KLAYOUT) scripts/latchup_windows.py --gds $(LATCHUP_TEST)/no_taps.gds --windows $(LATCHUP_TEST)/window.txt \
+	    > $(LATCHUP_TEST)/no_taps.log 2>&1
+	$(call own_expect_fail,$(LATCHUP_TEST)/no_taps.log,"FAIL window 23 0: ACTIVE.LUP.1" "LATCH-UP FAIL")
 
 # The count fails on draws that leave windows out, and the stand-in on a GDS
 # with a sliver of M2 in one window.

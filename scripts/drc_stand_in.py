@@ -14,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 import klayout.db as db
 import klayout.rdb as rdb
 
+import latchup_windows
+
 WINDOW_UM = 10.0
 BOUNDARY_LAYER = 235
 LIBRARY_CELL_UM = 5.0
@@ -135,6 +137,8 @@ def main():
     parser.add_argument("--wide-rules", default="", help="rules that reach beyond the clip, e.g. ACTIVE.LUP.1")
     parser.add_argument("--wide-clip", type=float, default=31.0, help="um around a window for those rules")
     parser.add_argument("--wide-layers", default="1,7,11,12,13", help="GDS layers that those rules read")
+    parser.add_argument("--wide-latchup", action="store_true",
+                        help="judge ACTIVE.LUP.1 on the wider clip by scripts/latchup_windows.py, not the deck")
     parser.add_argument("--reuse", action="store_true", help="keep the reports that an earlier run left in --work")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", required=True)
@@ -219,11 +223,30 @@ def main():
     with ThreadPoolExecutor(args.jobs) as pool:
         for column, row, counts in pool.map(run, jobs):
             results[(column, row)] = counts
+    # The deck on a wide clip took over an hour and 25 GB for one window and
+    # had not reached the latch-up rule, so --wide-latchup judges that rule
+    # alone on the wider clip of the whole layout instead.
     wide_jobs = []
     for column, row, name, window in jobs:
         counts = results[(column, row)]
         judged = {rule for rule in (counts or {}) if rule not in stock}
-        if counts is not None and judged and judged <= wide_rules:
+        if counts is not None and judged and judged <= wide_rules and args.wide_latchup:
+            if judged != {"ACTIVE.LUP.1"}:
+                sys.exit("FAIL --wide-latchup judges ACTIVE.LUP.1 alone, not %s" % ", ".join(sorted(judged)))
+            box = window.enlarged(-args.halo, -args.halo)
+            found, devices = latchup_windows.markers(layout, layout.top_cell(),
+                                                     box.enlarged(args.wide_clip, args.wide_clip).to_itype(layout.dbu), 30.0)
+            count = found.interacting(db.Region(window.to_itype(layout.dbu))).count() if devices else None
+            if count is None:
+                results[(column, row)] = None
+                continue
+            kept = {rule: value for rule, value in counts.items() if rule not in wide_rules}
+            if count:
+                kept["ACTIVE.LUP.1"] = count
+            results[(column, row)] = kept
+            print("window %d %d: ACTIVE.LUP.1 judged again by the latch-up script on a clip %.0f um wider, "
+                  "%d devices, %d markers of it" % (column, row, args.wide_clip, devices, count))
+        elif counts is not None and judged and judged <= wide_rules:
             box = window.enlarged(-args.halo, -args.halo)
             write_window(layout, box.enlarged(args.wide_clip, args.wide_clip), pins, layer_of_metal,
                          name + "_wide.gds", wide_layers)
