@@ -432,3 +432,61 @@ No.  Severity   Failing case                          Fix                       
                 register, and its net name does not
                 survive synthesis.
 ===  =========  ====================================  ==================================  ================================  ==================================
+
+=====================================================
+7 Review of revision B and the metal-only clamp
+=====================================================
+
+The plan of revision B and of the credit clamp made in metal on its spares
+(Sparrow-TXE Design Specification, section 15) was given, with the
+requirements and the rest of the plan, to one reviewer who had no part in
+it. The reviewer hunted faults in ordinary operation, at limits and mode
+changes, and against the budgets and the sign-off checks. The reviewer
+recomputed the change of utilization, and the clamp's setup on spares up to
+30 um from its loads, which keeps more than 150 ps at SS, and found both
+within their targets. The findings are listed in the following table with
+the same columns as the table in section 1.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+27   serious    A group is 13 cells and 1.43 um2      The count is set by the reach       spare-figures and utilization on  passed. Every kind lies within
+                with its ties, not 11 cells and 1.1   alone. A greedy cover of every      revision B's final databases of   12.53 um of every cell in the tile
+                um2. With every cell within 10 um of  free row to 10 um, the channels     both levels                       and 12.00 um at the top, limit 13
+                a group, one group serves at most a   between the tiles and the pin                                         um, and utilization is 58.8% and
+                14 um square (200 um2), so the tile   channels included, places 14                                          53.1% (runs/129, runs/130).
+                needs about 15 groups, not 10, and    groups in the tile and 122 at the
+                the top about 55 over the memory      top (Design 15.2).
+                column's regions. The grid also left
+                out the channel between the tile
+                rows, whose top registers lie 66 to
+                126 um from the memory column, so
+                the spare reach figure would fail
+                there.
+28   serious    The combinational spares are          The ECO script clears dont_touch    the ECO on revision B's final     open. Planned in runs/131: the ECO
+                dont_touch in the database that the   on exactly the 21 spares that it    database (runs/131). Its change   run, whose change list must name
+                ECO starts from, and the database     uses, and on the 10 tie nets that   list names the 21 spares used,    each spare and tie net whose
+                refuses to connect or disconnect a    lose a pin only while their pins    and the final database keeps      dont_touch it cleared, against
+                pin of a dont_touch instance, so the  change (Design 15.4).               dont_touch on the other 1,199     those that the mapping uses.
+                ECO script stops at its first edit.                                       spares and on all 244 tie nets.
+29   serious    The incremental route also moves      The clock nets are held during the  the ECO run (runs/131). It held   open. Planned in runs/131: the
+                neighbouring nets and clock trunks.   reroute, and every net's wire is    the 684 clock nets with their     trial route that sets the goal,
+                Spares in groups lie farther from     compared with its wire before the   wires unchanged and rerouted 48   then sign-off's frozen check, the
+                the loads than the filler sites of    change. The nets_rerouted goal of   nets, none of them a neighbour.   clock report, nets_rerouted and
+                release 1.2's ECO, so more            48 comes from a trial ECO route,    Then sign-off's [frozen]          DRC of the changed windows.
+                neighbours move, and one more than    which moved no neighbour. The DRC   clock_tree and layers and
+                the derived count fails               windows are taken from the          nets_rerouted goal, the clock
+                nets_rerouted. A moved trunk can      difference of the two layouts       report against revision B's, and
+                shift the receive registers, which    (Design 15.4, 15.5).                DRC of the windows of the layout
+                capture 2 to 7 ps inside the port                                         difference.
+                register window, and no cell may
+                change to balance the tree again.
+30   minor      The mix has no three-input gate. A    Only the ties of the pins that the  the ECO run (runs/131), which     open. Planned in runs/131: each
+                three-input term of the clamp mapped  mapping uses are cut. The pins      cut only the used pins and left   excess_credit case alone and the
+                onto an AOI22 or OAI22 leaves its     that stay tied are listed with the  B2 of spare_25_oai22_0 and        four-state run on the ECO's final
+                fourth pin floating if every tie of   mapping, B2 of each final gate      spare_69_oai22_0 tied. Then the   netlist, and sign-off's LVS.
+                a used spare is cut, and gate-level   that is an OAI22, which its         gate-level excess_credit runs
+                runs see X on the credit path.        tie-low net makes an OAI21 (Design  (make eco-case-runs REV=b
+                                                      15.4).                              ECO=eco2), the four-state run on
+                                                                                          the ECO netlist, and LVS.
+===  =========  ====================================  ==================================  ================================  ==================================

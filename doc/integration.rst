@@ -805,3 +805,132 @@ the router returns while words of its queue are outstanding cannot be told
 from an owed one, and the clamp takes it, so the router then holds one word
 more than the start value (Testbench, section 8.4). The DRC of the windows
 that the ECO changed is given in runs/128.
+
+=================================
+11 Revision B and release 1.3
+=================================
+
+Release 1.3 holds revision B of the 937.5 MHz macro, which is release 1.0.1
+with groups of spare cells at both levels, and the credit clamp of release 1.2
+made on revision B in the wiring alone. The spares let a later change be made
+without new base-layer masks. Both macros are the cell txe_top with release
+1.0.1's outline, pins, pin layers and offsets, supply straps and port budgets.
+Revision B is built from release 1.0.1's RTL and constraints, so its ports
+behave as release 1.0.1's, and the clamp on it behaves as release 1.2 (section
+10.1). The descriptions of sections 2 to 8 hold for both, and their figures
+are release 1.0.1's. This section gives what differs.
+
+11.1 What the array sees
+------------------------
+
+The abstract of revision B equals release 1.0.1's byte for byte. make lef-pins
+finds its outline and its 225 pin shapes of 201 pins equal to release 1.0.1's,
+and make edge-pins finds the 20 ring and scan pin pairs on M6, each at one
+offset (runs/130). The abstract of the clamp equals revision B's byte for byte
+(make eco-view-delta, runs/131). The sign-off configurations of both include
+txe_top_revb's locked limits, whose values are release 1.0.1's, so the port
+budgets of section 6.1 stand as written. The nine scan chains keep release
+1.0.1's lengths and inversions (runs/130), and the table of section 2.4 holds.
+The spare flops are registers on clk outside every chain, so the top has 122
+more registers on clk than release 1.0.1 (6,397 against 6,275).
+
+11.2 Insertion delay
+--------------------
+
+Revision B's tree has the structure of section 4.1, with the spare flops as
+sinks. The flow's clock reports of its final database measure the insertion
+delay and skew over the top's registers, the SRAM clock pins and the tile
+registers' arrivals, with each tile's own tree taken from its Liberty view, on
+the flow's extraction. Their figures are given in the following table, with
+the constraints' BUFx4 driver on clk at SS and FF, and for an ideal edge at
+the pin, as the insertion-delay report of the hand-off gives them, at SS, TT
+and FF, in ps (runs/130).
+
+===========  ======  ==========  ========  =====  ==============  ==============
+clk pin      Corner  Insertion   Earliest  Skew   Top registers,  SRAM clock
+                     (max)       pin              mean            pins
+===========  ======  ==========  ========  =====  ==============  ==============
+BUFx4        SS      323.9       248.9     74.9   298.7           248.9 to 257.5
+BUFx4        FF      193.9       146.7     47.3   175.7           146.7 to 158.3
+Ideal edge   SS      300.7       225.7     74.9   275.4           225.7 to 234.3
+Ideal edge   TT      226.5       169.6     57.0   205.9           169.6 to 179.2
+Ideal edge   FF      185.2       137.9     47.3   166.9           137.9 to 149.5
+Limit                595                   100
+===========  ======  ==========  ========  =====  ==============  ==============
+
+For an ideal edge, release 1.0.1's report gives 311.1, 231.1 and 185.2 ps with
+82.0, 59.2 and 46.7 ps of skew (section 4.1), so revision B's insertion delay
+is 10.4 ps less at SS, 4.6 ps less at TT and the same at FF. An array that
+takes the insertion delay from the hand-off must take revision B's report with
+revision B. The clamp's clock reports give the same insertion delay and skew
+at every corner, with means and earliest arrivals within 0.1 ps of revision
+B's (runs/131).
+
+11.3 Spare groups
+-----------------
+
+The tile holds 14 groups and the top 122, each of 13 LVT cells: two INVx1, one
+BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XNOR2x1, one
+scan flop and a tie-low and a tie-high cell that hold the inputs of the
+others. The outputs are open, and the spare flops are clocked on clk, with
+their data, scan and scan enable inputs tied low. The groups are spread so
+that a spare of every kind lies within 12.53 um of every standard cell in the
+tile and within 12.00 um at the top (runs/129, runs/130). They add 20.0 um2 to
+each tile and 174.3 um2 to the top, so the utilization is 58.8% in the tile
+and 53.1% at the top. Their leakage is an estimate of about 3.2 uW for the
+macro at TT (Design Specification, section 15.2).
+
+A metal-only change can use the spares within reach of the logic that it
+changes. One like the clamp, of about twenty two-input gates with up to six of
+a kind that a group holds once, takes the groups within about 30 um of its
+logic. The clamp cost the wiring and via masks M1 to M7 and V1 to V6 at the
+top (runs/131). A change in the lanes uses the tile's groups and changes every
+tile alike. A change that needs a cell outside the mix, a larger drive, a flop
+in a scan chain, a change of the clock tree, or more of one kind than the
+groups near it hold, needs new base-layer masks. After the clamp the top holds
+116 XNOR2, 120 AOI22 and 120 OAI22 spares, and all 122 BUFx2 and spare flops
+(Design Specification, section 15.4).
+
+11.4 The metal-only clamp
+-------------------------
+
+The clamp on revision B is the level txe_top_revb_eco2. It connects 21 spare
+gates of seven groups, in the west edge strip beside bank 0's first SRAM but
+for one XNOR2 in bank 0's west pin channel, and reroutes 48 nets. No cell is
+added, removed, resized or moved, the clock nets keep their wires, and the
+change lies in the wiring and via layers M1 to M7 and V1 to V6, with the base
+layers, V7, M8, V8, M9 and V9 as revision B's (runs/131). make handoff REV=b
+ECO=eco2 collects its views into ``build/handoff_revb_eco2/``, with the file
+names of section 7, from ``build/txe_top_revb_eco2/`` and revision B's tile
+views. The views that change and those that stay as revision B's are given in
+the following table.
+
+==================  ==================================================  ================================
+View                Against revision B                                  Shown by
+==================  ==================================================  ================================
+LEF abstract        equal byte for byte                                 make eco-view-delta
+Netlist             21 spares connected, no cell added or removed       the ECO's change list
+GDS                 wiring and vias on M1 to M7 and V1 to V6            changed_layers.py on the DEFs
+Liberty, SS and TT  no table moved by more than 1.95 at SS and 1.30 at  make eco-view-delta
+                    TT, in ps and fF, in both modes
+Liberty, FF         two clock-to-output tables of rtr_tx_data[4] and    a one-off comparison, since
+                    [8] written on a load index of four points where    make eco-view-delta cannot
+                    revision B's has five, the other 970 within 0.94    compare the two tables
+                    in ps and fF, in both modes
+SDC                 written from revision B's constraints               make handoff
+Insertion delay     insertion delay and skew as revision B's            the ECO's clock reports
+Port budgets        revision B's, from its locked limits                the sign-off configuration
+==================  ==================================================  ================================
+
+The largest Liberty changes at every corner are on the clock-to-output arcs of
+rtr_tx_data[24] (runs/131).
+
+11.5 Caveats
+------------
+
+The caveats of section 8 hold for revision B, and those of section 10.4 for
+the clamp on it. Besides them, the spare flops have no reset and are in no
+scan chain, so a test program sees them as unscanned flops whose state reaches
+no output. The timing figures of both macros that rest on the SRAM's
+typical-only view, in particular those of the paths to and from the SRAMs, are
+estimates (section 8).

@@ -1363,3 +1363,490 @@ Throughput, vectors a cycle       0.980           0.980           0.980         
 The slack of the returned credit's and the credit counters' paths comes from
 make path-groups on the flow's extraction (runs/126, runs/127). Every other
 figure is sign-off's or a project check's.
+
+==============================================
+15 Revision B with spare cells (release 1.3)
+==============================================
+
+The layouts of releases 1.0.1 to 1.2 hold no spare cells, so a change such as
+the credit clamp of release 1.2 needs new cells and with them a new set of
+base-layer masks. Revision B is release 1.0.1 with groups of spare cells
+spread over both levels, so that a later change can be made in the wiring
+alone. Its RTL, constraints, outline, floorplan, pins, supply straps and
+budgets are release 1.0.1's, and the abstracts of both levels are release
+1.0.1's byte for byte, so the array sees no change. Revision B is made for
+the 937.5 MHz grade. The 1.0 GHz grade stays on revision A and would take the
+same steps.
+
+15.1 Names and build
+--------------------
+
+The make variable REV picks the revision. Its default builds revision A, so
+that releases 1.0.1 to 1.2 rebuild as released, and REV=b builds revision B
+at 937.5 MHz (GRADE left empty). The names of revision B are given in the
+following table.
+
+=======================  ===================================  ===================================
+Item                     Lane tile                            Top
+=======================  ===================================  ===================================
+Level                    txe_tile_revb                        txe_top_revb
+Module and macro         txe_tile                             txe_top
+Sign-off configuration   signoff/txe_tile_revb.toml           signoff/txe_top_revb.toml
+Locked limits            txe_tile_revb.limits.toml, the       txe_top_revb.limits.toml, the
+                         values of txe_tile.limits.toml       values of txe_top.limits.toml
+Design file              designs/txe_tile.json                design.json
+Placement script         flow/txe_tile/place_revb.tcl         flow/txe_top/place_revb.tcl
+Build folder             build/txe_tile_revb                  build/txe_top_revb
+Hand-off folder                                               build/handoff_revb
+=======================  ===================================  ===================================
+
+Both placement scripts place the groups through flow/lib/spares.tcl, and
+every other stage runs release 1.0.1's scripts. Only the levels, their
+folders and their files carry the suffix, so the top's netlist still
+instantiates txe_tile and the views keep their names.
+
+15.2 Spare groups
+-----------------
+
+A group is a small cluster of unused cells in two rows. Its mix is general,
+chosen for the changes that a block of this kind usually needs (a term added
+to an enable or a ready, a compare bit, a polarity, a buffer on a long wire,
+a register), and is not fitted to any one change. The cells of one group are
+given in the following table. All of them are LVT.
+
+============  =====  ===================================  ==========
+Cell          Count  Inputs                               Width (um)
+============  =====  ===================================  ==========
+INVx1         2      tied low                             0.162
+BUFx2         1      tied low                             0.270
+NAND2x1       2      tied high                            0.324
+NOR2x1        2      tied low                             0.324
+AOI22x1       1      tied high                            0.540
+OAI22x1       1      tied low                             0.540
+XNOR2x1       1      tied low                             0.648
+SDFHx1        1      D, SI and SE tied low, CLK on clk    1.350
+TIELOx1       1      none, drives the group's low net     0.162
+TIEHIx1       1      none, drives the group's high net    0.162
+============  =====  ===================================  ==========
+
+A group holds 13 cells of 1.43 um2. Its 11 spares take 4.97 um of row, and
+5.29 um with the two tie cells, placed as rows of 2.54 and 2.75 um.
+
+Every input is held by its group's own tie cell, never by a rail, so that a
+metal change cuts a short wire from a tie, and LVS and the antenna check see
+ordinary connections. The inputs of NAND2 and AOI22 are tied high and those
+of NOR2 and OAI22 low, the value at which one input of a two-input AND or OR
+term passes the other. A change that uses fewer pins than a gate has can then
+leave the rest tied: an AOI22 with one pin left high is an AOI21, an OAI22
+with one pin left low an OAI21, and a NAND2, NOR2 or XNOR2 with one input
+left tied an inverter. Outputs are left open.
+
+The combinational spares are dont_touch, so that repair and the removal of
+idle buffers leave them in place although they drive nothing. The sweep of
+idle buffers that follows the ordering of the chains by the clock tree's
+leaves passes over dont_touch buffers for the same reason. The spare flop is
+not dont_touch, because the tree builder must be free to connect its clock
+pin, and it is built into the tree on clk like any other sink. Its output is
+open and it is in no scan chain, so that a metal change can use it without
+touching the clock tree. The two tie nets of each group are dont_touch too.
+Without that, the clock tree stage's repair gave each tied input of every
+spare flop a new tie cell of its own (runs/129, runs/130). An ECO must
+therefore clear dont_touch on exactly the tie nets that it edits, as on the
+spares that it uses.
+
+The groups are placed in the placement stage, after global placement and the
+repair that follows it, and before detailed placement, which legalizes them
+with the other cells. The free rows, which are every row less the macros and
+the hard placement blockages over it, are sampled every 2 um. Groups are then
+chosen one at a time, each at the sample that brings the most uncovered
+samples within 10 um, until every sample is covered, and every group that
+later choices made redundant is dropped, the latest first. Each group is then
+put on the nearest free row segment that holds its width.
+
+The count is set by the reach, not by a share of area. With every standard
+cell within 10 um of a group, one group serves at most a square of 14 um
+(200 um2) of open rows, and along a strip of rows w um wide a length of
+2 x sqrt(100 - (w/2)^2) um. The tile's core of 34.88 x 65.88 um is open rows,
+which a grid of such squares covers with 3 x 5 = 15 groups. At the top the
+rows lie in strips between the tiles and the SRAMs with their halos, and the
+count follows from the strips as given in the following table, with the
+groups that the cover placed in each.
+
+====================================  ==============  ==========  =======  ======
+Rows                                  Width x length  Length per  Derived  Placed
+                                      (um)            group (um)
+====================================  ==============  ==========  =======  ======
+Bands above and below the quads (4)   18.1 x 75.8     8.5         36       38
+Edge strips, west and east (2)        14.3 x 179.3    13.9        26       36
+Pin channels (4)                      7.9 x 84.8      18.4        20       27
+Spine, between the edge strips        9.7 x 89.2      17.5        6        9
+Channel between the tile rows, in     7.0 x 75.8      18.7        10       12
+the quads (2)
+Top, in all                                                       98       122
+====================================  ==============  ==========  =======  ======
+
+The cover placed 14 groups in the tile and 122 at the top. It chooses one
+group at a time and drops only groups that are wholly redundant, so at the
+top it fills the slivers that its earlier choices left, often with a second
+group 2 to 4 um from the first where strips meet and in the narrow channels,
+and it comes out about a quarter above the strip count. The check holds the
+reach, not the count (section 15.3). The plan estimated about 15 groups in
+the tile and 69 at the top at 200 um2 a group. That holds for the tile's open
+rows, but the top's strips are too narrow for a group to serve its square,
+and the review of the plan found the first count too low (Sparrow-TXE Design
+Review, section 7).
+
+Timing, power, IR drop, LVS and every project check see the spares like
+other cells. Equivalence must pass with them present, because their outputs
+reach nothing. The cost of the spares, expected from the group counts and
+measured on the final layouts (runs/129, runs/130), is given in the
+following table beside release 1.0.1's. The clock figures are the flow's, on
+extracted wires at SS, and the leakage of release 1.0.1 is sign-off's at TT
+(runs/123).
+
+===================================  ===============  ================  ================
+Figure                               Release 1.0.1    Expected          Revision B
+===================================  ===============  ================  ================
+Tile spare cells and their area      none             182, 20.0 um2     182, 20.0 um2
+Tile utilization                     58.5%            59.4%             58.8%
+Tile registers on clk                1,801            1,815             1,815
+Tile clock tree, mean and skew       161.4, 15.9 ps                     164.3, 28.4 ps
+Tile leakage at TT                   11 uW            0.19 uW more      not measured
+Top spare cells and their area       none             1,586, 174.3 um2  1,586, 174.3 um2
+Top utilization                      52.4%            53.0%             53.1%
+Top registers on clk                 6,275            6,397             6,397
+Top insertion delay and skew         334.0, 82.0 ps                     323.9, 74.9 ps
+Macro leakage at TT                  1,067 uW         3.2 uW more       not measured
+===================================  ===============  ================  ================
+
+Both levels stay within the utilization check's 2 points. The tile rose by
+0.3 point rather than 0.9, because its other cells came out 157 fewer and
+13.7 um2 smaller than release 1.0.1's, 103 of them buffers. The leakage is an
+estimate from the state-independent leakage values of the kit's LVT Liberty
+at TT (0.7 V, 25 C), 13.8 nW a group, with eight tiles in the macro. The
+spare flops' clock pins arrive within the spread of the other registers of
+their level, so the spares do not set either level's skew, and the tile's
+spread grew among its own registers.
+
+15.3 Checks
+-----------
+
+The spare figures check (make spare-figures, scripts/spare_figures.py) reads
+each level's final DEF. It counts the groups and the spares of each kind,
+and for every standard cell but taps, fillers and decaps it measures the
+distance to the nearest spare of each kind, centre to centre. Its limit is
+13 um. That is the cover's 10 um, up to 1.4 um from a cell to the nearest
+sample of the 2-um grid, and about 2 um from a group's centre to one of its
+cells once detailed placement has spread the group. The checks that
+revision B adds or changes are given in the following table. The other
+checks of section 11 apply as for release 1.0.1.
+
+=============================  ======================================================
+Check (make target)            Passes when
+=============================  ======================================================
+Spare figures (spare-figures)  every group holds every kind, each tie net reaches
+                               its own group alone, every spare input is on its
+                               group's tie nets, every spare output is open, and
+                               every kind lies within 13 um of every standard cell
+Scan shift (scan-chains)       as in section 11, and the flops named
+                               ``spare_*_flop_*`` are exactly the flops outside the
+                               chains
+Pins of release 1.0.1          the abstract of each level has release 1.0.1's
+(lef-pins)                     outline and every pin shape (reference/release_1.0.1/,
+                               the tile's taken from the abstract of runs/121)
+Utilization (utilization)      as in section 11, with the spares counted as cells
+=============================  ======================================================
+
+make test-spare-figures shows the spare figures check failing on a placed
+tile with one group deleted, an XNOR2 missing from another, a NAND2 input on
+a neighbour's tie net and an inverter driving a port net, on a layout with a
+component that cannot be read and on a missing layout, and the scan check
+failing on a chain flop given a spare's name and on a spare flop given
+another name. The faulty inputs are made by tests/cases/spare_faults.py.
+
+The results on the final databases of both levels are given in the
+following table (runs/129, runs/130). The sign-off command and the other
+project checks have not yet been reported on revision B.
+
+=============  ==========================================  ==========================================
+Check          Tile                                        Top
+=============  ==========================================  ==========================================
+Spare figures  pass, largest distance 11.19 to 12.53 um    pass, largest distance 10.99 to 12.00 um
+               by kind, mean 5.20 to 5.44 um               by kind, mean 5.17 to 5.45 um
+Scan shift     pass, one chain of 1,801 flops, the 14      pass, nine chains as release 1.0.1's, the
+               spare flops outside it                      122 spare flops outside them
+lef-pins       pass, 217 shapes of 205 pins                pass, 225 shapes of 201 pins
+Edge pins                                                  pass, 20 pairs on M6
+Utilization    pass                                        pass
+=============  ==========================================  ==========================================
+
+15.4 Metal-only credit clamp (eco2)
+-----------------------------------
+
+The credit clamp of section 14.1 is made a second time, on revision B's final
+top and in the wiring alone. Its gates are spares of the groups of section
+15.2, and every cell, fill included, keeps its master, name and place. The
+change, its patches and its expected failing points are those of release 1.2,
+and the tiles stay revision B's. The names of the ECO are given in the
+following table.
+
+=============================  ==========================================================
+Item                           Metal-only clamp
+=============================  ==========================================================
+Make variables                 REV=b ECO=eco2
+Level                          txe_top_revb_eco2
+Base database                  revision B's top as make rebuilds it, build/txe_top_revb
+Sign-off configuration         signoff/txe_top_revb_eco2.toml
+Limits                         txe_top_revb's locked txe_top_revb.limits.toml
+Design file                    designs/txe_top_revb_eco2.json
+Build folder                   build/txe_top_revb_eco2
+Hand-off folder                build/handoff_revb_eco2
+Layout script and its files    eco/eco2_credit_clamp_metal/
+Patches and expected points    eco/eco1_credit_clamp/, used in place
+=============================  ==========================================================
+
+make eco REV=b builds revision B's final database where it is missing and
+makes the ECO on it, and make signoff-eco REV=b runs sign-off and the
+project's checks on the result. Both set ECO=eco2 themselves. The RTL and the
+bench are patched in release 1.2's copy (build/eco1_credit_clamp/), and the
+cut nets are found by release 1.2's locate_cuts.py (section 14.3), so nothing
+of eco1's folder is copied.
+
+In revision B's final netlist each queue's returned credit again stands,
+inverted, on one net with one load on each side, and every register gives its
+inverse on QN. A group holds no three-input gate and no AND or OR, so the
+AND4, AND3 and OR3 gates of section 14.3 are rebuilt from the group's
+two-input inverting gates. Each OR3 becomes an accept gate, which both sides
+of its queue share, and a final gate that gives not (accept and (x or y)). An
+OAI22 gives that with A1 = x, A2 = y and B1 = accept, its B2 left on the
+tie-low net, and an AOI22 with A1 = B1 = accept, A2 = x and B2 = y. A group
+holds one of each, so either kind may take a final gate. The gates are given
+in the following table, with the pins that the mapping uses and those that
+stay on their tie nets (Sparrow-TXE Design Review, section 7, row 30).
+
+==============================  =======  ==============================  ==========  =========  ==================================
+Gate                            Spare    Inputs                          Pins used   Pins tied  Output
+==============================  =======  ==============================  ==========  =========  ==================================
+map_load (shared)               INVx1    map_load QN                     A           none       map_load
+accept (per queue)              NOR2x1   returned-credit net, map_load   A, B        none       returned credit with map_load low
+bit i, i = 0 to 2 (per queue)   XNOR2x1  credit QN i, start QN i         A, B        none       credit bit i equals start bit i
+low pair (per queue)            NAND2x1  bit 0, bit 1                    A, B        none       not (bit 0 and bit 1)
+high pair (per queue)           NAND2x1  bit 2, credit QN 3              A, B        none       not (bit 2 and credit bit 3 low)
+counter side (per queue)        OAI22x1  low pair, high pair, accept     A1, A2, B1  B2 (low)   inverse of the accepted credit
+\                               AOI22x1  the same                        all four    none       the same
+start low (per queue)           NAND2x1  start QN 0, start QN 1          A, B        none       start bit 0 or 1 set
+start high (per queue)          INVx1    start QN 2                      A           none       start bit 2 set
+ready side (per queue)          OAI22x1  start low, start high, accept   A1, A2, B1  B2 (low)   inverse of the ready term
+\                               AOI22x1  the same                        all four    none       the same
+==============================  =======  ==============================  ==========  =========  ==================================
+
+The mapping takes 21 spares, the shared inverter and ten for each queue: 6
+XNOR2, 6 NAND2, 3 INV, 2 NOR2 and 4 OAI22 or AOI22. Nothing smaller serves
+with this mix. The compare needs one XNOR2 for each of the three start bits,
+and credit bit 3 is compared with 0 as it stands. The counter at its start
+value is an AND of four terms, which two-input gates make in two levels. The
+returned credit must pass two inverting stages, because its loads take it
+inverted and must now take the accepted credit inverted, and every gate of
+the mix but the buffer inverts. The mapping gives the two terms of the patched
+RTL in all 512 combinations of their nine inputs, with either kind of final
+gate (runs/131).
+
+Each gate takes the free spare of its kind nearest its load, measured
+centre to centre in x plus y. The load of the counter and ready gates is the
+pin that they drive, and that of every other gate is the spare already chosen
+for the gate that it drives, so the script works back from the loads, the
+two queues in turn and the ready side first at each step. The accept gate
+drives both sides of its queue but is placed by the ready gate, because its
+path is the send path, and the map_load inverter by the mean of the two accept
+gates. A group holds one XNOR2, so the six compares take at least six groups.
+The ECO used seven, groups 15, 24, 25, 28, 69, 81 and 107. The final gates of
+queue 0 took OAI22s, and their B2 pins (spare_25_oai22_0 on the ready side,
+spare_69_oai22_0 on the counter side) stay on their groups' tie-low nets
+(runs/131).
+
+The database refuses to connect or disconnect a pin of a dont_touch cell or
+net. The script clears dont_touch on exactly the 21 spares that it uses, which
+keep it cleared, since they are no longer idle. The tie nets are dont_touch
+too (section 15.2), and the 10 that lose a pin lose the mark only while their
+pins change and get it back before the route. The change list
+(reports/8_eco_changes.txt) names each spare used with its gate, the pins used
+and the pins left tied.
+
+The router also moves clock trunks that lie in its way, whatever their wire
+type or dont_touch, and no cell may change to balance the tree again. The
+receive registers, which capture 2 to 7 ps inside the port register window,
+would be the first to show it. The script therefore holds all 684 clock nets
+during its route. Each clock net's shapes are copied into special wires, which
+the detailed router leaves alone, and its wire is set aside. After the route
+the special wires are removed and the wire is attached again. The copy reads
+a wire's shapes through a call that the place-and-route tool's Tcl has and
+the installed OpenROAD's lacks, so it stands as a hook in tools/eco_hooks.tcl,
+and it runs in the ECO's own session on the database. Before the change the
+script records the wire of every signal and clock net, and after the route it
+compares each net's wire with its record. A clock net that differs stops the
+run with an error, and every other net that differs counts as rerouted.
+
+The nets whose pins change follow from the mapping and the choice of spares,
+as given in the following table.
+
+=========================  =====  ============================================================
+Nets                       Count  Change
+=========================  =====  ============================================================
+Spare outputs (eco2_*)     21     new, one for each spare used
+Register outputs           15     gain a load: map_load QN, and four credit and three start QN
+                                  for each queue
+Returned-credit nets       2      lose both loads and drive the accept NOR2
+Tie nets                   10     lose a pin, in the 7 groups used: the tie-low net of a group
+                                  that gives an XNOR2, NOR2, INV or OAI22, and the tie-high
+                                  net of one that gives a NAND2 or AOI22
+All                        48
+=========================  =====  ============================================================
+
+A trial ECO route on revision B's final database rerouted exactly these 48
+nets and moved no neighbour, so nets_rerouted is held to 48, and a neighbour
+that a later route moves fails it (Sparrow-TXE Design Review, section 7, row
+29). The ECO run gave the same 48 nets (runs/131).
+
+The configuration's goals hold cells_added, cells_removed, cells_resized and
+cells_moved at 0, and nets_rerouted at 48. Its [frozen] table compares the
+ECO's final DEF with revision B's (build/txe_top_revb/9_final.def) and has no
+exception, because no cell, fill or decap is taken out. Its items are given in
+the following table with their reasons.
+
+================================  ===================================================================
+Item                              Reason
+================================  ===================================================================
+base_layers                       every cell, fill included, keeps its master, name and place, so
+                                  the change costs no base-layer mask
+ports, pins, pin_order, outline   the array sees revision B's ports and abstract, which are release
+                                  1.0.1's
+clock_tree                        the tree keeps its cells, places and sinks, because no cell may
+                                  change to balance it again
+layers V7, M8, V8, M9, V9         the supply straps and their vias above the signal routing stay as
+                                  they are, and the change keeps to the signal layers up to M7
+================================  ===================================================================
+
+The spare figures put every kind within 12.00 um of every standard cell at
+the top (runs/130), so the net from a gate to its load was expected at up to
+about 17 um of wire, x plus y, and the three nets of the returned credit's
+path, from the returned-credit net's driver through the accept and ready
+gates to the ready load, at up to about 50 um. The compare nets were
+expected longer, because each group holds one XNOR2. On the returned credit's
+path the accept NOR2 and the final OAI22 or AOI22, about 40 ps each at SS,
+were expected to cost about 85 ps of revision B's 195.3 ps (runs/130), and to
+leave about 110 ps. The compares start at registers, so their paths into the
+counters were expected to keep more than 250 ps. The expected and measured
+figures are given in the following table. The slacks are setup at SS on the
+flow's extraction, from make path-groups and from the paths through the new
+nets (runs/131).
+
+==============================================  ====================  ============  ==============
+Figure                                          Expected              Revision B    ECO
+==============================================  ====================  ============  ==============
+Wire of the 48 nets                                                   109.2 um      759.6 um
+Wire of a spare's output net                    up to about 17 um                   0.5 to 27.8 um
+Wire of the returned credit's path (q0, q1)     up to about 50 um     12.1, 9.5 um  29.7, 34.7 um
+Returned credit, worst path                     about 110 ps          195.3 ps      121.6 ps
+Returned credit into the credit counters                              355.3 ps      288.5 ps
+Bit compares into the credit counters           more than 250 ps                    518.1 ps
+Through map_load                                                                    181.4 ps
+Through the start-value terms                                                       201.2 ps
+Credit counters, worst path                     259.6 ps              259.6 ps      257.2 ps
+==============================================  ====================  ============  ==============
+
+The wire of the 48 nets grew by 650 um. The new nets hold 223 um of it, and
+the register nets grew from 49 to 500 um, since they now reach compares in
+other groups and the map_load register stands about 40 um from its inverter,
+which sits by the accept gates. The returned-credit nets fell from 21.6 to 8.2
+um and the tie nets from 38.5 to 27.5 um. The longest new nets are the
+compares' (up to 27.8 um). Each accept net also carries a branch of about 16
+um to its counter gate, because the four final gates need the OAI22 and AOI22
+of two groups.
+
+The returned credit lost 73.7 ps: the NOR2 (39.4 ps) and the AOI22 (45.0 ps),
+less 10.8 ps won back on the OR4 that drives the returned-credit net, which
+now has one load. Its path into the credit counters passes the ready gate and
+the send, and the paths through map_load and the start-value terms end at the
+port register. The worst path of the credit counters starts at the core reset
+and passes no new gate. The review expected more than 150 ps left with spares
+up to 30 um away (Sparrow-TXE Design Review, section 7). Revision B's layout
+had already left the returned credit's paths 70.5 ps below release 1.0.1's
+(runs/130), so 121.6 ps remain, against the top's worst setup slack of 15.4
+ps.
+
+changed_layers.py (eco/eco2_credit_clamp_metal/) compares an ECO's DEF with
+its base's shape by shape and lists the layers whose shapes differ, which are
+the masks that the change costs. The layers that the two ECOs change are given
+in the following table (runs/131).
+
+==========================================  ============================  ============================
+Layers                                      eco2 on revision B            eco1 on release 1.0.1
+==========================================  ============================  ============================
+Cell layers, front end and the cells' M1    unchanged                     changed, 15 cells added and
+                                                                          24 fillers and decaps
+                                                                          removed
+V0                                          unchanged                     unchanged
+M1 outside the cells                        via enclosures of 46 nets     via enclosures of 33 nets
+V1 to V6 and M2 to M7                       changed                       changed
+V7, M8, V8, M9, V9                          unchanged                     unchanged
+Wiring and via masks changed                13                            13
+==========================================  ============================  ============================
+
+Both ECOs change the same 13 wiring and via masks, M1 to M7 and V1 to V6. The
+metal-only clamp costs those alone, while release 1.2's ECO also costs every
+mask of its new cells. The metal-only clamp reaches higher, with 21 nets on
+M5, 15 on M6 and 12 on M7 against 9, 2 and 1, because its spares lie farther
+from the loads.
+
+A later change on revision B, or on the clamp, can be made in metal where the
+spares reach it. After the clamp the top holds 241 INV, 122 BUF, 238 NAND2,
+242 NOR2, 120 AOI22, 120 OAI22, 116 XNOR2 and 122 scan flops as spares, each
+of its 122 groups holding two INV, two NAND2 and two NOR2 and one of every
+other kind. Every kind lies within 12.00 um of every standard cell at the top
+and within 12.53 um in the tile, whose 14 groups hold 182 cells (runs/129,
+runs/130). A kind that a group holds once comes, for a change that needs n of
+it, from the n nearest groups, as the clamp's six compares came from six
+groups up to about 25 um from the gates that they drive. A change of the
+clamp's size, about twenty two-input gates with up to six of such a kind, can
+be made near any cell of either level, with its gates spread over the groups
+within about 30 um. It costs two inverting stages for each AND or OR term, and
+wires of tens of um. A three-input term takes an AOI22 or OAI22 with a pin
+left tied, and a NAND2, NOR2 or XNOR2 with an input left tied serves as an
+inverter. A new register takes a spare flop, which the tree as built clocks on
+clk and which is in no chain, so the register is not scanned. A change within
+a tile uses the tile's groups and its layers, M1 to M5, and all eight tiles
+take it. A change needs new base-layer masks where it needs a cell outside the
+mix (a larger drive, a multiplexer, an SLVT cell, a clock gate), more of one
+kind than the groups within reach hold, a flop in a scan chain, a change of
+the clock tree, or a path with less slack than the added stages and the longer
+wires cost.
+
+15.5 Verification of eco2
+-------------------------
+
+The ECO is verified as release 1.2's was (section 14.4), on revision B's
+netlists. Each of the five excess_credit cases must fail alone on the released
+RTL and at gate level on revision B's final netlist, and pass on the patched
+RTL and at gate level on the ECO's final netlist, both with revision B's tile
+netlist (Testbench, section 8). make eco-case-runs REV=b ECO=eco2 runs them.
+Every other run must give revision B's results, with 0.980 vectors per cycle.
+Sign-off's coverage and mutants and the clamp's own mutants (make
+eco-mutants) run on the patched RTL, which is release 1.2's.
+
+Sign-off's equiv and rtl checks compare the ECO's final netlist with the
+patched RTL. Revision B's final netlist compared with the patched RTL must
+fail at exactly the 60 registers of eco/eco1_credit_clamp/expected_points.txt
+and at no other point. make eco-base-points REV=b ECO=eco2 runs sign-off's rtl
+check with -D layout=txe_top_revb and compares its failing points with the
+list.
+
+The scan shift simulation and the four-state run read the ECO's final netlist.
+Every chain must shift as on revision B, and the spare flops must still be the
+only flops outside the chains. In the four-state run a spare input that the
+ECO left open would make the credit path unknown after reset, so the run also
+covers the pins that stay tied.
+
+The windows of the die that the ECO changed are found from the difference of
+revision B's and the ECO's final DEFs, not from the ECO's list of nets, and
+every such window that sign-off's DRC has not drawn is checked as release
+1.2's changed windows were (section 14.5, make eco-drc REV=b ECO=eco2).

@@ -38,3 +38,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 126_credit_clamp_eco_release_1_0_1,txe_top_eco1,eco sign-off,25.7,0.0,3.6,-,0,3912.4,22687,credit clamp ECO on release 1.0.1's final database: 15 gates on filler sites; 32 touched nets and 4 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record; base netlist differs from the patched RTL at exactly the 60 listed registers
 127_credit_clamp_eco_release_1_1,txe_top_1ghz_eco1,eco sign-off,23.1,0.0,4.2,-,0,4032.1,22376,credit clamp ECO on release 1.1's final database: the same 15 gates; 32 touched nets and 6 neighbours rerouted; router and timing clean; SIGNOFF PASS with --record
 128_release_1_2,both,sign-off,23.1,0.0,3.6,-,0,-,-,release 1.2 from a clean checkout (bases at 6ad4f2a; ECOs at 8938040 and 6e772b7): make signoff of both bases SIGNOFF PASS with every own check and 29 views identical to runs 121 and 124; make signoff-eco of both grades SIGNOFF PASS with every own check but eco-drc; --release passes at both ECOs; hand-off of all four with checks; every changed window of the 1.0.1 ECO clean by sign-off or the kit's deck; latch-up rule unsettled in two changed windows of the 1.1 ECO (signoff/pending eco-drc)
+129_revision_b_tile,txe_tile_revb,final,39.8,0.0,5.3,2,0,1333.5,8158,revision B tile: 14 spare groups (182 cells) placed after global placement by a greedy cover to 10 um; tie nets dont_touch after the tree's repair gave the first build's spare flops 45 tie cells; every kind within 12.53 um (limit 13); utilization 58.8%; LEF identical to release 1.0.1's; scan-chains lef-pins utilization and spare-figures pass; sign-off in runs/132
+130_revision_b_top,txe_top_revb,final,15.7,0.0,5.1,27,0,4090.8,24671,revision B top: 122 spare groups (1586 cells); first clock tree stage stopped at ODB-0362 on a spare buffer; 381 flop tie cells fixed by dont_touch tie nets; first cover of 127 groups stopped the global route at GRT-0116 by tiles 4 and 5; overflow 27 (19 for release 1.0.1); every kind within 12.00 um; utilization 53.1%; abstract identical; scan-chains edge-pins lef-pins utilization and spare-figures pass; sign-off in runs/132
+131_metal_only_clamp,txe_top_revb_eco2,eco,15.4,0.0,4.9,-,0,4090.8,24671,metal-only credit clamp on revision B's final database: 21 spares in 7 groups with 2 B2 pins left tied; dont_touch cleared on the 21 alone; 684 clock nets held and unchanged; 48 nets rerouted and no neighbour moved; M1 to M7 and V1 to V6 changed (eco1's 13 wiring and via masks) and no cell layer; returned credit 195.3 to 121.6 ps; same DEF on a second run; sign-off in runs/132
