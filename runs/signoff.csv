@@ -296,7 +296,7 @@ txe_top_revb,exceptions,16
 txe_top_revb,hold_slack_ns,0.004511
 txe_top_revb,max_delays_ns,11.0667
 txe_top_revb,period_ns,1.0667
-txe_top_revb,power_mw,61.6569
+txe_top_revb,power_mw,82.257
 txe_top_revb,setup_slack_ns,0.022783
 txe_top_revb,synth_cells,15700
 txe_top_revb,timed_endpoints,31104
