@@ -93,8 +93,11 @@ def write_window(layout, box, pins, layer_of_metal, path, layers=None):
 
 
 # A category of the deck without a name takes the rule from its description.
-# Only markers that touch the window count: the deck reads a wider clip, so
-# that its cut edges make no marker inside.
+# The deck's output call of LIG.LISD.S.7 lacks a comma, so its name and
+# description come as one string ("LIG.LISD.S.7LIG.LISD.S.7 : ..."): the
+# rule is cut at " : " and, where it is one name twice, halved. Only markers
+# that touch the window count: the deck reads a wider clip, so that its cut
+# edges make no marker inside.
 def marker_box(value):
     if value.is_polygon():
         return value.polygon().bbox()
@@ -112,7 +115,10 @@ def read_markers(report, window):
     database.load(report)
     counts = {}
     for category in database.each_category():
-        rule = category.name().strip() or category.description.split(" : ")[0].strip()
+        rule = (category.name().strip() or category.description).split(" : ")[0].strip()
+        half = len(rule) // 2
+        if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+            rule = rule[:half]
         for item in database.each_item_per_category(category.rdb_id()):
             boxes = [marker_box(value) for value in item.each_value()]
             if any(box is None for box in boxes) or not boxes:
