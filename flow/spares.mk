@@ -7,8 +7,13 @@
 # the spread of a group over its two rows.
 SPARE_REACH_UM ?= 13
 
-# $(call spare_figures,DEF,LEFS)
-spare_figures = $(PYTHON) scripts/spare_figures.py --def $(1) $(addprefix --lef ,$(2)) --reach $(SPARE_REACH_UM)
+# $(call spare_figures,DEF,LEFS[,OPTIONS])
+spare_figures = $(PYTHON) scripts/spare_figures.py --def $(1) $(addprefix --lef ,$(2)) --reach $(SPARE_REACH_UM) $(3)
+
+# On an ECO's top the spares that it took drive its nets (named $(ECO)_*):
+# they are counted apart, and the reach of those left is only reported. The
+# tile is revision B's as built.
+SPARE_TOP_OPTIONS := $(if $(ECO),--used $(ECO)_ --reach-reported)
 
 SPARE_PLACED_DIR := $(OWN_BUILD)/5_place
 SPARE_TEST       := $(OWN_BUILD)/test_spares
@@ -22,7 +27,7 @@ spare-figures:
 	mkdir -p $(OWN_DIR)
 	status=0; \
 	$(call spare_figures,$(TILE_BUILD)/9_final.def,$(OWN_KIT_LEFS)) | tee $(OWN_DIR)/spares_tile.txt || status=1; \
-	$(call spare_figures,$(TOP_BUILD)/9_final.def,$(OWN_TOP_LEFS)) | tee $(OWN_DIR)/spares_top.txt || status=1; \
+	$(call spare_figures,$(TOP_BUILD)/9_final.def,$(OWN_TOP_LEFS),$(SPARE_TOP_OPTIONS)) | tee $(OWN_DIR)/spares_top.txt || status=1; \
 	exit $$status
 
 spare-figures-placed:

@@ -145,11 +145,34 @@ def find_groups(layout, macros, faults):
     return groups
 
 
-def check_connections(layout, macros, groups, faults):
+def pin_nets_of(layout):
     pin_nets = {}
     for net, connections in layout["nets"].items():
         for owner, pin in connections:
             pin_nets[(owner, pin)] = net
+    return pin_nets
+
+
+# A spare that an ECO has taken drives one of the ECO's new nets, named with
+# its prefix. Its pins are the ECO's, so it is counted apart and left out of
+# the connection checks and of the reach.
+def find_used(layout, macros, groups, prefix):
+    used = {}
+    if not prefix:
+        return used
+    pin_nets = pin_nets_of(layout)
+    for members in groups.values():
+        for name, kind in members.items():
+            pins = macros[layout["components"][name]["master"]]["pins"]
+            for pin, view in pins.items():
+                net = pin_nets.get((name, pin))
+                if view["direction"].upper() == "OUTPUT" and net is not None and net.startswith(prefix):
+                    used[name] = net
+    return used
+
+
+def check_connections(layout, macros, groups, faults, used):
+    pin_nets = pin_nets_of(layout)
 
     for group, members in sorted(groups.items()):
         ties = {f"{group}_low", f"{group}_high"}
@@ -159,6 +182,8 @@ def check_connections(layout, macros, groups, faults):
                     faults["tie"].append(f"net {tie} reaches {owner}/{pin} outside its group")
 
         for name, kind in sorted(members.items()):
+            if name in used:
+                continue
             pins = macros[layout["components"][name]["master"]]["pins"]
             for pin, view in sorted(pins.items()):
                 direction, use = view["direction"].upper(), view["use"].upper()
@@ -217,12 +242,12 @@ class NearestGrid:
         return math.sqrt(best[0]), best[1]
 
 
-def measure_reach(layout, macros, groups):
+def measure_reach(layout, macros, groups, used):
     spare_names = {name for members in groups.values() for name in members}
     places = defaultdict(list)
     for members in groups.values():
         for name, kind in members.items():
-            if kind in LABELS:
+            if kind in LABELS and name not in used:
                 places[kind].append((*centre(layout["components"][name], macros), name))
 
     measured = []
@@ -267,6 +292,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, required=True, help="largest distance to each kind, um")
+    parser.add_argument("--used", default="", help="prefix of the nets of an ECO that has taken spares")
+    parser.add_argument("--reach-reported", action="store_true",
+                        help="print the reach of the spares left without judging it, after an ECO")
     arguments = parser.parse_args()
 
     faults = defaultdict(list)
@@ -274,8 +302,9 @@ def main():
         macros = design_views.read_lef(arguments.lef)
         layout = read_layout(arguments.def_file)
         groups = find_groups(layout, macros, faults)
-        check_connections(layout, macros, groups, faults)
-        measured, places, figures = measure_reach(layout, macros, groups) if groups else (0, {}, {})
+        used = find_used(layout, macros, groups, arguments.used)
+        check_connections(layout, macros, groups, faults, used)
+        measured, places, figures = measure_reach(layout, macros, groups, used) if groups else (0, {}, {})
     except (OSError, ValueError, ViewError) as fault:
         print(f"FAIL spare figures of {arguments.def_file}: {fault}")
         print("SPARE FIGURES FAIL")
@@ -284,12 +313,16 @@ def main():
     print(f"{'layout':<18}{arguments.def_file}")
     print(f"{'groups':<18}{len(groups):>8}")
     print(f"{'spare cells':<18}{sum(len(members) for members in groups.values()):>8}")
+    if arguments.used:
+        print(f"{'spares used':<18}{len(used):>8}, on the nets {arguments.used}*")
     print(f"{'cells measured':<18}{measured:>8}")
     if groups:
         widest, tallest = group_spans(layout, macros, groups)
         print(f"{'largest span':<18}{widest:>8.2f} x {tallest:.2f} um of a group")
     print(f"{'reach':<18}{arguments.reach:>8.2f} um, centre to centre")
     print()
+    if arguments.used:
+        print("The figures below count the spares left.")
     print(f"{'kind':<11}{'spares':>7}{'largest_um':>12}{'mean_um':>10}  farthest cell (x, y um)")
     for kind, label, _ in KINDS:
         count = len(places.get(kind, []))
@@ -299,7 +332,7 @@ def main():
             continue
         name, x, y = figure["cell"]
         print(f"{label:<11}{count:>7}{figure['largest']:>12.2f}{figure['mean']:>10.2f}  {name} ({x:.2f}, {y:.2f})")
-        if figure["largest"] > arguments.reach:
+        if figure["largest"] > arguments.reach and not arguments.reach_reported:
             faults["reach"].append(f"{label} {figure['largest']:.2f} um from {name}, over {arguments.reach:.2f} um")
     print()
 
@@ -310,6 +343,10 @@ def main():
         ("output", "every spare output is open", "spare outputs in use"),
         ("reach", "every kind within reach", "kinds out of reach"),
     ]
+    if arguments.reach_reported:
+        checks = checks[:-1]
+        print(f"NOTE the reach of the spares left is reported, not judged: the {arguments.reach:.0f} um limit "
+              "holds for the spares as placed, before an ECO takes some")
     for key, description, more in checks:
         if not faults[key]:
             print(f"PASS {description}")
