@@ -463,30 +463,30 @@ No.  Severity   Failing case                          Fix                       
                 126 um from the memory column, so
                 the spare reach figure would fail
                 there.
-28   serious    The combinational spares are          The ECO script clears dont_touch    the ECO on revision B's final     open. Planned in runs/131: the ECO
-                dont_touch in the database that the   on exactly the 21 spares that it    database (runs/131). Its change   run, whose change list must name
-                ECO starts from, and the database     uses, and on the 10 tie nets that   list names the 21 spares used,    each spare and tie net whose
-                refuses to connect or disconnect a    lose a pin only while their pins    and the final database keeps      dont_touch it cleared, against
-                pin of a dont_touch instance, so the  change (Design 15.4).               dont_touch on the other 1,199     those that the mapping uses.
+28   serious    The combinational spares are          The ECO script clears dont_touch    the ECO on revision B's final     passed. The ECO ran on revision
+                dont_touch in the database that the   on exactly the 21 spares that it    database (runs/131). Its change   B's final database in the working
+                ECO starts from, and the database     uses, and on the 10 tie nets that   list names the 21 spares used,    and the clean checkout alike, and
+                refuses to connect or disconnect a    lose a pin only while their pins    and the final database keeps      its top gave SIGNOFF PASS
+                pin of a dont_touch instance, so the  change (Design 15.4).               dont_touch on the other 1,199     (runs/131, runs/132).
                 ECO script stops at its first edit.                                       spares and on all 244 tie nets.
-29   serious    The incremental route also moves      The clock nets are held during the  the ECO run (runs/131). It held   open. Planned in runs/131: the
-                neighbouring nets and clock trunks.   reroute, and every net's wire is    the 684 clock nets with their     trial route that sets the goal,
-                Spares in groups lie farther from     compared with its wire before the   wires unchanged and rerouted 48   then sign-off's frozen check, the
-                the loads than the filler sites of    change. The nets_rerouted goal of   nets, none of them a neighbour.   clock report, nets_rerouted and
-                release 1.2's ECO, so more            48 comes from a trial ECO route,    Then sign-off's [frozen]          DRC of the changed windows.
-                neighbours move, and one more than    which moved no neighbour. The DRC   clock_tree and layers and
-                the derived count fails               windows are taken from the          nets_rerouted goal, the clock
-                nets_rerouted. A moved trunk can      difference of the two layouts       report against revision B's, and
-                shift the receive registers, which    (Design 15.4, 15.5).                DRC of the windows of the layout
+29   serious    The incremental route also moves      The clock nets are held during the  the ECO run (runs/131). It held   passed. Sign-off's frozen check
+                neighbouring nets and clock trunks.   reroute, and every net's wire is    the 684 clock nets with their     kept the clock tree and the layers
+                Spares in groups lie farther from     compared with its wire before the   wires unchanged and rerouted 48   V7 to V9, nets_rerouted was 48 at
+                the loads than the filler sites of    change. The nets_rerouted goal of   nets, none of them a neighbour.   its bound, the clock reports equal
+                release 1.2's ECO, so more            48 comes from a trial ECO route,    Then sign-off's [frozen]          revision B's within 0.1 ps, and
+                neighbours move, and one more than    which moved no neighbour. The DRC   clock_tree and layers and         every one of the 22 changed windows
+                the derived count fails               windows are taken from the          nets_rerouted goal, the clock     is clean by sign-off's draw or the
+                nets_rerouted. A moved trunk can      difference of the two layouts       report against revision B's, and  stand-in, latch-up included
+                shift the receive registers, which    (Design 15.4, 15.5).                DRC of the windows of the layout  (runs/131, runs/132).
                 capture 2 to 7 ps inside the port                                         difference.
                 register window, and no cell may
                 change to balance the tree again.
-30   minor      The mix has no three-input gate. A    Only the ties of the pins that the  the ECO run (runs/131), which     open. Planned in runs/131: each
-                three-input term of the clamp mapped  mapping uses are cut. The pins      cut only the used pins and left   excess_credit case alone and the
-                onto an AOI22 or OAI22 leaves its     that stay tied are listed with the  B2 of spare_25_oai22_0 and        four-state run on the ECO's final
-                fourth pin floating if every tie of   mapping, B2 of each final gate      spare_69_oai22_0 tied. Then the   netlist, and sign-off's LVS.
-                a used spare is cut, and gate-level   that is an OAI22, which its         gate-level excess_credit runs
-                runs see X on the credit path.        tie-low net makes an OAI21 (Design  (make eco-case-runs REV=b
-                                                      15.4).                              ECO=eco2), the four-state run on
+30   minor      The mix has no three-input gate. A    Only the ties of the pins that the  the ECO run (runs/131), which     passed. Each excess_credit case
+                three-input term of the clamp mapped  mapping uses are cut. The pins      cut only the used pins and left   fails alone on revision B's final
+                onto an AOI22 or OAI22 leaves its     that stay tied are listed with the  B2 of spare_25_oai22_0 and        netlist and passes on the ECO's,
+                fourth pin floating if every tie of   mapping, B2 of each final gate      spare_69_oai22_0 tied. Then the   the four-state run on the ECO's
+                a used spare is cut, and gate-level   that is an OAI22, which its         gate-level excess_credit runs     netlist sees no unknown control
+                runs see X on the credit path.        tie-low net makes an OAI21 (Design  (make eco-case-runs REV=b         output, and sign-off's LVS and
+                                                      15.4).                              ECO=eco2), the four-state run on  gate-level runs pass (runs/132).
                                                                                           the ECO netlist, and LVS.
 ===  =========  ====================================  ==================================  ================================  ==================================

@@ -934,3 +934,13 @@ scan chain, so a test program sees them as unscanned flops whose state reaches
 no output. The timing figures of both macros that rest on the SRAM's
 typical-only view, in particular those of the paths to and from the SRAMs, are
 estimates (section 8).
+
+Sign-off's DRC draws 107 of the top's 532 windows a run. On revision B's top
+its run and three further draws reached 215 windows, with no marker, and the
+kit's deck checked the other 317 in the project's stand-in. Of the 22
+windows that the clamp changed, sign-off's draw reached 11 and the stand-in
+found the other 11 clean. The windows that only the stand-in checked stand
+open in the pending list with what it found (runs/132). After the clamp the
+spares left still hold every kind in every group, but the nearest XNOR2 of
+a cell at the output queues lies up to 30 um away, since the clamp took six
+(runs/132).

@@ -1511,19 +1511,22 @@ Tile spare cells and their area      none             182, 20.0 um2     182, 20.
 Tile utilization                     58.5%            59.4%             58.8%
 Tile registers on clk                1,801            1,815             1,815
 Tile clock tree, mean and skew       161.4, 15.9 ps                     164.3, 28.4 ps
-Tile leakage at TT                   11 uW            0.19 uW more      not measured
+Tile leakage at TT                   11 uW            0.19 uW more      not reported
 Top spare cells and their area       none             1,586, 174.3 um2  1,586, 174.3 um2
 Top utilization                      52.4%            53.0%             53.1%
 Top registers on clk                 6,275            6,397             6,397
 Top insertion delay and skew         334.0, 82.0 ps                     323.9, 74.9 ps
-Macro leakage at TT                  1,067 uW         3.2 uW more       not measured
+Macro leakage at TT                  1,067 uW         3.2 uW more       not reported
 ===================================  ===============  ================  ================
 
 Both levels stay within the utilization check's 2 points. The tile rose by
 0.3 point rather than 0.9, because its other cells came out 157 fewer and
 13.7 um2 smaller than release 1.0.1's, 103 of them buffers. The leakage is an
 estimate from the state-independent leakage values of the kit's LVT Liberty
-at TT (0.7 V, 25 C), 13.8 nW a group, with eight tiles in the macro. The
+at TT (0.7 V, 25 C), 13.8 nW a group, with eight tiles in the macro. Sign-off
+gives revision B's workload power at TT, 82.26 mW against release 1.0.1's
+81.66 mW and 2.575 mW against 2.521 mW for a tile (runs/132), but not its
+leakage apart, so the spares' leakage stands as that estimate. The
 spare flops' clock pins arrive within the spread of the other registers of
 their level, so the spares do not set either level's skew, and the tile's
 spread grew among its own registers.
@@ -1565,8 +1568,8 @@ failing on a chain flop given a spare's name and on a spare flop given
 another name. The faulty inputs are made by tests/cases/spare_faults.py.
 
 The results on the final databases of both levels are given in the
-following table (runs/129, runs/130). The sign-off command and the other
-project checks have not yet been reported on revision B.
+following table (runs/129, runs/130). Sign-off and every other project check
+passed on revision B from a clean checkout (runs/132).
 
 =============  ==========================================  ==========================================
 Check          Tile                                        Top
@@ -1850,3 +1853,34 @@ The windows of the die that the ECO changed are found from the difference of
 revision B's and the ECO's final DEFs, not from the ECO's list of nets, and
 every such window that sign-off's DRC has not drawn is checked as release
 1.2's changed windows were (section 14.5, make eco-drc REV=b ECO=eco2).
+
+15.6 Results
+------------
+
+Revision B and its clamp were signed off from a clean checkout, beside
+release 1.0.1 rebuilt with views identical to run 121 (runs/132). The results
+are given in the following table, sign-off's figures first.
+
+===================================  ======================  ======================  ======================
+Figure                               txe_tile_revb           txe_top_revb            txe_top_revb_eco2
+===================================  ======================  ======================  ======================
+Sign-off, release bars               PASS, PASS              PASS, PASS              PASS, PASS
+Setup at SS, hold at FF              +46.2, +5.4 ps          +22.8, +4.5 ps          +23.8, +4.5 ps
+Power at TT, workload                2.575 mW                82.26 mW                82.26 mW
+Flat setup at SS, hold at FF                                 +17.4, +4.5 ps          +17.3, +4.5 ps
+Flat insertion delay, skew at SS                             324.0, 75.6 ps          324.0, 75.6 ps
+Summed IR drop of VDD                                        1.339%                  1.339%
+Models against flat, data arcs       0.45 ps                 4.62 ps                 4.62 ps
+Frozen table, goals                                                                  pass; 0 cells changed,
+                                                                                     48 nets rerouted
+excess_credit cases alone                                    each fails              each passes
+Points against the patched RTL                               the 60 listed           none (equiv, rtl pass)
+===================================  ======================  ======================  ======================
+
+Every project check passed at each. On the clamp's top the spare figures
+count the 21 spares that it took apart and report the reach of those left,
+30.04 um for an XNOR2 near the output queues, without judging it, since the
+13 um limit holds for the spares as placed. The clamp's 22 changed windows
+are clean: 11 by sign-off's draw, 8 by the deck in the stand-in, and 3,
+(9, 12), (9, 13) and (9, 14), whose only markers in the stand-in's clip
+broke the latch-up rule, by the latch-up script on a 31 um wider clip.
