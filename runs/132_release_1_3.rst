@@ -211,8 +211,11 @@ Not run or open
   the four SRAM pin-edge windows of revision B's top unsettled.
 * make drc-draws REV=b ran three seeds, not 23, for time; the stand-in took
   the rest.
-* make test-own-checks, test-drc-checks and test-eco-checks were not run
-  again in this release; test-spare-figures and test-latchup were.
+* make test-own-checks REV=b, test-drc-checks REV=b, test-eco-checks REV=b
+  ECO=eco2, test-spare-figures REV=b and test-latchup REV=b ran in the
+  working checkout, and every check failed on its bad input.
+* .ci/run with an empty HOME passed 11 of 11 steps on a clean clone of
+  commit 61e19db.
 * The held-clock check of the clamp's layout script (every clock net's wire
   equal before and after) has not been seen to fail on a bad input.
 * make eco-view-delta REV=b ECO=eco2 stops on two FF tables whose load index
