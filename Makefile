@@ -41,6 +41,30 @@ export TXE_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
 export TXE_FLOW_VTS      := $(FLOW_VTS)
 
 # ------------------------------------------------------------------------------
+# Memory
+# ------------------------------------------------------------------------------
+# MEM picks the operand memory. Empty, the default, is four 256x128 SRAMs a
+# bank. wide is the wide-memory derivative (release 1.4), with two 256x256
+# SRAMs a bank, the credit clamp in its RTL and revision B's spare groups, so
+# it sets REV=b. Its top level is txe_top_wide and its tile is revision B's
+# txe_tile_revb, unchanged. The constraints and the layout scripts take the
+# SRAM's name from TXE_SRAM_MACRO.
+MEM ?=
+ifeq ($(MEM),)
+MEM_SUFFIX :=
+SRAM_MACRO := fakeram_256x128
+SRAM_COUNT := 8
+else ifeq ($(MEM)$(GRADE)$(ECO),wide)
+MEM_SUFFIX := _wide
+SRAM_MACRO := fakeram7_256x256
+SRAM_COUNT := 4
+override REV := b
+else
+$(error MEM=$(MEM) GRADE=$(GRADE) ECO=$(ECO) is not a memory: leave MEM empty, or give MEM=wide without GRADE and ECO)
+endif
+export TXE_SRAM_MACRO := $(SRAM_MACRO)
+
+# ------------------------------------------------------------------------------
 # Revision
 # ------------------------------------------------------------------------------
 # REV picks the layout revision. Empty, the default, is revision A, so that
@@ -88,8 +112,9 @@ REV_ECO := $(if $(REV),eco2,eco1)
 ECO_DIR  := eco/$(ECO_NAME)
 ECO_SRC  := build/$(ECO_NAME)
 
-# Build folders of the top and of its checks carry every suffix.
-LEVEL_SUFFIX := $(GRADE_SUFFIX)$(REV_SUFFIX)$(ECO_SUFFIX)
+# Build folders of the top and of its checks carry every suffix. The
+# derivative's carry its own alone.
+LEVEL_SUFFIX := $(if $(MEM),$(MEM_SUFFIX),$(GRADE_SUFFIX)$(REV_SUFFIX)$(ECO_SUFFIX))
 
 # An ECO leaves the tile as released, so its model comparisons are the base's.
 # Its four-state run takes the ECO's final netlist, since synthesis of the
@@ -125,6 +150,7 @@ include flow/mutants.mk
 include flow/bench.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/wide.mk
 
 # ------------------------------------------------------------------------------
 # Help
@@ -141,3 +167,4 @@ help:
 	@echo "signoff own-checks path-groups drc-draws drc-stand-in     sign-off, own checks and reports"
 	@echo "GRADE=1ghz with any target                                the 1.0 GHz grade (default: release 1.0.1)"
 	@echo "REV=b with any target                                     revision B with spare cells (release 1.3)"
+	@echo "MEM=wide with any target                                  the wide-memory derivative (release 1.4)"

@@ -16,7 +16,7 @@ OWN_KIT_LEFS   := $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef \
                   $(OWN_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 OWN_TOP_LEFS   := $(OWN_KIT_LEFS) $(SRAM_LEF) $(TILE_LEF)
 OWN_KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
-OWN_SRAM_MODEL := rtl/macros/fakeram_256x128.v
+OWN_SRAM_MODEL := $(SRAM_MODEL)
 OWN_RTL        := $(sort $(TILE_RTL) $(TOP_RTL))
 
 OWN_TILE_NETLIST ?= $(TILE_BUILD)/$(OWN_TILE_STAGE).v
@@ -406,7 +406,7 @@ drc-stand-in:
 	$(call own_need,$(DRC_MISSING) $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
 	rm -rf $(DRC_STAND_IN)
 	$(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(DRC_MISSING) \
-	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box $(SRAM_MACRO) --black-box-lef $(SRAM_LEF) \
 	    --wide-rules ACTIVE.LUP.1 --wide-latchup --jobs $(THREADS) --work $(DRC_STAND_IN)
 
 # The latch-up rule alone, on a clip 31 um wider than each window of
@@ -443,7 +443,7 @@ test-drc-checks:
 	    --output $(DRC_TEST)/sliver.gds
 	echo "2 14" > $(DRC_TEST)/window.txt
 	! $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(DRC_TEST)/sliver.gds --windows $(DRC_TEST)/window.txt \
-	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box-lef $(SRAM_LEF) \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box $(SRAM_MACRO) --black-box-lef $(SRAM_LEF) \
 	    --jobs 1 --work $(DRC_TEST)/stand_in > $(DRC_TEST)/stand_in.log 2>&1
 	$(call own_expect_fail,$(DRC_TEST)/stand_in.log,"FAIL window 2 14: M2" "DRC STAND-IN FAIL")
 

@@ -14,10 +14,19 @@ TOP_RTL   := rtl/txe_top.v rtl/txe_ins.v rtl/txe_desc.v rtl/txe_seq.v rtl/txe_ag
 ifneq ($(ECO),)
 TOP_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 endif
+# The wide-memory derivative takes the clamp's patched copy of the transmit
+# queues, and its own bank and SRAM wrapper.
+ifneq ($(MEM),)
+TOP_RTL   := $(patsubst rtl/txe_txq.v,$(ECO_SRC)/rtl/txe_txq.v,$(patsubst rtl/txe_bank.v,rtl/$(MEM)/txe_bank.v, \
+             $(patsubst rtl/txe_sram.v,rtl/$(MEM)/txe_sram.v,$(TOP_RTL))))
+endif
 TOP_SDC   := constraints/txe_top_func.sdc
 TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
 TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl $(PNR_HOOKS)
 TOP_STAMP := $(TOP_BUILD)/stamps
+
+# The wide-memory derivative has a floorplan of its own.
+TOP_FLOORPLAN := $(TOP_FLOW)/floorplan$(MEM_SUFFIX).tcl
 
 # The tile is a hardened block at the top: its abstract and timing views.
 TILE_LEF    ?= $(TILE_BUILD)/views/$(TILE).lef
@@ -25,8 +34,9 @@ TILE_LIB_SS ?= $(TILE_BUILD)/views/$(TILE)_ss.lib
 TILE_LIB_FF ?= $(TILE_BUILD)/views/$(TILE)_ff.lib
 TILE_LIB_TT ?= $(TILE_BUILD)/views/$(TILE)_tt.lib
 TILE_GDS    ?= $(TILE_BUILD)/9_final.gds
-SRAM_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SRAM_LIB    := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SRAM_LEF    := $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+SRAM_LIB    := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+SRAM_MODEL  := rtl/macros/$(SRAM_MACRO).v
 
 TOP_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 $(TOP_BUILD)/%: export TILE_LEF    := $(TILE_LEF)
@@ -43,10 +53,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMP)/1_synth.sha
 	$(call synthesize,$(TOP_BUILD),$(TOP),$(TOP_SDC),$(TOP_RTL),$(TILE_LIB_SS) $(SRAM_LIB),$(TILE_LEF) $(SRAM_LEF))
 
 ifeq ($(ECO),)
-$(TOP_STAMP)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
+$(TOP_STAMP)/2_floorplan.sha: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_SETUP) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMP)/2_floorplan.sha
-	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/floorplan.tcl,2_floorplan)
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOORPLAN),2_floorplan)
 	cat $(TOP_BUILD)/reports/2_floorplan.txt
 
 $(TOP_STAMP)/3_pdn.sha: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETUP) $(TOP_SDC) FORCE
@@ -124,7 +134,7 @@ final-top:     $(TOP_BUILD)/9_final.odb $(TOP_TIMING)
 # Floorplan and scan targets of the placed top.
 TOP_CHECK := $(PYTHON) scripts/check_top_floorplan.py --lef $(SRAM_LEF) --lef $(TILE_LEF) \
              --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-             --settings $(TOP_FLOW)/setup.tcl --settings $(TOP_FLOW)/floorplan.tcl
+             --settings $(TOP_FLOW)/setup.tcl --settings $(TOP_FLOORPLAN) $(if $(REV),--spares 'spare_*_flop_*')
 
 .PHONY: check-top
 check-top: $(TOP_BUILD)/5_place.odb
@@ -141,6 +151,17 @@ check-top-bad: $(TOP_BUILD)/5_place.odb
 	    grep -qF "FAIL $$fault" $(TOP_BUILD)/logs/check_bad.log || { echo "check-top missed: $$fault"; exit 1; }; \
 	done < $(TOP_BUILD)/check_bad.faults
 	echo "check-top rejected all $$(wc -l < $(TOP_BUILD)/check_bad.faults) faults"
+
+# A trial route of the placed top, which saves no stage, with its overflow and
+# router markers counted in the pin channels and register regions.
+.PHONY: trial-route
+trial-route: export TILE_LEF    := $(TILE_LEF)
+trial-route: export TILE_LIB_SS := $(TILE_LIB_SS)
+trial-route: export TILE_LIB_FF := $(TILE_LIB_FF)
+trial-route:
+	$(call own_need,$(TOP_BUILD)/5_place.odb)
+	$(call place_and_route,$(TOP_BUILD),$(TOP_FLOW)/trial_route.tcl,5_trial_route)
+	cat $(TOP_BUILD)/reports/5_trial_route.txt
 
 .PHONY: early-top
 early-top: $(TOP_BUILD)/5_place.odb
@@ -163,7 +184,7 @@ $(TOP_STAMP)/9_final_gds.sha: $(TOP_BUILD)/9_final.odb $(TILE_GDS) flow/lib/stre
 $(TOP_BUILD)/9_final.gds: $(TOP_STAMP)/9_final_gds.sha
 	$(PYTHON) flow/lib/stream_gds.py --def $(TOP_BUILD)/9_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --block txe_tile=$(TILE_GDS) \
-	    --black-box fakeram_256x128 --output $@ \
+	    --black-box $(SRAM_MACRO) --output $@ \
 	    > $(TOP_BUILD)/logs/9_final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_final_gds.log; exit 1; }
 	tail -1 $(TOP_BUILD)/logs/9_final_gds.log
 
@@ -221,7 +242,7 @@ handoff: $(TOP_BUILD)/9_final.gds $(TOP_LIBS) $(TOP_SHIFT_LIBS) $(TOP_BUILD)/vie
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP_BUILD)/9_final.gds $(HANDOFF)/$(TOP).gds
 	cat $(TOP_BUILD)/9_final.v $(TILE_BUILD)/9_final.v > $(HANDOFF)/$(TOP).v
-	cp rtl/macros/fakeram_256x128.v $(HANDOFF)/
+	cp $(SRAM_MODEL) $(HANDOFF)/
 	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(TOP_SHIFT_LIBS) $(HANDOFF)/
 	cp $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/$(TOP)_$(corner).spef) $(HANDOFF)/
 	cp $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_$(corner).spef) $(HANDOFF)/
@@ -239,7 +260,7 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # $(call check_handoff,LEF,GDS,LIBERTY_FILES)
 define check_handoff
 	$(PYTHON_KLAYOUT) scripts/check_handoff.py --lef $(1) --def $(TOP_BUILD)/9_final.def --gds $(2) \
-	    --black-box fakeram_256x128 --instances 8 $(addprefix --liberty ,$(3))
+	    --black-box $(SRAM_MACRO) --instances $(SRAM_COUNT) $(addprefix --liberty ,$(3))
 endef
 
 # The check must refuse a moved pin, a shape in the SRAM's cell, and a shift
@@ -250,14 +271,14 @@ CHECK_HANDOFF_BAD := $(TOP_BUILD)/check_handoff
 test-check-handoff: $(TOP_BUILD)/9_final.gds $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) $(TOP_SHIFT_LIBS)
 	rm -rf $(CHECK_HANDOFF_BAD) && mkdir -p $(CHECK_HANDOFF_BAD)
 	$(PYTHON_KLAYOUT) tests/cases/handoff_faults.py --lef $(TOP_BUILD)/views/$(TOP).lef --gds $(TOP_BUILD)/9_final.gds \
-	    --black-box fakeram_256x128 --lef-out $(CHECK_HANDOFF_BAD)/bad.lef --gds-out $(CHECK_HANDOFF_BAD)/bad.gds
+	    --black-box $(SRAM_MACRO) --lef-out $(CHECK_HANDOFF_BAD)/bad.lef --gds-out $(CHECK_HANDOFF_BAD)/bad.gds
 	$(PYTHON) tests/cases/handoff_liberty_faults.py --output $(CHECK_HANDOFF_BAD) $(addprefix --copy ,$(TOP_LIBS)) \
 	    --drop-pin $(TOP_BUILD)/views/$(TOP)_shift_ss.lib 'scan_out[3]' --cut $(TOP_BUILD)/views/$(TOP)_shift_tt.lib \
 	    --leave-out $(TOP_BUILD)/views/$(TOP)_shift_ff.lib
 	! $(call check_handoff,$(CHECK_HANDOFF_BAD)/bad.lef,$(CHECK_HANDOFF_BAD)/bad.gds,$(addprefix $(CHECK_HANDOFF_BAD)/,$(HANDOFF_LIBS))) \
 	    > $(CHECK_HANDOFF_BAD)/bad.log
 	grep -q '^FAIL pin ' $(CHECK_HANDOFF_BAD)/bad.log
-	grep -q '^FAIL fakeram_256x128: 1 shapes' $(CHECK_HANDOFF_BAD)/bad.log
+	grep -q '^FAIL $(SRAM_MACRO): 1 shapes' $(CHECK_HANDOFF_BAD)/bad.log
 	grep -q '^FAIL $(TOP)_shift_ss.lib: pins that differ .*scan_out\[3\] (Liberty none, LEF output)' $(CHECK_HANDOFF_BAD)/bad.log
 	grep -q '^FAIL $(TOP)_shift_tt.lib: does not parse' $(CHECK_HANDOFF_BAD)/bad.log
 	grep -q '^FAIL $(TOP)_shift_ff.lib: missing' $(CHECK_HANDOFF_BAD)/bad.log
@@ -301,6 +322,12 @@ doc/images/$(TILE_NAME)_spares.png: $(TILE_BUILD)/9_final.odb flow/lib/picture_s
 
 doc/images/$(TOP_NAME)_spares.png: $(TOP_BUILD)/9_final.odb flow/lib/picture_spares.tcl
 	$(call spare_picture,$(TOP_BUILD)/9_final.def,$(SRAM_LEF) $(TILE_LEF),$@,0.25,$(TOP_BUILD)/logs/9_final_picture_spares.log)
+
+# The trial route's overflowing gcells over the placed top.
+doc/images/$(TOP_NAME)_trial_congestion.png: $(TOP_BUILD)/reports/5_trial_congestion.rpt scripts/marker_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON_KLAYOUT) scripts/marker_picture.py --def $(TOP_BUILD)/5_place.def --markers $< --output $@ \
+	    $(addprefix --lef ,$(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF))
 
 .PHONY: picture-spares
 picture-spares: doc/images/$(TILE_NAME)_spares.png doc/images/$(TOP_NAME)_spares.png

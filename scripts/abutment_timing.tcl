@@ -35,6 +35,7 @@ close [open $report w]
 # The tiles are read as their timing views, whose arcs cover any port path
 # that reaches a tile.
 set kit_lib $::env(PLATFORM_DIR)/lib/NLDM
+set sram_macro [expr {[info exists ::env(TXE_SRAM_MACRO)] ? $::env(TXE_SRAM_MACRO) : "fakeram_256x128"}]
 define_corners {*}$corners
 foreach corner $corners {
     set name [string toupper $corner]
@@ -45,7 +46,7 @@ foreach corner $corners {
         read_liberty -corner $corner $kit_lib/asap7sc7p5t_OA_${vt}_${name}_nldm_211120.lib.gz
         read_liberty -corner $corner $kit_lib/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
     }
-    read_liberty -corner $corner $kit_lib/fakeram_256x128.lib
+    read_liberty -corner $corner $kit_lib/$sram_macro.lib
     read_liberty -corner $corner $::env(TILE_VIEWS)/txe_tile_${corner}.lib
 }
 read_db $::env(DB)

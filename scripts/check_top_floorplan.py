@@ -4,6 +4,8 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict, deque
@@ -30,6 +32,13 @@ EAST_PINS = re.compile(r"^(ring_out_.*|scan_out.*|scan_en_out)$")
 EDGE_LAYERS = {"north": "M5", "south": "M5", "west": "M6", "east": "M6"}
 
 MIRRORED_X = {"FS", "S"}
+
+# Every release has four 256x128 SRAMs a bank, facing each other in pairs
+# across two pin channels. The wide-memory derivative has two 256x256 SRAMs a
+# bank, back to back on the column's centre line, with the channels outside.
+SRAM = os.environ.get("TXE_SRAM_MACRO", "fakeram_256x128")
+WIDE = SRAM == "fakeram7_256x256"
+SRAMS_PER_BANK = 2 if WIDE else 4
 
 
 # ------------------------------------------------------------------------------
@@ -217,13 +226,13 @@ def check_macros(design, macros, settings, report, width, height):
              for name, component in components.items() if component["master"] == "txe_tile"}
     srams = {}
     for name, component in components.items():
-        if component["master"] == "fakeram_256x128":
+        if component["master"] == SRAM:
             bank = int(re.search(r"u_bank(\d)", name).group(1))
             index = int(re.search(r"sram\\?\[(\d)", name).group(1))
             srams[(bank, index)] = name
     report.check(sorted(tiles) == list(range(8)), f"8 tiles u_tile0 to u_tile7 ({len(tiles)} found)")
-    report.check(len(srams) == 8, f"8 SRAMs in two banks ({len(srams)} found)")
-    if len(tiles) != 8 or len(srams) != 8:
+    report.check(len(srams) == 2 * SRAMS_PER_BANK, f"{2 * SRAMS_PER_BANK} {SRAM} in two banks ({len(srams)} found)")
+    if len(tiles) != 8 or len(srams) != 2 * SRAMS_PER_BANK:
         return None
 
     boxes = {name: box(components[name], macros) for name in list(tiles.values()) + list(srams.values())}
@@ -274,8 +283,19 @@ def check_macros(design, macros, settings, report, width, height):
         report.check(in_column and north == (bank == 0),
                      f"{name} in the memory column, {'north' if bank == 0 else 'south'} of the spine")
         edge = pin_edge(components[name], macros)
-        report.check(edge == ("east" if index % 2 == 0 else "west"),
-                     f"{name} pin edge faces its pin channel ({edge})")
+        facing = ("west" if index == 0 else "east") if WIDE else ("east" if index % 2 == 0 else "west")
+        report.check(edge == facing, f"{name} pin edge faces its pin channel ({edge})")
+    if WIDE:
+        centre = (west_edge + east_edge) / 2
+        for bank in (0, 1):
+            west, east = boxes[srams[(bank, 0)]], boxes[srams[(bank, 1)]]
+            report.check(abs(east[0] - west[2]) < 1e-3, f"bank {bank} SRAMs abut back to back ({east[0] - west[2]:.3f} um)")
+            report.check(abs(east[0] - centre) <= 0.054,
+                         f"bank {bank} SRAMs meet on the column's centre line ({east[0]:.3f} against {centre:.3f} um)")
+            channels = (west[0] - west_edge, east_edge - east[2])
+            report.check(all(channel > 0 for channel in channels),
+                         f"bank {bank} pin channels and edge strips are {channels[0]:.3f} and {channels[1]:.3f} um")
+        return boxes, tile_box
     for bank in (0, 1):
         order = sorted(range(4), key=lambda index: boxes[srams[(bank, index)]][0])
         report.check(order == [0, 1, 2, 3], f"bank {bank} SRAMs in order west to east")
@@ -309,7 +329,7 @@ def check_cells(design, macros, settings, report, boxes, tile_box):
             report.check(False, f"{component['master']} has no LEF")
             continue
         if macro["class"].startswith("BLOCK"):
-            if component["master"] == "fakeram_256x128":
+            if component["master"] == SRAM:
                 sram_area += macro["size"][0] * macro["size"][1]
             continue
         cell_area += macro["size"][0] * macro["size"][1]
@@ -403,7 +423,7 @@ def check_layers(design, settings, report):
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-def check_chains(design, macros, report):
+def check_chains(design, macros, report, spares=None):
     components = design["components"]
     loads = defaultdict(list)
     pin_net = {}
@@ -465,6 +485,12 @@ def check_chains(design, macros, report):
         return flops
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    # Revision B's spare flops stand in no chain and are left out of the
+    # chain checks.
+    spare_flops = {name for name in scan_flops if spares and fnmatch.fnmatchcase(name, spares)}
+    if spares:
+        report.check(bool(spare_flops), f"spare flops {spares} found ({len(spare_flops)})")
+    scan_flops -= spare_flops
     domains = {"clk": clock_flops("clk"), "ring_clk": clock_flops("ring_clk")}
     chained = defaultdict(int)
 
@@ -529,6 +555,8 @@ def check_chains(design, macros, report):
         report.check(len(latches) == 1 and latches[0] in domains[domain],
                      f"chain {k} ends in one lock-up latch on {domain} ({', '.join(latches) or 'none'})")
 
+    report.check(not any(chained[flop] for flop in spare_flops),
+                 f"no spare flop in a chain ({sum(1 for flop in spare_flops if chained[flop])} found)")
     missing = sorted(flop for flop in scan_flops if chained[flop] != 1)
     report.check(not missing, f"every scan flop in exactly one chain ({len(scan_flops)} scan flops, "
                  f"{len(missing)} not, such as {missing[:2]})")
@@ -548,6 +576,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--spares", help="name pattern of spare flops, which stand in no chain")
     arguments = parser.parse_args()
 
     report = Report()
@@ -561,7 +590,7 @@ def main():
             check_cells(design, macros, settings, report, *placed)
         check_pins(design, report, width, height)
         check_layers(design, settings, report)
-        check_chains(design, macros, report)
+        check_chains(design, macros, report, arguments.spares)
     except (OSError, KeyError, ValueError, TypeError, AttributeError) as fault:
         report.check(False, f"check could not run: {fault!r}")
 

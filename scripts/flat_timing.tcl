@@ -39,6 +39,7 @@ if {"ss" ni $corners || "ff" ni $corners} {
     error "CORNERS must hold SS and FF, not $::env(CORNERS)"
 }
 set kit_lib $::env(PLATFORM_DIR)/lib/NLDM
+set sram_macro [expr {[info exists ::env(TXE_SRAM_MACRO)] ? $::env(TXE_SRAM_MACRO) : "fakeram_256x128"}]
 define_corners {*}$corners
 foreach corner $corners {
     set name [string toupper $corner]
@@ -49,7 +50,7 @@ foreach corner $corners {
         read_liberty -corner $corner $kit_lib/asap7sc7p5t_OA_${vt}_${name}_nldm_211120.lib.gz
         read_liberty -corner $corner $kit_lib/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
     }
-    read_liberty -corner $corner $kit_lib/fakeram_256x128.lib
+    read_liberty -corner $corner $kit_lib/$sram_macro.lib
 }
 
 # ------------------------------------------------------------------------------
@@ -231,7 +232,7 @@ if {$mode eq "func"} {
         set group [expr {[string match u_tile* [get_full_name $cell]] ? "tiles" : "top"}]
         dict set sinks [get_full_name $pin] [list $pin $group]
     }
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"] {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_macro"] -filter "name == clk"] {
         dict set sinks [get_full_name $pin] [list $pin SRAMs]
     }
     note "clock sinks on clk: [dict size $sinks] register and SRAM clock pins"

@@ -6,13 +6,14 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
 # VSS rises from 0 V, and VDD falls from the supply.
 RAILS = {"VDD": "power", "VSS": "ground"}
-MACROS = ("txe_tile", "fakeram_256x128")
+MACROS = ("txe_tile", os.environ.get("TXE_SRAM_MACRO", "fakeram_256x128"))
 
 # The sign-off report rounds its figure, and the voltage file is written in
 # microvolts, so the two may differ by a few thousandths of a percent.

@@ -30,6 +30,7 @@
 set level  $::env(LEVEL)
 set stage  $::env(STAGE)
 set corner $::env(CORNER)
+set sram_macro [expr {[info exists ::env(TXE_SRAM_MACRO)] ? $::env(TXE_SRAM_MACRO) : "fakeram_256x128"}]
 source flow/txe_$level/setup.tcl
 
 define_corners $corner
@@ -59,7 +60,7 @@ if {$level eq "top"} {
     read_constraints $func_sdc
 }
 if {$placed && $level eq "top"} {
-    set_clock_latency -40 [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+    set_clock_latency -40 [get_pins -of_objects [get_cells -filter "ref_name == $sram_macro" *] -filter "name == clk"]
 }
 
 # ------------------------------------------------------------------------------
@@ -69,7 +70,7 @@ set flops   [all_registers -edge_triggered]
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 if {$level eq "top"} {
-    set macros [get_cells -filter "ref_name == fakeram_256x128 || ref_name == txe_tile" *]
+    set macros [get_cells -filter "ref_name == $sram_macro || ref_name == txe_tile" *]
 }
 
 set gates [get_cells -filter "ref_name =~ ICG*" *]

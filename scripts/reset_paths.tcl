@@ -13,6 +13,7 @@ if {[info exists ::env(THREADS)]} {
 # ------------------------------------------------------------------------------
 # One corner a session, on the netlists and parasitics that sign-off timed.
 set kit_lib $::env(PLATFORM_DIR)/lib/NLDM
+set sram_macro [expr {[info exists ::env(TXE_SRAM_MACRO)] ? $::env(TXE_SRAM_MACRO) : "fakeram_256x128"}]
 foreach vt {LVT SLVT RVT} {
     read_liberty $kit_lib/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $kit_lib/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
@@ -20,7 +21,7 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $kit_lib/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $kit_lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $kit_lib/fakeram_256x128.lib
+read_liberty $kit_lib/$sram_macro.lib
 
 set tile_signoff $::env(TILE_SIGNOFF)
 set top_signoff  $::env(TOP_SIGNOFF)

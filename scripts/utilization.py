@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import sys
 
 import design_views
@@ -20,7 +21,7 @@ TARGET_PERCENT = {"txe_tile": 58.0, "txe_top": 52.0}
 TOLERANCE_POINTS = 2.0
 
 TILE = "txe_tile"
-SRAM = "fakeram_256x128"
+SRAM = os.environ.get("TXE_SRAM_MACRO", "fakeram_256x128")
 FILL_CLASS = "CORE SPACER"
 
 

@@ -103,7 +103,7 @@ proc report_clock_tree {file title scenes tile_libraries {append ""}} {
             set master [get_property $cell ref_name]
             set time [clock_arrival [get_full_name $pin] clk $scene]
             if {$time eq ""} continue
-            if {$master eq "fakeram_256x128"} {
+            if {[string match fakeram* $master]} {
                 dict lappend groups srams $time
             } elseif {$master eq "txe_tile"} {
                 set tile [block_latency [dict get $tile_libraries $scene] [get_property $pin slew_max_rise]]

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set srams [lsort [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}
+    expr {[[$inst getMaster] getName] eq $sram_macro ? [$inst getName] : [continue]}
 }]]
 
 # ------------------------------------------------------------------------------
@@ -80,7 +80,7 @@ set latest_ss 0.0
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set time [clock_arrival [get_full_name $pin] clk ss]
-    if {$master eq "fakeram_256x128" || $time eq ""} continue
+    if {$master eq $sram_macro || $time eq ""} continue
     if {$master eq "txe_tile"} {
         set time [expr {$time + [dict get [block_latency [dict get $tile_lib ss] [get_property $pin slew_max_rise]] max]}]
     }

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     set name [$master getName]
     if {$name eq "txe_tile"} {
         set tile_area [expr {$tile_area + $area}]
-    } elseif {$name eq "fakeram_256x128"} {
+    } elseif {$name eq $sram_macro} {
         set sram_area [expr {$sram_area + $area}]
     } elseif {$name eq $tap_cell} {
         set tap_area [expr {$tap_area + $area}]

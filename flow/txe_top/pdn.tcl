@@ -59,7 +59,7 @@ add_pdn_connect -grid tile -layers {M5 M6}
 # ------------------------------------------------------------------------------
 # M5 straps across the SRAM's M4 stripes, kept 1 um clear of either long edge so
 # that they never reach over the pin edge.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
+define_pdn_grid -name sram -macro -cells $sram_macro -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.000
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -6,7 +6,7 @@ set kit_lef $::env(PLATFORM_DIR)/lef
 read_lef $kit_lef/asap7_tech_1x_201209.lef
 read_lef $kit_lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit_lef/fakeram_256x128.lef
+read_lef $kit_lef/$::env(TXE_SRAM_MACRO).lef
 read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # The clock tree will clock the SRAMs 40 ps ahead of the registers that drive
 # them. Until then the ideal clock carries that lead, so that repair neither
 # pads the SRAM inputs for hold nor counts on setup time that it will lose.
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $sram_macro" *] -filter "name == clk"]
 set_clock_latency -40 $sram_clocks
 
 # ------------------------------------------------------------------------------

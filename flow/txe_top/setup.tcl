@@ -36,9 +36,14 @@ if {"SLVT" in [flow_thresholds]} {
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
-# The SRAM has a typical view only, which serves both corners.
-set sram_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
-set sram_lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The SRAM has a typical view only, which serves both corners. Every release
+# has the 256x128 macro, and the wide-memory derivative the 256x256 one.
+set sram_macro fakeram_256x128
+if {[info exists ::env(TXE_SRAM_MACRO)]} {
+    set sram_macro $::env(TXE_SRAM_MACRO)
+}
+set sram_lef $::env(PLATFORM_DIR)/lef/$sram_macro.lef
+set sram_lib $::env(PLATFORM_DIR)/lib/NLDM/$sram_macro.lib
 set tile_lef $::env(TILE_LEF)
 set tile_lib [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
 if {[info exists ::env(TILE_LIB_TT)]} {

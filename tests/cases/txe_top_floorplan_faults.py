@@ -46,7 +46,7 @@ def main():
     assert count == 1, "no inverter to move"
 
     # The lock-up latch of chain 5 made transparent while the clock is high
-    text, count = re.subn(r"(- scan_out_5_lockup )DLLx1_ASAP7_75t_L", r"\1DHLx1_ASAP7_75t_L", text)
+    text, count = re.subn(r"(- scan_out_5_lockup )DLLx(\d)_ASAP7_75t_L", r"\1DHLx\2_ASAP7_75t_L", text)
     assert count == 1, "scan_out_5_lockup not found"
 
     open(target, "w").write(text)
