@@ -83,6 +83,8 @@ eco:
 # Each case of the excess_credit run is run alone with the patched bench, on
 # the released RTL (every case must fail), on the patched RTL, and on
 # netlists (ECO_CASE_NETLISTS, top and tile). ECO_CASE_EXPECT is PASS or FAIL.
+# ECO_CASE_RTL=own takes the configuration's own RTL, which for the
+# wide-memory derivative holds the clamp already.
 ECO_CASES         := excess_credit_full excess_credit_idle excess_credit_zero excess_credit_map_load excess_credit_shared
 ECO_CASE_RTL      ?= patched
 ECO_CASE_NETLISTS ?=
@@ -91,6 +93,7 @@ ECO_CASE_BUILD    ?= build/eco_cases/$(if $(ECO_CASE_NETLISTS),netlist,$(ECO_CAS
 ECO_BENCH_FILES    = $(addprefix $(ECO_SRC)/,$(filter-out //%,$(shell grep -v '^//' tb/bench.f)))
 ECO_RTL_released   = $(patsubst $(ECO_SRC)/rtl/%,rtl/%,$(OWN_RTL))
 ECO_RTL_patched    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(ECO_RTL_released))
+ECO_RTL_own        = $(OWN_RTL)
 
 .PHONY: eco-cases
 eco-cases: $(ECO_SRC)/applied.txt
@@ -282,18 +285,56 @@ test-eco-checks: $(ECO_SRC)/applied.txt
 	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=tests/cases/eco_mutant_equivalent.txt \
 	    ECO_MUTANT_BUILD=$(ECO_TEST)/mutants > $(ECO_TEST)/mutants.log 2>&1
 	$(call own_expect_fail,$(ECO_TEST)/mutants.log,"SURVIVED map_load_kept" "1 clamp mutants")
+	$(call own_need,$(BASE_BUILD)/views/$(TOP)_ff.lib $(TOP_BUILD)/views/$(TOP)_ff.lib)
+	$(PYTHON) tests/cases/liberty_delta_faults.py --pin 'rtr_tx_data[8]' --ps 20 --output $(ECO_TEST)/views $(TOP_BUILD)/views/$(TOP)_ff.lib
+	for fault in raised cut no_arc no_pin; do \
+	    ! $(PYTHON) scripts/liberty_delta.py --limit $(ECO_VIEW_LIMIT) $(BASE_BUILD)/views/$(TOP)_ff.lib $(ECO_TEST)/views/$$fault.lib \
+	        > $(ECO_TEST)/views/$$fault.log || exit 1; \
+	done
+	$(call own_expect_fail,$(ECO_TEST)/views/raised.log,"pin rtr_tx_data\[8\] / timing clk rising_edge 1'b1 / cell_rise moved by 2[0-9.]* ps against a limit of $(ECO_VIEW_LIMIT) ps")
+	$(call own_expect_fail,$(ECO_TEST)/views/cut.log,"pin rtr_tx_data\[8\] / timing clk rising_edge 1'b1 / cell_rise does not parse")
+	$(call own_expect_fail,$(ECO_TEST)/views/no_arc.log,"pin rtr_tx_data\[8\] / timing clk rising_edge / cell_rise missing in")
+	$(call own_expect_fail,$(ECO_TEST)/views/no_pin.log,"FAIL bus rtr_tx_data / pin rtr_tx_data\[8\] missing in")
 	echo "the ECO's checks failed on their bad inputs"
+
+# The metal-only clamp's layout script must stop when one held clock wire
+# is altered while the router runs. The test hooks add a stub to the first
+# clock net that is held, after its shapes are copied.
+ECO_HELD_TEST = $(ECO_TEST)/held_clock
+
+.PHONY: test-eco-held-clock
+test-eco-held-clock:
+	test "$(ECO)" = eco2 || { echo "FAIL test-eco-held-clock runs with REV=b ECO=eco2"; exit 1; }
+	$(call own_need,$(BASE_BUILD)/9_final.odb $(BASE_BUILD)/9_final.v)
+	rm -rf $(ECO_HELD_TEST) && mkdir -p $(ECO_HELD_TEST)/logs $(ECO_HELD_TEST)/reports
+	cp $(BASE_BUILD)/9_final.odb $(ECO_HELD_TEST)/base.odb
+	$(PYTHON) $(ECO_DIR)/locate_cuts.py --netlist $(BASE_BUILD)/9_final.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --output $(ECO_HELD_TEST)/cuts.tcl > $(ECO_HELD_TEST)/logs/8_eco_cuts.log
+	! TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) \
+	    ECO_CUTS=$(ECO_HELD_TEST)/cuts.tcl ECO_HOOKS=tests/cases/eco_held_clock_moved.tcl BUILD_DIR=$(ECO_HELD_TEST) \
+	    PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS) $(ECO_LAYOUT_DIR)/layout.tcl > $(ECO_HELD_TEST)/logs/8_eco.log 2>&1
+	net=$$(sed -n 's/^held clock wire altered: //p' $(ECO_HELD_TEST)/logs/8_eco.log); \
+	test -n "$$net" && grep -q "eco: clock net $$net changed while it was held" $(ECO_HELD_TEST)/logs/8_eco.log \
+	    || { tail -5 $(ECO_HELD_TEST)/logs/8_eco.log; exit 1; }; \
+	echo "the held-clock check stopped the layout script on $$net"
 
 # ------------------------------------------------------------------------------
 # Views against the base's
 # ------------------------------------------------------------------------------
-# A report, not a check: the abstract must be the base's byte for byte, and
-# the largest change of any Liberty table of each mode and corner is printed,
-# in the views' units (ps and fF).
+# The abstract must be the base's byte for byte, and every Liberty table of
+# each mode and corner is compared with the base's, in ps. Each view fails
+# on a table that moved by more than ECO_VIEW_LIMIT, on a pin or table that
+# only one of the two views has, and on a table that does not parse. The
+# limit is the specification's 10 ps between each model and flat timing.
+ECO_VIEW_LIMIT ?= 10
+ECO_VIEWS       = $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS))
+
 .PHONY: eco-view-delta
 eco-view-delta:
-	$(call own_need,$(BASE_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef)
+	$(call own_need,$(addprefix $(BASE_BUILD)/views/,$(TOP).lef $(ECO_VIEWS)) $(addprefix $(TOP_BUILD)/views/,$(TOP).lef $(ECO_VIEWS)))
 	cmp $(BASE_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef && echo "abstract equal to the base's"
-	for view in $(notdir $(TOP_LIBS) $(TOP_SHIFT_LIBS)); do \
-	    $(PYTHON) scripts/liberty_delta.py $(BASE_BUILD)/views/$$view $(TOP_BUILD)/views/$$view || exit 1; \
-	done
+	status=0; \
+	for view in $(ECO_VIEWS); do \
+	    $(PYTHON) scripts/liberty_delta.py --limit $(ECO_VIEW_LIMIT) $(BASE_BUILD)/views/$$view $(TOP_BUILD)/views/$$view || status=1; \
+	done; \
+	exit $$status
