@@ -93,6 +93,19 @@ if {$level eq "top"} {
         "output queues"  [list -to [get_cells u_txq.* -filter "is_sequential"]] \
         "credit counters" [list -to [get_cells u_txq.g_queue*.credit* -filter "is_sequential"]] \
         "returned credit" [list -from [get_cells u_txq.credit_return* -filter "is_sequential"]]
+
+    # The SRAMs' own paths, and the row paths that the wide-memory
+    # derivative's outer pin channels lengthen or shorten.
+    set srams      [get_cells -filter "ref_name == $sram_macro" *]
+    set read_data  [get_cells u_bank*.read_data* -filter "is_sequential"]
+    set write_data [get_cells u_bank*.write_data_q* -filter "is_sequential"]
+    set row_buffer [get_cells u_row.* -filter "is_sequential"]
+    lappend groups \
+        "into SRAMs"             [list -to $srams] \
+        "from SRAMs"             [list -from $srams] \
+        "row buffer to write"    [list -from $row_buffer -to $write_data] \
+        "read data to row"       [list -from $read_data -to $row_buffer] \
+        "read data to slices"    [list -from $read_data -to [get_cells u_dist.* -filter "is_sequential"]]
 }
 
 proc worst {kind arguments} {
