@@ -81,13 +81,37 @@ ci-revb-tile:
 	$(SIGNOFF) run signoff/txe_tile_revb.toml --early build/txe_tile_revb/5_place.def --out $(CI_BUILD)/revb_tile_early
 
 # ------------------------------------------------------------------------------
+# The wide-memory derivative
+# ------------------------------------------------------------------------------
+# Lock and design checks of txe_top_wide, the memory test on the derivative's
+# RTL and on each address mutant of its bank, and the derivative's top
+# through placement on revision B's routed tile, with its floorplan check on
+# the placed top and on faulty copies, and early sign-off. Routing, sign-off,
+# the bench on netlists, coverage, mutants and every own check are left to
+# make signoff MEM=wide.
+.PHONY: ci-wide-design ci-wide-memory ci-wide-top
+ci-wide-design:
+	$(MAKE) --no-print-directory MEM=wide wide-sources
+	$(SIGNOFF) run signoff/txe_top_wide.toml --only lock,design --out $(CI_BUILD)/txe_top_wide_design
+
+ci-wide-memory:
+	$(MAKE) --no-print-directory MEM=wide bench-memory
+	$(MAKE) --no-print-directory MEM=wide test-bench-memory
+
+ci-wide-top:
+	$(MAKE) --no-print-directory REV=b views-tile
+	$(MAKE) --no-print-directory MEM=wide place-top check-top check-top-bad check-top-wide-bad
+	$(SIGNOFF) run signoff/txe_top_wide.toml --early build/txe_top_wide/5_place.def --out $(CI_BUILD)/wide_top_early
+
+# ------------------------------------------------------------------------------
 # All steps
 # ------------------------------------------------------------------------------
-# Three lanes run side by side, each step on its own with a log. A step that
+# Four lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
 CI_FUNCTION_STEPS := ci-tile-design ci-function
 CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
-CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco ci-revb-design ci-revb-tile
+CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco ci-revb-design
+CI_WIDE_STEPS     := ci-wide-design ci-wide-memory ci-revb-tile ci-wide-top
 
 define ci_lane
 	for step in $(1); do \
@@ -107,9 +131,10 @@ ci: check-tools
 	@( $(call ci_lane,$(CI_FUNCTION_STEPS)) ) & \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS)) ) & \
 	( $(call ci_lane,$(CI_GRADE_STEPS)) ) & \
+	( $(call ci_lane,$(CI_WIDE_STEPS)) ) & \
 	wait
 	@passed=0; failed=0; \
-	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_GRADE_STEPS); do \
+	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_GRADE_STEPS) $(CI_WIDE_STEPS); do \
 	    line=$$(grep " $$step " $(CI_BUILD)/lanes.txt || echo "FAIL $$step (not reached)"); \
 	    echo "$$line"; \
 	    grep -h '^SIGNOFF\|^figures' $(CI_BUILD)/$$step.log 2>/dev/null | cut -c1-300 || true; \
