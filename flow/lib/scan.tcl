@@ -6,7 +6,7 @@
 # Swap
 # ------------------------------------------------------------------------------
 # Each DFF[HL]QN flop is replaced by its SDF[HL] twin of the same drive and
-# threshold, under the same name and with the same connections. The twin's
+# threshold, under the same name, connections and placement group. The twin's
 # output is QN as well, so the functional logic is unchanged. Flops without a
 # twin (the asynchronous-reset ones of reset synchronizers) are left alone.
 proc scan_swap_flops {} {
@@ -33,9 +33,13 @@ proc scan_swap_flops {} {
         set location [$inst getLocation]
         set orient   [$inst getOrient]
         set status   [$inst getPlacementStatus]
+        set group    [$inst getGroup]
 
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create $block $twin $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
         dict for {pin net} $nets {
             [$scan findITerm $pin] connect $net
         }
