@@ -100,7 +100,7 @@ def read_def(path):
                 design["die"] = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
             elif words[0] == "ROW":
                 design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS"):
                 section = words[0]
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -133,6 +133,11 @@ def read_def(path):
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
     for text in statements(sections["SPECIALNETS"]):
         design["supply_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", text))
+    design["regions"] = {}
+    for text in statements(sections["REGIONS"]):
+        match = re.match(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if match:
+            design["regions"][match.group(1)] = tuple(float(value) / units for value in match.groups()[1:])
     for text in statements(sections["BLOCKAGES"]):
         match = re.search(r"- PLACEMENT .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         if match and "+ SOFT" not in text and "+ PARTIAL" not in text:
@@ -295,6 +300,7 @@ def check_macros(design, macros, settings, report, width, height):
             channels = (west[0] - west_edge, east_edge - east[2])
             report.check(all(channel > 0 for channel in channels),
                          f"bank {bank} pin channels and edge strips are {channels[0]:.3f} and {channels[1]:.3f} um")
+        check_regions(design, report)
         return boxes, tile_box
     for bank in (0, 1):
         order = sorted(range(4), key=lambda index: boxes[srams[(bank, index)]][0])
@@ -303,6 +309,38 @@ def check_macros(design, macros, settings, report, width, height):
             gap = boxes[srams[(bank, left + 1)]][0] - boxes[srams[(bank, left)]][2]
             report.check(0 < gap <= CHANNEL_MAX_UM, f"bank {bank} pin channel {left // 2} is {gap:.3f} um")
     return boxes, tile_box
+
+
+# The wide-memory derivative holds each bank's address and control registers
+# in a region in the spine, and each SRAM's read and write data registers in
+# a region over its pin channel. A register placed outside its region means
+# that the placer did not hold it there.
+WIDE_REGIONS = [
+    (f"bank{bank}_control", re.compile(rf"^u_bank{bank}\.()(?:enable_q|write_q|row_q\\?\[\d\\?\])\$"), None, 10)
+    for bank in (0, 1)
+] + [
+    (f"bank{bank}_channel{index}", re.compile(rf"^u_bank{bank}\.(?:read_data|write_data_q)\\?\[(\d+)\\?\]\$"), index, 512)
+    for bank in (0, 1) for index in (0, 1)
+]
+
+
+def check_regions(design, report):
+    for name, pattern, half, count in WIDE_REGIONS:
+        region = design["regions"].get(name)
+        report.check(region is not None, f"region {name} in the layout")
+        if region is None:
+            continue
+        members = outside = 0
+        for instance, component in design["components"].items():
+            match = pattern.match(instance)
+            if not match or (half is not None and int(match.group(1)) // 256 != half):
+                continue
+            members += 1
+            x, y = component["x"], component["y"]
+            if not (region[0] - 1e-3 <= x <= region[2] + 1e-3 and region[1] - 1e-3 <= y <= region[3] + 1e-3):
+                outside += 1
+        report.check(members == count and outside == 0,
+                     f"region {name} holds its {count} registers ({members} found, {outside} outside)")
 
 
 def check_cells(design, macros, settings, report, boxes, tile_box):

@@ -10,6 +10,8 @@ import sys
 FAULTS = [
     "bank 1 SRAMs abut back to back",
     "u_bank0.sram\\[0\\].u_sram.u_ram pin edge faces its pin channel",
+    "region bank1_channel1 holds its 512 registers",
+    "region bank0_control holds its 10 registers",
 ]
 
 
@@ -26,6 +28,15 @@ def main():
     pattern = r"(- u_bank0\.sram\\\[0\\\]\.u_sram\.u_ram fakeram7_256x256 \+ FIXED \( \d+ \d+ \)) N ;"
     text, count = re.subn(pattern, r"\1 FN ;", text)
     assert count == 1, "u_bank0.sram[0] not found"
+
+    # One read register of bank 1's W1 moved into the edge strip, and bank 0's
+    # write enable register moved beside the sequencer
+    pattern = r"(- u_bank1\.read_data\\\[300\\\]\S* \S+ \+ PLACED \( )\d+ \d+( \))"
+    text, count = re.subn(pattern, r"\g<1>185000 40000\2", text)
+    assert count == 1, "u_bank1.read_data[300] not found"
+    pattern = r"(- u_bank0\.write_q\S* \S+ \+ PLACED \( )\d+ \d+( \))"
+    text, count = re.subn(pattern, r"\g<1>185000 88000\2", text)
+    assert count == 1, "u_bank0.write_q not found"
 
     open(target, "w").write(text)
     print("\n".join(FAULTS))
