@@ -85,3 +85,23 @@ check-top-wide-bad: $(TOP_BUILD)/5_place.odb
 	    grep -qF "FAIL $$fault" $(TOP_BUILD)/logs/check_wide_bad.log || { echo "check-top missed: $$fault"; exit 1; }; \
 	done < $(TOP_BUILD)/check_wide_bad.faults
 	echo "check-top rejected all $$(wc -l < $(TOP_BUILD)/check_wide_bad.faults) faults of the derivative"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The derivative's design file names the bench copy, so it is made first.
+ifeq ($(MEM),wide)
+signoff-$(TOP_NAME): $(WIDE_SRC)/applied.txt
+endif
+
+# ------------------------------------------------------------------------------
+# Memory column figures
+# ------------------------------------------------------------------------------
+# A report, not a check: register places by group and the SRAM grid's M5
+# straps over each SRAM, from the final DEF.
+.PHONY: memory-column
+memory-column:
+	$(call own_need,$(TOP_BUILD)/9_final.def)
+	mkdir -p $(OWN_BUILD)
+	$(PYTHON) scripts/memory_column.py --def $(TOP_BUILD)/9_final.def --sram $(SRAM_MACRO) --lef $(SRAM_LEF) \
+	    | tee $(OWN_BUILD)/memory_column.txt
