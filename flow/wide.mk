@@ -51,6 +51,18 @@ bench-memory: $(WIDE_SRC)/applied.txt
 	if [ "$$verdict" = FAIL ]; then grep -m2 '^ERROR' $(MEMORY_BUILD)/memory.log | sed 's/^/    /'; fi; \
 	[ "$$verdict" = "$(MEMORY_EXPECT)" ]
 
+# As an own check of the derivative, the memory test runs on its RTL and on
+# the final netlists of the tile and the top.
+.PHONY: memory-test
+memory-test:
+	$(call own_need,$(TILE_BUILD)/9_final.v $(TOP_BUILD)/9_final.v)
+	$(MAKE) --no-print-directory bench-memory
+	$(MAKE) --no-print-directory bench-memory MEMORY_NETLISTS="$(TILE_BUILD)/9_final.v $(TOP_BUILD)/9_final.v"
+
+ifeq ($(MEM),wide)
+OWN_CHECKS += memory-test
+endif
+
 # Each mutant of the bank's list replaces the derivative's bank module.
 MEMORY_MUTANTS := build/memory_test/mutants
 
