@@ -117,3 +117,17 @@ memory-column:
 	mkdir -p $(OWN_BUILD)
 	$(PYTHON) scripts/memory_column.py --def $(TOP_BUILD)/9_final.def --sram $(SRAM_MACRO) --lef $(SRAM_LEF) \
 	    | tee $(OWN_BUILD)/memory_column.txt
+
+# The static IR drop of the memory column beside revision B's, from each
+# top's sign-off ir check, with the M5 straps over the SRAMs and the rows.
+IR_COLUMN_REVB_DEF      ?= build/txe_top_revb/9_final.def
+IR_COLUMN_REVB_VOLTAGES ?= $(OWN_SIGNOFF)/txe_top_revb/ir/VDD.voltage.csv
+
+.PHONY: ir-column
+ir-column:
+	$(call own_need,$(TOP_BUILD)/9_final.def $(OWN_SIGNOFF)/$(TOP_NAME)/ir/VDD.voltage.csv $(IR_COLUMN_REVB_DEF) \
+	    $(IR_COLUMN_REVB_VOLTAGES))
+	$(PYTHON) scripts/ir_map.py --output doc/images/$(TOP_NAME)_ir_column.png \
+	    --panel derivative $(TOP_BUILD)/9_final.def $(OWN_SIGNOFF)/$(TOP_NAME)/ir/VDD.voltage.csv $(SRAM_MACRO) $(SRAM_LEF) \
+	    --panel "revision B" $(IR_COLUMN_REVB_DEF) $(IR_COLUMN_REVB_VOLTAGES) fakeram_256x128 \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef
