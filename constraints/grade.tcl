@@ -21,10 +21,3 @@ set core_period   $::env(TXE_CLK_PERIOD_PS)
 set router_budget [expr {round(0.65 * $core_period)}]
 set ins_budget    [expr {round(0.45 * $core_period)}]
 set half_period   [expr {round(0.50 * $core_period)}]
-
-# Every release has the 256x128 SRAM. The wide-memory derivative's 256x256
-# one comes from TXE_SRAM_MACRO, which make and sign-off set for it.
-set sram_macro fakeram_256x128
-if {[info exists ::env(TXE_SRAM_MACRO)]} {
-    set sram_macro $::env(TXE_SRAM_MACRO)
-}

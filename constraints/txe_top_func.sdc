@@ -31,10 +31,10 @@ set_timing_derate -late  1.05 -net_delay
 # The SRAM has a typical view only, so it gets 10% at every corner. Its check
 # margins grow by 10% at both ends, which gives the 55 ps setup and hold
 # of the budget.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_macro]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$sram_macro]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */$sram_macro]
-set_timing_derate -late  1.10 -cell_check [get_lib_cells */$sram_macro]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads

@@ -83,7 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/txe_top_func.sdc"
+      "constraints/txe_top_wide_func.sdc"
     ]
   },
   "goal": {

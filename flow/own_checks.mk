@@ -118,8 +118,8 @@ FLAT_INPUTS   = $(foreach level,$(TILE_NAME) $(TOP_NAME),$(OWN_SIGNOFF)/$(level)
 
 # Both modes are timed, each in its own session with the sign-off SDC, and
 # both run before the verdict.
-FLAT_SDC_func  ?= constraints/$(TOP)_func.sdc
-FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+FLAT_SDC_func  ?= constraints/$(TOP)$(MEM_SUFFIX)_func.sdc
+FLAT_SDC_shift ?= constraints/$(TOP)$(MEM_SUFFIX)_shift.sdc
 
 .PHONY: flat-timing
 flat-timing:
@@ -208,8 +208,8 @@ define own_parasitics_of
 	    > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-ABUTMENT_SDC_func  ?= constraints/$(TOP)_func.sdc
-ABUTMENT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+ABUTMENT_SDC_func  ?= constraints/$(TOP)$(MEM_SUFFIX)_func.sdc
+ABUTMENT_SDC_shift ?= constraints/$(TOP)$(MEM_SUFFIX)_shift.sdc
 ABUTMENT_LIMIT_PS  ?= 1000
 ABUTMENT_VIEWS     ?= $(TILE_BUILD)/views
 
@@ -251,7 +251,7 @@ MODEL_VIEW    = $(MODEL_LEVEL)_$(patsubst func_%,%,$(MODEL_MODE)_$(MODEL_CORNER)
 MODEL_RUN    ?= $(MODEL_BUILD)/$(MODEL_MODE)/$(MODEL_LEVEL)/$(MODEL_CORNER)
 MODEL_LIB    ?= $(MODEL_BUILD_$(MODEL_LEVEL))/views/$(MODEL_VIEW).lib
 MODEL_SPEF   ?= $(MODEL_BUILD_$(MODEL_LEVEL))/views/$(MODEL_LEVEL)_$(MODEL_CORNER).spef
-MODEL_SDC    ?= constraints/$(MODEL_LEVEL)_$(MODEL_MODE).sdc
+MODEL_SDC    ?= constraints/$(MODEL_LEVEL)$(if $(filter txe_top,$(MODEL_LEVEL)),$(MEM_SUFFIX))_$(MODEL_MODE).sdc
 
 MODEL_BUILD_$(TILE)       = $(TILE_BUILD)
 MODEL_BUILD_$(TOP)        = $(TOP_BUILD)
@@ -560,10 +560,10 @@ test-own-checks:
 	$(call own_expect_fail,$(OWN_TEST)/ir_missing.log,"FAIL IR drop VDD not measured: missing" "IR TOTAL FAIL")
 
 # Ring and scan clocks that fall 0.5 ns before the next rising edge
-	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)_func.sdc > $(OWN_TEST)/$(TOP)_func_late_fall.sdc
-	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)_shift.sdc > $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
-	! cmp -s constraints/$(TOP)_func.sdc $(OWN_TEST)/$(TOP)_func_late_fall.sdc
-	! cmp -s constraints/$(TOP)_shift.sdc $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
+	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)$(MEM_SUFFIX)_func.sdc > $(OWN_TEST)/$(TOP)_func_late_fall.sdc
+	sed 's/-period 10000 /-period 10000 -waveform {0 9500} /' constraints/$(TOP)$(MEM_SUFFIX)_shift.sdc > $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
+	! cmp -s constraints/$(TOP)$(MEM_SUFFIX)_func.sdc $(OWN_TEST)/$(TOP)_func_late_fall.sdc
+	! cmp -s constraints/$(TOP)$(MEM_SUFFIX)_shift.sdc $(OWN_TEST)/$(TOP)_shift_late_fall.sdc
 	! $(MAKE) --no-print-directory abutment-timing OWN_DIR=$(OWN_TEST) \
 	    ABUTMENT_SDC_func=$(OWN_TEST)/$(TOP)_func_late_fall.sdc ABUTMENT_SDC_shift=$(OWN_TEST)/$(TOP)_shift_late_fall.sdc \
 	    > $(OWN_TEST)/abutment.log 2>&1

@@ -20,8 +20,10 @@ ifneq ($(MEM),)
 TOP_RTL   := $(patsubst rtl/txe_txq.v,$(ECO_SRC)/rtl/txe_txq.v,$(patsubst rtl/txe_bank.v,rtl/$(MEM)/txe_bank.v, \
              $(patsubst rtl/txe_sram.v,rtl/$(MEM)/txe_sram.v,$(TOP_RTL))))
 endif
-TOP_SDC   := constraints/txe_top_func.sdc
-TOP_MODES := $(TOP_SDC) constraints/txe_top_shift.sdc
+# The derivative's constraints name its own SRAM.
+TOP_SDC   := constraints/txe_top$(MEM_SUFFIX)_func.sdc
+TOP_MODES := $(TOP_SDC) constraints/txe_top$(MEM_SUFFIX)_shift.sdc
+export TXE_TOP_CONSTRAINTS := txe_top$(MEM_SUFFIX)
 TOP_SETUP := flow/lib/stage.tcl flow/lib/report.tcl flow/lib/clock.tcl $(TOP_FLOW)/setup.tcl $(PNR_HOOKS)
 TOP_STAMP := $(TOP_BUILD)/stamps
 

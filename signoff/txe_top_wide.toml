@@ -16,13 +16,13 @@ gds   = "build/txe_top_wide/9_final.gds"
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/txe_top_func.sdc"]
-vars = { TXE_CLK_PERIOD_PS = "1066.7", TXE_SRAM_MACRO = "fakeram7_256x256" }
+sdc  = ["constraints/txe_top_wide_func.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/txe_top_shift.sdc"]
-vars = { TXE_CLK_PERIOD_PS = "1066.7", TXE_SRAM_MACRO = "fakeram7_256x256" }
+sdc  = ["constraints/txe_top_wide_shift.sdc"]
+vars = { TXE_CLK_PERIOD_PS = "1066.7" }
 
 # ------------------------------------------------------------------------------
 # Port budgets in the modes that the limits leave open

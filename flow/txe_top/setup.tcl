@@ -11,6 +11,10 @@ set design   txe_top
 set build    $::env(BUILD_DIR)
 set func_sdc  constraints/txe_top_func.sdc
 set shift_sdc constraints/txe_top_shift.sdc
+if {[info exists ::env(TXE_TOP_CONSTRAINTS)]} {
+    set func_sdc  constraints/$::env(TXE_TOP_CONSTRAINTS)_func.sdc
+    set shift_sdc constraints/$::env(TXE_TOP_CONSTRAINTS)_shift.sdc
+}
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
