@@ -327,8 +327,11 @@ proc edge_pins {names edge_y centre} {
 # up the east edge strip, so the receive side and the instruction port are on
 # the east and the transmit side, fed from the row buffer, on the west.
 set centre_x [expr {[snap [expr {$die_width / 2.0 - $m5_offset}] $m5_pitch] + $m5_offset}]
-set west_strip_x [expr {$memory_left + $edge_strip / 2.0}]
-set east_strip_x [expr {$memory_right - $edge_strip / 2.0}]
+# The pins stay where release 1.0.1 has them, centred on its edge strips,
+# which its four 16.72-um SRAMs a bank left 16.51 um wide.
+set release_edge_strip [expr {($memory_width - 4 * 16.72 - 2 * $pin_channel) / 2.0}]
+set west_strip_x [expr {$memory_left + $release_edge_strip / 2.0}]
+set east_strip_x [expr {$memory_right - $release_edge_strip / 2.0}]
 edge_pins {clk} $die_height $centre_x
 edge_pins {rst_n} $die_height [expr {$centre_x - $pin_pitch}]
 edge_pins {ring_clk ring_rst_n} $die_height [expr {$centre_x + 1.5 * $pin_pitch}]
