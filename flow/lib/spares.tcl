@@ -233,6 +233,7 @@ proc spare_insert_group {index x y clock_net} {
             set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
             $inst setLocation $cursor $row_y
             $inst setPlacementStatus PLACED
+            spare_join_region $inst
             set cursor [expr {$cursor + [$master getWidth]}]
             lappend created $inst
 
@@ -259,6 +260,23 @@ proc spare_insert_group {index x y clock_net} {
         $net setDoNotTouch 1
     }
     return $created
+}
+
+# A spare placed inside a placement region joins the region's group, since
+# legalization moves every other cell out of a region.
+proc spare_join_region {inst} {
+    set box [$inst getBBox]
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach boundary [$region getBoundaries] {
+            if {[$box xMin] >= [$boundary xMin] && [$box xMin] < [$boundary xMax]
+                && [$box yMin] >= [$boundary yMin] && [$box yMin] < [$boundary yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
 }
 
 # Inserts the groups and writes where each one went.
