@@ -49,9 +49,12 @@ estimate_parasitics -global_routing
 report_top_timing $timing_report "global route, clock tree balanced" -append
 report_clock_tree $build/reports/7_route_clock.txt "global route, balanced" {ss ff} $tile_lib -append
 
-# Electrical repair runs only where a limit fails. Run on every net, it
-# buffers the nets into and over the tiles for sharper edges, which no limit
-# asks for, and the buffers overflow the channels between the tile rows.
+# Electrical repair runs only where a limit fails, and only on the drivers
+# of the nets that fail it, each taking the next drive of its cell. Run on
+# every net, repair_design buffers the nets into and over the tiles for
+# sharper edges, which no limit asks for, and the buffers overflow the
+# channels between the tile rows: one flop 2 ps over its slew limit took
+# 6,594 buffers at the derivative's top and stopped the global route.
 # The repaired design is routed again from scratch: an incremental update
 # of the routes gives up on a die this full and routes every net anew
 # without the congestion passes.
@@ -60,7 +63,43 @@ foreach check {max_slew max_capacitance max_fanout} {
     incr electrical [count_violations $check]
 }
 if {$electrical > 0} {
-    repair_design
+    tee -variable violators -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set upsized {}
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "electrical repair: no single driver on the net of $pin"
+        }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[lsearch -exact $upsized [get_full_name $inst]] >= 0} continue
+        if {![regexp {^(.*x)(\d+)(p\d+)?(_ASAP7_75t_\w+)$} $master -> stem drive fraction flavour]} {
+            error "electrical repair: no drive strength in $master"
+        }
+        set larger {}
+        foreach cell [get_lib_cells */${stem}*${flavour}] {
+            if {[regexp "^[string map {. \\.} $stem](\\d+)${flavour}\$" [get_name $cell] -> size] && $size > $drive} {
+                lappend larger [list $size [get_name $cell]]
+            }
+        }
+        if {![llength $larger]} {
+            error "electrical repair: no larger drive than $master for [get_full_name $inst]"
+        }
+        set target [lindex [lsort -integer -index 0 $larger] 0 1]
+        replace_cell $inst $target
+        lappend upsized [get_full_name $inst]
+        puts "electrical repair: [get_full_name $inst] $master -> $target for $pin"
+    }
+    if {![llength $upsized]} {
+        error "electrical repair: $electrical violations, none of slew or capacitance to mend"
+    }
+    estimate_parasitics -global_routing
+    foreach check {max_slew max_capacitance max_fanout} {
+        if {[count_violations $check]} {
+            error "electrical repair: $check still fails after upsizing [llength $upsized] drivers"
+        }
+    }
 }
 repair_setup -setup_margin 5 -skip_pin_swap
 unset_dont_use $hold_cells
