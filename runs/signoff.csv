@@ -341,3 +341,43 @@ txe_top_revb_eco2,setup_slack_ns,0.023789
 txe_top_revb_eco2,synth_cells,15478
 txe_top_revb_eco2,timed_endpoints,31104
 txe_top_revb_eco2,wire_length_um,389284
+txe_top_wide,bench_gap_length0_pair,2
+txe_top_wide,bench_gap_nop,1
+txe_top_wide,bench_gap_setdesc_a_in_use,3
+txe_top_wide,bench_gap_setdesc_b_in_use,3
+txe_top_wide,bench_gap_setdesc_behind_length0,3
+txe_top_wide,bench_gap_setdesc_next_in_use,3
+txe_top_wide,bench_gap_setdesc_other,1
+txe_top_wide,bench_gap_setdesc_unused_field,0
+txe_top_wide,bench_gap_undefined_opcode,1
+txe_top_wide,bench_issue_rate_macs_length1,1
+txe_top_wide,bench_issue_rate_macs_length33,1
+txe_top_wide,bench_issue_rate_macv_length1,1
+txe_top_wide,bench_issue_rate_macv_length2,1
+txe_top_wide,bench_issue_rate_macv_length33,1
+txe_top_wide,bench_issue_rate_macv_length9,1
+txe_top_wide,bench_reset_load_new,5
+txe_top_wide,bench_reset_load_old,18
+txe_top_wide,bench_reset_map_defaults,6
+txe_top_wide,bench_reset_map_kept,23
+txe_top_wide,bench_reset_map_worst_credit_ns,43.7
+txe_top_wide,bench_ring_reset_sweep_defaults,8
+txe_top_wide,bench_ring_reset_sweep_kept,12
+txe_top_wide,bench_rx_words_per_cycle_load,0.883
+txe_top_wide,bench_rx_words_per_cycle_queue2,1
+txe_top_wide,bench_vectors_per_cycle,0.98
+txe_top_wide,bench_workload_end_ns,7062.8
+txe_top_wide,bench_workload_start_ns,2599.4
+txe_top_wide,cell_area_um2,3991.29
+txe_top_wide,core_area_um2,48308.8
+txe_top_wide,die_area_um2,48794.6
+txe_top_wide,excepted_endpoints,832
+txe_top_wide,exceptions,16
+txe_top_wide,hold_slack_ns,0.003509
+txe_top_wide,max_delays_ns,11.0667
+txe_top_wide,period_ns,1.0667
+txe_top_wide,power_mw,71.3596
+txe_top_wide,setup_slack_ns,0.01181
+txe_top_wide,synth_cells,15727
+txe_top_wide,timed_endpoints,31024
+txe_top_wide,wire_length_um,377789
