@@ -151,6 +151,7 @@ include flow/bench.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/wide.mk
+include flow/release.mk
 
 # ------------------------------------------------------------------------------
 # Help

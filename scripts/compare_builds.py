@@ -8,8 +8,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-# The routed netlists, DEF and every view; GDS by its date-free digest
-FILES = ["1_synth.v", "9_final.v", "9_final.def"]
+# The final netlist, DEF and every view; GDS by its date-free digest. An ECO
+# starts from its base's final database, so it has no synthesis netlist, and
+# that is compared only where either build has it.
+FILES = ["9_final.v", "9_final.def"]
+OPTIONAL = ["1_synth.v"]
 GDS = "9_final.gds"
 DIGEST = Path(__file__).with_name("gds_digest.py")
 
@@ -27,7 +30,8 @@ def gds_digest(path):
 
 def listing(build):
     views = sorted(path.relative_to(build) for path in (build / "views").glob("*") if path.is_file())
-    return [Path(name) for name in FILES] + views
+    optional = [Path(name) for name in OPTIONAL if (build / name).is_file()]
+    return [Path(name) for name in FILES] + optional + views
 
 
 def main():
