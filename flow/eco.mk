@@ -285,7 +285,15 @@ test-eco-checks: $(ECO_SRC)/applied.txt
 	! $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=tests/cases/eco_mutant_equivalent.txt \
 	    ECO_MUTANT_BUILD=$(ECO_TEST)/mutants > $(ECO_TEST)/mutants.log 2>&1
 	$(call own_expect_fail,$(ECO_TEST)/mutants.log,"SURVIVED map_load_kept" "1 clamp mutants")
+	echo "the ECO's checks failed on their bad inputs"
+
+# The view comparison must fail on an ECO view with one table raised, cut,
+# or an arc or pin missing. It needs the base's and the ECO's routed views,
+# so it runs beside make eco-view-delta, not in CI.
+.PHONY: test-eco-view-delta
+test-eco-view-delta:
 	$(call own_need,$(BASE_BUILD)/views/$(TOP)_ff.lib $(TOP_BUILD)/views/$(TOP)_ff.lib)
+	rm -rf $(ECO_TEST)/views
 	$(PYTHON) tests/cases/liberty_delta_faults.py --pin 'rtr_tx_data[8]' --ps 20 --output $(ECO_TEST)/views $(TOP_BUILD)/views/$(TOP)_ff.lib
 	for fault in raised cut no_arc no_pin; do \
 	    ! $(PYTHON) scripts/liberty_delta.py --limit $(ECO_VIEW_LIMIT) $(BASE_BUILD)/views/$(TOP)_ff.lib $(ECO_TEST)/views/$$fault.lib \
@@ -295,7 +303,7 @@ test-eco-checks: $(ECO_SRC)/applied.txt
 	$(call own_expect_fail,$(ECO_TEST)/views/cut.log,"pin rtr_tx_data\[8\] / timing clk rising_edge 1'b1 / cell_rise does not parse")
 	$(call own_expect_fail,$(ECO_TEST)/views/no_arc.log,"pin rtr_tx_data\[8\] / timing clk rising_edge / cell_rise missing in")
 	$(call own_expect_fail,$(ECO_TEST)/views/no_pin.log,"FAIL bus rtr_tx_data / pin rtr_tx_data\[8\] missing in")
-	echo "the ECO's checks failed on their bad inputs"
+	echo "the view comparison failed on its bad inputs"
 
 # The metal-only clamp's layout script must stop when one held clock wire
 # is altered while the router runs. The test hooks add a stub to the first
