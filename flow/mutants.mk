@@ -8,6 +8,20 @@ MUTANT_PROVE   := $(PYTHON) tests/mutant_proofs/prove.py
 MUTANT_SOURCES := tests/mutant_proofs
 
 MUTANT_TOP_FILES  := $(patsubst rtl/%,%,$(TOP_RTL))
+MUTANT_RTL        := rtl
+
+# The derivative's RTL is the released one with its own bank, SRAM wrapper
+# and the clamp's transmit queues, put together in one folder for the proofs.
+ifneq ($(MEM),)
+MUTANT_RTL        := $(MUTANT_BUILD)/rtl
+MUTANT_TOP_FILES  := $(patsubst rtl/%,%,$(patsubst rtl/$(MEM)/%,rtl/%,$(patsubst $(ECO_SRC)/rtl/%,rtl/%,$(TOP_RTL))))
+$(MUTANT_RTL)/applied.txt: $(ECO_SRC)/applied.txt $(wildcard rtl/*.v rtl/macros/*.v rtl/$(MEM)/*.v)
+	rm -rf $(MUTANT_RTL) && mkdir -p $(dir $(MUTANT_RTL))
+	cp -r rtl $(MUTANT_RTL)
+	cp rtl/$(MEM)/*.v $(ECO_SRC)/rtl/txe_txq.v $(MUTANT_RTL)/
+	ls rtl/$(MEM)/*.v $(ECO_SRC)/rtl/txe_txq.v > $@
+mutant-proofs mutant-proof-fetch-a mutant-proof-accumulator-gate test-mutant-proofs: $(MUTANT_RTL)/applied.txt
+endif
 MUTANT_TILE_FILES := $(patsubst rtl/%,%,$(TILE_RTL))
 
 # ------------------------------------------------------------------------------
@@ -41,7 +55,7 @@ mutant_wires = $(foreach wire,$(1),'$(wire)')
 # enables and the exposed read request are the only outputs left out of the
 # comparison, and every value taken from bank 1 must still agree.
 define prove_fetch_a
-$(MUTANT_PROVE) --name $(notdir $(2:.patch=)) --kind core-miter --top $(TOP) \
+$(MUTANT_PROVE) --name $(notdir $(2:.patch=)) --kind core-miter --top $(TOP) --rtl $(MUTANT_RTL) --sram $(SRAM_MACRO) \
     --files $(MUTANT_TOP_FILES) --patch $(2) --depth 2 --work $(1) \
     --expose $(call mutant_wires,$(MUTANT_SEQUENCER_WIRES) $(MUTANT_FETCH_WIRES)) \
     --exclude '\.ce_in$$|^bank_read$$|^bank1_data$$|^u_bank1\.(enable_q|read_valid|read_data)$$' \
@@ -54,7 +68,7 @@ endef
 # $(call prove_spacing,WORK,PATCH)
 # The top never gives a tile two operations on one entry two edges apart.
 define prove_spacing
-$(MUTANT_PROVE) --name $(notdir $(2:.patch=))_spacing --kind core-lemma --top $(TOP) \
+$(MUTANT_PROVE) --name $(notdir $(2:.patch=))_spacing --kind core-lemma --top $(TOP) --rtl $(MUTANT_RTL) --sram $(SRAM_MACRO) \
     --files $(MUTANT_TOP_FILES) --patch $(2) --depth 8 --work $(1) \
     --expose $(call mutant_wires,$(MUTANT_SEQUENCER_WIRES)) \
     --checks $(MUTANT_SOURCES)/sequencer.sv --checks $(MUTANT_SOURCES)/spacing.sv

@@ -14,6 +14,17 @@ module fakeram_256x128 (
 endmodule
 
 (* blackbox *)
+module fakeram7_256x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output wire [255:0] rd_out
+);
+endmodule
+
+(* blackbox *)
 module txe_tile #(
   parameter LANES        = 4,
   parameter MUTANT_LANE  = LANES,

@@ -33,7 +33,7 @@ setundef -zero
 {expose}
 opt_clean -purge
 expose -dff
-expose -evert t:*txe_tile* t:fakeram_256x128 t:txe_ring
+expose -evert t:*txe_tile* t:{sram} t:txe_ring
 hierarchy -top {top}
 opt_clean -purge
 rename {top} {name}
@@ -107,7 +107,7 @@ def build(options, work, name, patches, parameters):
         script = TILE_SCRIPT.format(clock_gate=HERE / "clock_gate.v", files=files, parameters=chparam,
                                     top=options.top, expose=expose, name=name, output=output)
     else:
-        script = CORE_SCRIPT.format(boxes=HERE / "boxes.v", files=files, top=options.top,
+        script = CORE_SCRIPT.format(boxes=HERE / "boxes.v", files=files, top=options.top, sram=options.sram,
                                     expose=expose, name=name, output=output)
     (work / f"{name}.ys").write_text(script)
     if run(["yosys", "-q", "-l", f"{name}.log", f"{name}.ys"], work / f"{name}.out", work) != 0:
@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--kind", required=True, choices=("core-miter", "core-lemma", "tile-miter"))
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--sram", default="fakeram_256x128", help="the SRAM macro, cut out of the core")
     parser.add_argument("--top", required=True)
     parser.add_argument("--files", nargs="+", required=True, help="RTL files, relative to the RTL folder")
     parser.add_argument("--patch", action="append", default=[], help="applied to the mutant copy")
