@@ -490,3 +490,67 @@ No.  Severity   Failing case                          Fix                       
                                                       15.4).                              ECO=eco2), the four-state run on  gate-level runs pass (runs/132).
                                                                                           the ECO netlist, and LVS.
 ===  =========  ====================================  ==================================  ================================  ==================================
+
+=====================================================
+8 Review of the wide-memory derivative
+=====================================================
+
+The plan of the wide-memory derivative (Sparrow-TXE Design Specification,
+section 16) was given, with the requirements and the rest of the plan, to
+one reviewer who had no part in it. The reviewer hunted faults in ordinary
+operation, at limits and mode changes, and against the budgets, read the
+LEF and Liberty files of both SRAMs, and confirmed the wide macro's size,
+its 523 pins at a pitch of 0.144 um, the equal timing tables and the SRAM
+areas (11,172 against 11,236 um2). The findings are listed in the following
+table with the same columns as the table in section 1. Two figure errors
+were corrected without a row: the narrow macro's pin pitch is 0.288 um (six
+M4 tracks), and the wide macro is 0.19 um narrower than two narrow ones.
+
+===  =========  ====================================  ==================================  ================================  ==================================
+No.  Severity   Failing case                          Fix                                 Covered by                        Status
+===  =========  ====================================  ==================================  ================================  ==================================
+31   serious    With the pin channels on the outer    Each bank's C1 address and control  The ready decision's path group   passed. The ready decision had
+                sides of the banks, 78 um apart       registers stand in a placement      at placement, before the trial    +182.4 ps of setup at placement
+                instead of 44, address and control    region in the spine beside the      route, and at the end, beside     against revision B's +118.0 ps,
+                registers at the macros' pin corners  column's centre line, and the       revision B's, and the floorplan   and +148.8 ps with +10.3 ps of
+                move bank 1's control group 8 to 17   decision's legs are restated        check of the regions on the       hold at the end against +113.5
+                um farther out, so the ready          (Design 16.4).                      placed top.                       and +8.2 ps. The C1 registers lie
+                decision's leg grows from about 130                                                                         50.3 and 51.3 um from the
+                um to 138 to 147 um. The decision                                                                           sequencer (runs/133). The first
+                can take no register.                                                                                       layout had lost its regions at
+                                                                                                                            the scan stage, which the
+                                                                                                                            floorplan check now fails.
+32   serious    A directed test that reads each row   The memory test writes all 512      make memory-test on the RTL and   passed. The test passes on the
+                back right after writing it, or       rows through LOAD first, with data  the final netlists, make          RTL and on the final netlists of
+                writes one pattern or a parity        unique to each row and different    test-bench-memory on five         both levels, and fails on each of
+                checkerboard everywhere, passes when  between the SRAMs of a bank, reads  address mutants of the bank       the five mutants, which drive one
+                an address line of one wide macro is  every row back through STORE and    module, and sign-off's faults     address line of one SRAM from
+                swapped (rows 0x00 and 0x80 alias in  repeats with the complement, on a   check with two of them planted.   another or tie it. An exchange of
+                W1). Equivalence cannot see it, and   copy of the bench (Design 16.1,                                       two address lines is not among
+                MAC read-back is not bit-exact for    16.8).                                                                them, since reads and writes pass
+                subnormals and NaNs.                                                                                        through the same exchange and no
+                                                                                                                            access at the ports can tell it.
+33   minor      The derivative changes the Makefile,  The views of releases 1.0.1 and     The release run of 1.4            see runs/134.
+                the patch step, the file lists and    1.1, both tops of release 1.2,      (runs/134), against builds of
+                the floorplan script, which releases  revision B and the metal-only       release 1.3's commit in a clean
+                                                                                          clone.
+                1.1 and 1.2 share, but only releases  clamp are rebuilt and compared
+                1.0.1 and 1.3 were to be rebuilt.     (Design 16.8).
+34   minor      The read registers can move out by    The wire lengths are derived from   The derivative's placement and    passed. The read registers stand
+                about 17 um, so the longest read      the channel positions, and the      routing records, path groups      at a median x of 94.72 and 174.47
+                wire drops to about 93 um, not 75.    read-register to row-buffer group   beside revision B's.              um against 96.998 and 173.542
+                STORE rows from the read registers    is compared (Design 16.5).                                            derived, so the far tile's read
+                to the row buffer grow from about 20                                                                        wire is 90.1 to 91.4 um in x
+                to about 40 um for 512 bits a bank,                                                                         against 92.4 derived. Read data
+                like the write data, and were not                                                                           to row keeps +686.1 ps and row
+                named.                                                                                                      buffer to write +427.6 ps at SS
+                                                                                                                            (runs/133).
+35   minor      The plan said each supply connection  The current per connection follows  The IR drop map of the memory     passed. Each wide macro carries
+                of a wide macro carries twice the     from the real strap pitch, and the  column beside revision B's, and   12 (W0) or 11 (W1) M5 pairs as
+                current. Its M4 stripes are twice as  drop map shows where the straps     sign-off's grid and drop checks.  derived. Over the column both tops
+                long, so straps at the same pitch     land (Design 16.7).                                                   hold 93 M5 VDD straps, 46 over
+                make twice the connections and each                                                                         SRAMs, 47 over rows and none in a
+                carries the same current. What                                                                              halo, and the column's largest
+                changes is where the straps land                                                                            drop is 7.21 mV against 7.13 mV
+                after the macros move.                                                                                      (runs/134).
+===  =========  ====================================  ==================================  ================================  ==================================

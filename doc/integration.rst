@@ -913,10 +913,11 @@ Netlist             21 spares connected, no cell added or removed       the ECO'
 GDS                 wiring and vias on M1 to M7 and V1 to V6            changed_layers.py on the DEFs
 Liberty, SS and TT  no table moved by more than 1.95 at SS and 1.30 at  make eco-view-delta
                     TT, in ps and fF, in both modes
-Liberty, FF         two clock-to-output tables of rtr_tx_data[4] and    a one-off comparison, since
-                    [8] written on a load index of four points where    make eco-view-delta cannot
-                    revision B's has five, the other 970 within 0.94    compare the two tables
-                    in ps and fF, in both modes
+Liberty, FF         no table moved by more than 0.94, in ps and fF, in   make eco-view-delta
+                    both modes; the clock-to-output tables of
+                    rtr_tx_data[4] and [8] are written on a load index
+                    of four points where revision B's has five, and
+                    are compared at the points of both
 SDC                 written from revision B's constraints               make handoff
 Insertion delay     insertion delay and skew as revision B's            the ECO's clock reports
 Port budgets        revision B's, from its locked limits                the sign-off configuration
@@ -944,3 +945,88 @@ open in the pending list with what it found (runs/132). After the clamp the
 spares left still hold every kind in every group, but the nearest XNOR2 of
 a cell at the output queues lies up to 30 um away, since the clamp took six
 (runs/132).
+
+=====================================================
+12 Wide-memory derivative, release 1.4
+=====================================================
+
+Release 1.4 holds the wide-memory derivative, txe_top_wide, for arrays whose
+operand memory is built from the kit's 256x256 SRAM. Each bank holds two
+fakeram7_256x256 in place of four fakeram_256x128, so the memory is still
+32 KB in two banks with one 512-bit row a bank each cycle. The derivative is
+built on revision B, so both levels carry spare groups, and its RTL holds the
+credit clamp of release 1.2, so its router port behaves as the clamp does
+(section 10.1). Its tile is revision B's txe_tile, unchanged. The macro is the
+cell txe_top with release 1.0.1's outline, pins, pin layers and offsets,
+supply straps and port budgets, and the descriptions of sections 2 to 8 hold
+for it. This section gives what differs.
+
+12.1 What the array sees
+------------------------
+
+make lef-pins finds the derivative's outline and its 225 pin shapes of 201
+pins equal to release 1.0.1's, and the tile's 217 shapes of 205 pins equal
+too. make edge-pins finds the 20 ring and scan pin pairs on M6, each at one
+offset. The sign-off configuration includes txe_top_wide's locked limits,
+whose budgets are release 1.0.1's, so the port budgets of section 6.1 stand
+as written. The nine scan chains keep release 1.0.1's lengths and inversions
+(2,584 to 2,588 flops on clk, 325 on ring_clk), and the 122 spare flops of
+the top stand outside them, as in revision B (section 11.3). make handoff
+MEM=wide collects the views into ``build/handoff_wide/``, with the file names
+of section 7, and its check passed (runs/134).
+
+12.2 Insertion delay
+--------------------
+
+The derivative's clock reports of its final database give the insertion
+delay and skew in the following table, measured as in section 11.2, in ps
+(runs/133).
+
+===========  ======  ==========  ========  =====  ==============  ==============
+clk pin      Corner  Insertion   Earliest  Skew   Top registers,  SRAM clock
+                     (max)       pin              mean            pins
+===========  ======  ==========  ========  =====  ==============  ==============
+BUFx4        SS      332.2       262.8     69.5   317.5           262.8 to 268.2
+BUFx4        FF      199.2       156.2     43.0   187.4           156.2 to 161.1
+Ideal edge   SS      309.1       239.7     69.5   294.3           239.7 to 245.0
+Ideal edge   TT      233.1       181.4     51.7   220.8           181.4 to 185.7
+Ideal edge   FF      190.5       147.5     43.1   178.7           147.5 to 152.4
+Limit                595                   100
+===========  ======  ==========  ========  =====  ==============  ==============
+
+Against revision B's report for an ideal edge (section 11.2), the
+derivative's insertion delay is 8.4 ps more at SS, 6.6 ps more at TT and
+5.3 ps more at FF, with 5.4, 5.3 and 4.2 ps less skew. An array that takes
+the insertion delay from the hand-off must take the derivative's report
+with the derivative. make handoff MEM=wide writes it to
+``build/handoff_wide/txe_top_insertion_delay.txt``.
+
+12.3 Memory and power
+---------------------
+
+W0 of each bank (u_bankN.sram[0]) holds bits [255:0] of the row, the slices
+of tiles 0 to 3, and W1 bits [511:256], the slices of tiles 4 to 7. Bank 0
+holds rows 0x000 to 0x0FF and bank 1 rows 0x100 to 0x1FF, as in release
+1.0.1, so a program sees the same memory. The two macros stand back to back
+on the memory column's centre line, with their pins facing the quads, and
+the read and write registers of each stand in a pin channel on its outer
+side (Sparrow-TXE Design Specification, section 16.3). The wide macro's
+Liberty view has the narrow one's tables, so the SRAM paths of section 8
+hold, and their figures are estimates as there.
+
+Sign-off puts the derivative's power at 71.36 mW for the workload at TT,
+against 82.26 mW for revision B, with 8.0 mW for each wide SRAM at full rate
+by the locked limits, where revision B counts 4.0 mW for each narrow one.
+The figure of the SRAMs is the locked estimate, so the total is an estimate
+too. Sign-off's static drop of VDD at the top is 1.216% of the rail (8.51 mV
+in tile 6), and the largest drop over the memory column is 7.21 mV, against
+7.13 mV in revision B (runs/134).
+
+12.4 Caveats
+------------
+
+The caveats of sections 8 and 11.5 hold. The SRAM model that the hand-off
+names is the project's own model of the wide macro, in which a write replaces
+the row, where the kit's behavioural model ORs it into the old row
+(Sparrow-TXE Design Specification, section 16.2). The DRC of the derivative's
+top is given in the Release Notes, section 6.

@@ -1884,3 +1884,478 @@ count the 21 spares that it took apart and report the reach of those left,
 are clean: 11 by sign-off's draw, 8 by the deck in the stand-in, and 3,
 (9, 12), (9, 13) and (9, 14), whose only markers in the stand-in's clip
 broke the latch-up rule, by the latch-up script on a 31 um wider clip.
+
+=========================================
+16 Wide-memory derivative (release 1.4)
+=========================================
+
+The derivative serves arrays whose operand memory is built from the kit's
+256x256 SRAM, fakeram7_256x256. Each bank holds two of these macros in place
+of four fakeram_256x128, so the memory is still 32 KB in two banks and each
+bank still delivers one 512-bit row per cycle. The derivative is built on
+revision B, so both levels carry spare groups, and it takes the credit clamp
+of release 1.2 into its own RTL, because a new tape-out carries the fix
+rather than an ECO. Its outline, pins, supply straps, port budgets and
+abstract are release 1.0.1's, so it drops into the same array. The tile holds
+no SRAM, and revision B's tile is used unchanged.
+
+16.1 Names and build
+--------------------
+
+The make variable MEM=wide builds the derivative. It sets REV=b and is not
+combined with GRADE or ECO, and the default build is still release 1.0.1.
+The names of the derivative are given in the following table.
+
+=======================  ===================================  ===================================
+Item                     Lane tile                            Top
+=======================  ===================================  ===================================
+Level                    txe_tile_revb, reused                txe_top_wide
+Module and macro         txe_tile                             txe_top
+Sign-off configuration   signoff/txe_tile_revb.toml           signoff/txe_top_wide.toml
+Locked limits            txe_tile_revb.limits.toml            txe_top_wide.limits.toml, with
+                                                              8.0 mW for each fakeram7_256x256
+Design file              designs/txe_tile.json                designs/txe_top_wide.json
+Floorplan script         flow/txe_tile/floorplan.tcl          flow/txe_top/floorplan_wide.tcl
+Placement script         flow/txe_tile/place_revb.tcl         flow/txe_top/place_revb.tcl
+Build folder             build/txe_tile_revb, shared with     build/txe_top_wide
+                         REV=b
+Hand-off folder                                               build/handoff_wide
+=======================  ===================================  ===================================
+
+The tile is taken from build/txe_tile_revb as release 1.3 built it. The
+released RTL files do not change. The top's file list takes the clamp's
+patched copy of txe_txq (build/eco1_credit_clamp/rtl/txe_txq.v), a bank
+module of two wide macros (rtl/wide/txe_bank.v) with the released bank's
+ports, and its SRAM wrapper (rtl/wide/txe_sram.v), which keeps the released
+wrapper's port names at 256 bits. The project's model of the wide macro is
+rtl/macros/fakeram7_256x256.v. The testbench is release 1.2's patched copy,
+with the directed memory test (section 16.8) applied to a further copy in
+build/wide_memory/ from tb/wide/memory_test.patch, so no locked bench file
+changes.
+
+The derivative has constraints of its own (constraints/txe_top_wide_func.sdc
+and txe_top_wide_shift.sdc), equal to the release's but for the SRAM's name,
+so the released constraints do not change. The layout scripts that the
+releases share take the SRAM's name from the setting TXE_SRAM_MACRO, which
+make sets to fakeram7_256x256 for the derivative and to fakeram_256x128 for
+every earlier release. The derivative has a floorplan script of its own, and
+every other stage runs revision B's scripts.
+
+16.2 Memory
+-----------
+
+In each bank, W0 (sram[0]) holds bits [255:0] of the row and W1 (sram[1])
+bits [511:256]. Tile k takes bits [64k+63:64k], so each macro serves the four
+tiles of one quad, as given in the following table. Bit i of wd_in and rd_out
+is bit i of the row on W0 and bit 256 + i on W1. Bank 0 holds rows 0x000 to
+0x0FF and bank 1 rows 0x100 to 0x1FF, as in section 3.
+
+=====  ===============================  =========  =======  ========  ===========
+Macro  Instance (bank N)                Row bits   Tiles    Pin edge  Orientation
+=====  ===============================  =========  =======  ========  ===========
+W0     u_bankN.sram[0].u_sram.u_ram     [255:0]    0 to 3   west      R0
+W1     u_bankN.sram[1].u_sram.u_ram     [511:256]  4 to 7   east      MY
+=====  ===============================  =========  =======  ========  ===========
+
+The wide macro is 33.25 x 84 um, 0.19 um narrower than two narrow ones. Its
+523 signal pins lie on one 84-um edge, at x = 0 in the LEF, each a 24-nm
+square on M4, at a pitch of 0.144 um (three M4 tracks) against the narrow
+macro's 0.288 um (six tracks). The pins of both macros are given in the
+following table, by the lower edge of the first and the last pin of each
+group, in um from the macro's origin.
+
+===================  ===========================  ===========================
+Pins                 fakeram7_256x256             fakeram_256x128
+===================  ===========================  ===========================
+rd_out               256, y = 0.048 to 36.768     128, y = 0.048 to 36.624
+wd_in                256, y = 39.744 to 76.464    128, y = 39.216 to 75.792
+addr_in              8, y = 79.440 to 80.448      8, y = 78.384 to 80.400
+we_in, ce_in, clk    y = 83.424, 83.568, 83.712   y = 82.992, 83.280, 83.568
+All signal pins      523 at 0.144 um              267 at 0.288 um
+===================  ===========================  ===========================
+
+Both macros carry their supply on M4 stripes 0.096 um wide across their
+whole width, 109 of VDD and 110 of VSS, each net at a pitch of 0.768 um, and
+obstruct M1 to M4 over their whole area.
+
+The two Liberty files have the same tables. The lines that differ hold the
+names (library, cell, the five lookup-table templates and the two bus
+types), the date, the data width (bit_width, bit_from and word_width of 256
+against 128) and the cell area (2,751.883 against 1,375.941). Four lines of
+wd_in (related_pin and timing_type of its setup and hold arcs) differ in
+their spacing alone. Every timing, capacitance, power and leakage value is
+the same, so the SRAM paths of section 8.4 hold as they stand, with 218 ps
+clock to output and 50 ps setup and hold, derated by 10%. The Liberty is
+typical only, and figures that rest on it are estimates.
+
+The SRAM area is 4 x 33.25 x 84 = 11,172 um2, against 8 x 16.72 x 84 =
+11,236 um2. With revision B's cells the top would stand at 52.9% rather than
+53.1%.
+
+The project's model of the wide macro replaces the row on a write, as the
+narrow macro's does (section 3), and it is named as the macro's model in
+simulation and sign-off. Its comparison with the kit's behavioural model of
+the wide macro is given in section 16.8.
+
+16.3 Floorplan
+--------------
+
+W0 stands west of the memory column's centre line in R0, with its pins
+facing west, and W1 east of it, mirrored (MY), with its pins facing east.
+The two abut on the centre line at x = 135.270 um, because a sliver between
+them breaks the M4 spacing rule, as it did between S1 and S2 (section 4.2).
+W1 stands on the site grid and W0 against it. Bank 0 stays north of the spine
+at y = 95.808 um and bank 1 south of it at y = 0.576 um, release 1.0.1's
+heights, and every macro has its address and control pins at its north end.
+The pin channels move from between the macros to the outer side of each
+bank, between the macros and the edge strips, so each quad reads its half of
+the row from the macro on its own side.
+
+Each outer channel holds the read and write data registers of one macro,
+256 of each, 512 scan flops along the macro's 84-um pin edge. The top's
+netlist maps them to SDFHx1_ASAP7_75t_L, and repair had upsized 255 of
+revision B's 2,048 bank data registers to SDFHx2 or SDFHx3. An SDFHx1 is
+1.350 x 0.270 um (0.3645 um2), so 512 of them take 186.6 um2, or 691.2 um of
+row. The 84-um edge spans 311 rows, so the flops need 2.22 um of row width at
+full density and 3.58 um at the placement density of 0.62, which with the
+1.08-um halo is a channel of 4.66 um.
+
+Release 1.0.1's channel is 10.044 um between two facing macros. Its two
+halos leave 7.884 um of rows (662 um2 along the pin edge) for the 512 flops
+of both macros, which take 28.2% of them. The derivative's channel has one
+halo, so a channel of the same 10.044 um keeps 8.964 um of rows (753 um2),
+and its 512 flops take 24.8%. The channels of revision B also carried hold
+buffers, clock buffers, taps, spare groups and other logic beside the
+registers, up to 275 um2 in the fullest of them (bank 1's west channel,
+measured on revision B's final DEF of runs/130). With all 512 registers in
+revision B's mix of drive strengths (187.7 um2) and that much other logic, a
+derivative channel would stand at 61%, within the placement density. The
+channel is therefore kept at 10.044 um, halo included.
+
+The column is 119.988 um wide and the two macros take 66.5 um, which leaves
+26.744 um on each side for the halo, the channel and the edge strip. With
+the channel at 10.044 um each edge strip is 16.700 um, against 16.51 um in
+release 1.0.1. Each bank has two halos in place of six, so the rows beside
+the banks gain 4.70 um of width, 789.6 um2 over both banks. The x extents of
+the regions at the banks' heights are given in the following table, in um.
+
+=================================  =======================  =======================
+Region                             Release 1.0.1, rev. B    Derivative
+=================================  =======================  =======================
+West quad                          0.864 to 75.276          0.864 to 75.276
+West edge strip                    75.276 to 91.800         75.276 to 91.976
+S0 (MY), pins east                 91.800 to 108.520
+West pin channel                   108.520 to 118.530       91.976 to 102.020, rows
+                                                            to 100.940
+W0 (R0), pins west                                          102.020 to 135.270
+S1 (R0) and S2 (MY), back to back  118.530 to 151.970
+W1 (MY), pins east                                          135.270 to 168.520
+East pin channel                   151.970 to 162.054       168.520 to 178.564, rows
+                                                            from 169.600
+S3 (R0), pins west                 162.054 to 178.774
+East edge strip                    178.774 to 195.264       178.564 to 195.264
+East quad                          195.264 to 269.676       195.264 to 269.676
+C1 regions, in the spine                                    125.226 to 145.314
+=================================  =======================  =======================
+
+In revision B the placer put most of the registers of S0 and S3 on the tile
+side of those macros, away from their pins (110 to 116 of the 128 read
+registers of each in the edge strips), and each channel held 208 to 332 of
+the 512 registers of its two macros (runs/130). In the derivative nothing
+bounds a channel on its outer side. The read and write data registers of
+each macro are therefore held in a placement region over its channel,
+10.044 um wide and as tall as the macro, with its 512 registers. Other
+cells may share it, and a spare group that the cover places inside it joins
+it. The C1 regions of section 16.4 are the only other regions. A layout
+whose regions had lost their registers (runs/133) left all 2,048 data
+registers in the edge strips and needed 1,316 cells more, most of them
+repair buffers on the data wires.
+
+The router, instruction and clock pins stand where release 1.0.1 has them.
+The router and instruction pins are centred on release 1.0.1's edge strips
+(16.51 um wide), not on the derivative's, so the abstract's pins are release
+1.0.1's shape for shape.
+
+16.4 Ready decision
+-------------------
+
+The ready decision is still one register-to-register cycle (850 ps, section
+8.1), and it can take no register. It reads the sequencer's registers and
+the input queues' occupancy, and drives the address generators, the queue
+pops, the C1 registers of both banks, the credit register and the issue
+register. The sequencer and the input queues keep their places in the east
+edge strip, which the derivative widens by 0.21 um only. In revision B's
+final layout the sequencer's registers have their median at
+(186.3, 88.2) um, beside the spine, and the queues' occupancy registers
+theirs at (192.9, 165.5) um, near the north edge.
+
+The C1 registers of each bank (u_bankN enable_q, write_q and row_q, ten a
+bank) drive the address and control pins of both of its macros, which lie
+66.5 um apart on the outer corners of the bank. They are therefore placed in
+a placement region in the spine, 20.088 um wide and centred on the column's
+centre line (x = 125.226 to 145.314 um) and four rows high, bank 0's from
+y = 90.18 to 91.26 um and bank 1's from 89.10 to 90.18 um. The floorplan
+script stops if a region does not get exactly its ten registers, and the
+floorplan check fails on a placed top where any register lies outside its
+region. At W0's pin
+corner instead, bank 0's registers would lie about 173 um from the
+sequencer and 66.5 um from W1's pins.
+
+The legs of the decision, in x plus y, are given in the following table.
+Revision B's distances are from the medians of its placed registers
+(runs/130).
+
+========================================  ==========================  ==========================
+Leg                                       Release 1.0.1, revision B   Derivative
+========================================  ==========================  ==========================
+Sequencer to the input queues             132 um, +89.6 ps at         the same places, slack in
+                                          placement (runs/101)        section 16.8
+Sequencer to the address generators       about 49 um (runs/130)      placed by the flow
+                                                                      (section 16.8)
+Sequencer to bank 0's C1                  about 76 um                 43 to 64 um
+Sequencer to bank 1's C1                  about 58 um                 42 to 63 um
+Queue occupancy to bank 0's C1            about 148 um                122 to 143 um
+Queue occupancy to bank 1's C1            about 142 um                123 to 144 um
+Ready decision, setup at SS, hold at FF   +113.5, +8.2 ps, final      section 16.8
+                                          (runs/130)
+========================================  ==========================  ==========================
+
+In revision B the address generators had placed in bank 1's east pin
+channel, which W1 now covers, so they move, and their leg is measured at
+placement. The paths from C1 to the SRAM pins that follow are given in the
+following table, in x plus y from the centre of each region. A register at
+the side of its region is up to 10 um nearer one macro and farther from the
+other.
+
+====================================  ================================  ===========
+Path                                  Pins, y (um)                      Length (um)
+====================================  ================================  ===========
+Bank 1's C1 to W0 and to W1, each     addr_in 80.03 to 81.04, we_in     39 to 43
+                                      and ce_in 84.01 and 84.16
+Bank 0's C1 to W0 and to W1, each     addr_in 175.26 to 176.27, we_in   118 to 122
+                                      and ce_in 179.24 and 179.39
+====================================  ================================  ===========
+
+A path from C1 to an SRAM input has 1,066.7 - 40 - 32 - 55 = 940 ps at
+derate for clock to output and wire, because the SRAM clock runs 40 ps early
+(section 8.4). The longest, about 122 um to bank 0's control pins, takes a
+small part of it. The same wire adds delay on the hold path at FF, which
+needs 63 ps and had 68 to 70 ps with a register beside the pins, so these 20
+inputs of a bank gain hold margin. The write data registers stay beside the
+pins, and their hold is as in section 8.4. The ready decision's slack is
+measured at placement, before the trial route and at sign-off, beside
+revision B's (section 16.8).
+
+16.5 Wire lengths
+-----------------
+
+The data wires follow from the channel positions. A channel's registers are
+taken at its centre, x = 96.998 um (west) and 173.542 um (east), against
+113.525 and 157.012 um in release 1.0.1, so they move out by 16.53 um. The
+row buffer is taken on the column's centre line (135.270 um). The farthest
+data pin of the far tile is op_b of tiles 0 and 1 at x = 4.617 um, and of
+tiles 6 and 7 at 265.905 um, so both sides give the same lengths. The
+lengths in x are given in the following table.
+
+========================================  =========================  =========================  ==========
+Wire, length in x                         Release 1.0.1 (um)         Derivative (um)            Bits
+========================================  =========================  =========================  ==========
+Read register to the far tile's pins      113.525 - 4.617 = 108.9    96.998 - 4.617 = 92.4      512 a bank
+Row buffer to the write data registers    135.270 - 113.525 = 21.7   135.270 - 96.998 = 38.3    512 a bank
+Read register to the row buffer (STORE)   135.270 - 113.525 = 21.7   135.270 - 96.998 = 38.3    512 a bank
+========================================  =========================  =========================  ==========
+
+The y legs are the same in both layouts, because the bank heights and the
+pin order do not change. The read data pins lie in the lower 36.8 um of each
+macro and the write data pins from 39.7 to 76.5 um. Over both banks the read
+wires lose 16.53 x 1,024 = 16.9 mm and the write and STORE wires gain twice
+that, so the top gains about 17 mm of signal wire, about 4% of revision B's
+388.6 mm in sign-off. All three wires run from register to register (850 ps,
+section 8.1), and their lengths take a small part of that. The run record
+compares the path groups into and out of the macros, and from the read
+registers to the row buffer, with revision B's.
+
+16.6 Pin access
+---------------
+
+Pin access is the main layout risk of the derivative. The 523 pins of a
+macro take every third M4 track (pitch 0.048 um) along its pin edge, so two
+free tracks separate neighbours, against five at the narrow macro, and the
+edge carries twice the pins. The banks' y positions are multiples of
+0.048 um, so every pin is centred on a track. The macro obstructs M1 to M4
+over its whole area, so the router must reach each pin along its own M4
+track from outside the macro, and change layer in the 1.08-um halo or the
+first rows of the channel, with the vias of neighbouring pins staggered. The
+256 read wires leave from the lower 36.8 um of the edge and the 256 write
+wires from the next 36.8 um. No supply strap lies over a pin edge. On M5 the nearest straps are
+1.0 um inside W0's edge and 3.7 um outside it, and 2.2 um inside W1's edge
+and 2.4 um outside it.
+
+Before the full flow, a trial route of the placed top gives the global
+route's overflow and the detailed route's violations in the pin channels.
+Where pins are unreachable or the pin channels show violations, the remedy
+is a routing blockage or a cell keep-out beside the pin edge, sized from the
+places and layers that the report gives. The macro, its LEF and its pins
+never change. The trial route's result is given in section 16.8.
+
+16.7 Power
+----------
+
+The requirements give 4 mW per 256x128 SRAM at full rate. The wide macro
+reads 256 bits an access at the same depth, and its decoder and control are
+shared, so twice the narrow macro's figure is an upper bound. The locked
+limits hold 8.0 mW per wide macro, and the banks' total stays 4 x 8.0 =
+32 mW. The two Liberty files give the same access energy and leakage, and
+sign-off adds the locked figure to each macro instance. Sign-off takes power
+at the kit's typical corner, TT at 0.7 V and 25 C, so a wide macro draws
+8.0 / 0.7 = 11.43 mA and a narrow one 5.71 mA.
+
+A supply connection is a via array where an M5 strap of the SRAM grid
+crosses an M4 stripe of its net. The SRAM grid of the power grid script
+lays M5 pairs 0.120 um wide at a pitch of 2.70 um, from 1 um inside the
+macro's west edge, and keeps them 1 um clear of either long edge. On
+revision B's final DEF each narrow macro carries six pairs, except S2, whose
+first pair falls in S1's halo at their abutment and is left out. A wide
+macro has room for twelve (the last at 1.000 + 11 x 2.70 = 30.70 um), and
+W1's first pair falls in W0's halo as S2's did, so W1 is expected to carry
+eleven. The connections and currents are given in the following table. VSS
+has one connection more than VDD on each strap, and the current is the mean
+over a macro's connections.
+
+===============================  ===============================  ===============================
+Figure                           fakeram_256x128 (revision B)     fakeram7_256x256 (derived)
+===============================  ===============================  ===============================
+Power at full rate, current      4.0 mW, 5.71 mA                  8.0 mW, 11.43 mA
+M4 stripes of VDD, length        109, 16.62 um                    109, 33.15 um
+M5 pairs of the SRAM grid        6 (5 on S2)                      12 on W0, 11 on W1
+VDD connections, M4 to M5        654 (545 on S2)                  1,308 on W0, 1,199 on W1
+Current a connection             8.74 uA (10.48 uA on S2)         8.74 uA on W0, 9.53 uA on W1
+VDD connections, M5 to M6        48 (40 on S2)                    96 on W0, 88 on W1
+Current a connection             119 uA (143 uA on S2)            119 uA on W0, 130 uA on W1
+===============================  ===============================  ===============================
+
+Each connection of W0 thus carries what a connection of a narrow macro
+does, and each of W1 9% more, still less than S2's in revision B. The M5 to M6 counts
+follow from the eight M6 pairs that cross each bank.
+
+The core grid's M5 pairs stand at x = 0.840 + 2.70k um (VSS, with VDD
+0.192 um east of it). They are left out over a macro and its halo, where
+the macro's own grid lies. The pairs over the column at the banks' heights
+land as given in the following table. The M6 to M9 straps run across the
+die as in release 1.0.1.
+
+=========================  ====================================  ====================================
+Core M5 pairs, x (um)      Release 1.0.1, revision B             Derivative
+=========================  ====================================  ====================================
+76.44 to 89.94 (6)         rows of the west edge strip           rows of the west edge strip
+92.64, 95.34, 98.04        over S0, left out                     rows of the west pin channel
+100.74 to 108.84 (4)       over S0 or its halo, left out         over W0 or its halo, left out
+111.54, 114.24, 116.94     rows of the west pin channel          over W0, left out
+119.64 to 149.34 (12)      over S1 and S2, left out              over W0 and W1, left out
+152.04                     in S2's halo, left out                over W1, left out
+154.74, 157.44, 160.14     rows of the east pin channel          over W1, left out
+162.84 to 168.24 (3)       over S3, left out                     over W1 or its halo, left out
+170.94, 173.64, 176.34     over S3, left out                     rows of the east pin channel
+179.04                     in S3's halo, left out                rows of the east edge strip
+181.74 to 192.54 (5)       rows of the east edge strip           rows of the east edge strip
+=========================  ====================================  ====================================
+
+Beside each bank, release 1.0.1 has 17 core pairs on rows and 23 macro
+pairs over its four macros, and the derivative 18 and 23 (12 and 11). Each
+pin channel keeps three core pairs on its rows, and every pair over a macro
+belongs to the macro's grid. The drop map of the memory column, beside
+revision B's, must show every strap over the column landing on the macros'
+stripes or on row rails (section 16.8). The top keeps its 1.5% share of the
+limit.
+
+16.8 Checks and results
+-----------------------
+
+The derivative is checked as revision B is (section 15.3), with its own
+configuration and limits. The checks and their results are given in the
+following table, with the run that gave each.
+
+=================================  ================================================  ==============
+Check                              Passes when                                       Result
+=================================  ================================================  ==============
+Sign-off of txe_top_wide           SIGNOFF PASS with its locked limits and the       pass (134)
+                                   release bars
+Tile                               txe_tile_revb rebuilds identical to release       pass (133,
+                                   1.3's and gives SIGNOFF PASS                      134)
+Testbench                          every run of release 1.2's patched bench passes   pass (134)
+                                   on the RTL and the final netlist, with 0.980
+                                   vectors per cycle and each excess_credit case
+                                   passing
+Memory run (+test=memory)          all 256 rows of both banks are written through    pass (134)
+                                   LOAD with data unique to each row and different
+                                   between W0 and W1, every row read back through
+                                   STORE matches, and the same holds for the
+                                   complement, on the RTL and the final netlist
+Memory run on an address mutant    the run fails on a copy of the bank module with   pass, 5 of 5
+                                   an address line of one macro driven from another  mutants fail
+                                   line or tied                                      (134)
+Coverage, mutants, equivalence     sign-off's checks pass on the derivative's RTL,   pass (134)
+                                   and its netlist is proved equal to it
+Model of the wide macro            every difference between the project's model      listed below
+                                   and the kit's behavioural model is listed with
+                                   its reason
+Floorplan targets (ci-top)         W0 in R0 and W1 in MY abutting at 135.270 um,     pass (133)
+                                   pins facing the outer channels, every region
+                                   holding its registers, and the targets of
+                                   section 11
+Trial route                        every pin is reached, with the overflow and the   pass (133)
+                                   violations in the pin channels reported
+Power grid and IR drop             sign-off's grid and drop checks pass, and the     pass (134)
+                                   drop map of the column shows every strap on
+                                   macro stripes or row rails
+Project checks of revision B       flat timing, models within 10 ps at SS, TT and    see runs/134
+                                   FF in both modes with the clock arcs, LEF pins
+                                   equal to release 1.0.1's, insertion delay and
+                                   skew, summed IR drop, utilization, abutment
+                                   timing, scan chains, the four-state run and the
+                                   spare figures
+DRC                                every window of the top is clean in sign-off's    see runs/135
+                                   draws or in the stand-in, as for revision B
+Earlier releases                   release 1.0.1 rebuilds with SIGNOFF PASS, and     pass (134)
+                                   the views of releases 1.0.1, 1.1, both tops of
+                                   1.2, revision B and the metal-only clamp
+                                   rebuild identical
+=================================  ================================================  ==============
+
+The kit's behavioural model of fakeram7_256x256 differs from its model of
+fakeram_256x128 only in the data width, and the project's two models differ
+only in the width too. The project's model therefore differs from the kit's
+as the narrow one does (section 3): a write replaces the row where the kit's
+ORs it into the old row, the read data holds while ce_in is low where the
+kit's model drives it unknown, and it prints no warning and has no specify
+block. The design reads an SRAM's output only in the cycle after its read
+(read_valid), so holding the data while ce_in is low changes nothing that it
+reads.
+
+The figures derived in this section are given in the following table beside
+revision B's and the derivative's measured ones.
+
+==========================================  ====================  ========================  ====================
+Figure                                      Derived               Revision B                Derivative
+==========================================  ====================  ========================  ====================
+Pin channel, edge strip                     10.044, 16.700 um     10.01 and 10.08,          10.044, 16.700 um
+                                                                  16.51 um (runs/100)       (runs/133)
+Top utilization                             52.9%                 53.1% (runs/130)          52.4% (runs/133)
+Sequencer to the C1 registers               42 to 64 um           58 and 76 um              50.3 and 51.3 um
+                                                                                            (runs/133)
+Ready decision at placement, setup at SS                          +118.0 ps (runs/133)      +182.4 ps (runs/133)
+Ready decision, final, setup and hold                             +113.5, +8.2 ps           +148.8, +10.3 ps
+                                                                  (runs/130)                (runs/133)
+Into and from the macros, final setup                             +597.8, +740.2 ps         +541.8, +743.1 ps
+                                                                  (runs/133)                (runs/133)
+Read registers to the row buffer                                  +667.2 ps (runs/133)      +686.1 ps (runs/133)
+Longest read wire in x                      92.4 um               97.3 um (runs/133)        90.1 to 91.4 um
+                                                                                            (runs/133)
+Global route overflow, router violations                          27 tracks, 0 (runs/130)   6 tracks, 0
+                                                                                            (runs/133)
+M5 pairs over a bank's macros               12 and 11             6, 6, 5, 6 (runs/130)     12 and 11 (runs/133)
+Static IR drop of VDD, top                                        1.217% (runs/132)         1.216% (runs/134)
+Power at TT, workload                       8.0 mW a macro        82.26 mW (runs/132)       71.36 mW (runs/134)
+Spare groups, largest distance                                    122, 12.00 um (runs/130)  122, 12.27 um
+                                                                                            (runs/133)
+==========================================  ====================  ========================  ====================
