@@ -59,6 +59,10 @@ MEM_SUFFIX := _wide
 SRAM_MACRO := fakeram7_256x256
 SRAM_COUNT := 4
 override REV := b
+# The ECO stage repairs the instruction port's inputs to 10 ps more hold,
+# since flat timing, which counts the tiles' registers in the port budgets'
+# mean clock arrival, gave them 6 ps less than sign-off (runs/134).
+export TXE_ECO_PORT_HOLD_PS := 10
 else
 $(error MEM=$(MEM) GRADE=$(GRADE) ECO=$(ECO) is not a memory: leave MEM empty, or give MEM=wide without GRADE and ECO)
 endif

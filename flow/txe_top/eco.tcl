@@ -136,6 +136,33 @@ if {$to_fix > 0 || [llength $leaves] > 0} {
     repair_setup -setup_margin $eco_setup_margin -skip_pin_swap
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+    # The port budgets refer to the mean clock arrival of every register.
+    # With the tiles' registers counted, as flat timing counts them, that
+    # mean lies about 6 ps earlier than the tile's view gives it, which takes
+    # 6 ps of hold from every input path. Where TXE_ECO_PORT_HOLD_PS is set,
+    # the instruction port's inputs, whose setup has most of the budget to
+    # spare, are repaired to that much more hold, on a copy of each mode's
+    # constraints with their earliest arrival moved that much earlier.
+    if {[info exists ::env(TXE_ECO_PORT_HOLD_PS)]} {
+        set port_hold $::env(TXE_ECO_PORT_HOLD_PS)
+        foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+            set source [open $sdc]
+            set text [read $source]
+            close $source
+            set pattern {(set_input_delay +\{\*\}\$core +-min +)0( +\[get_ports \{ins_valid ins_data\[\*\]\}\])}
+            if {[regsub $pattern $text "\\1-$port_hold\\2" text] != 1} {
+                error "eco: no earliest arrival of the instruction port in $sdc"
+            }
+            set copy [open $build/8_eco_port_hold_$mode.sdc w]
+            puts -nonewline $copy $text
+            close $copy
+            read_mode_constraints $mode $build/8_eco_port_hold_$mode.sdc
+        }
+        repair_timing -hold -hold_margin 0 -hold_missed_only
+        read_modes
+        puts "instruction port inputs repaired to $port_hold ps more hold"
+    }
     set_dont_use $hold_cells
     detailed_placement
     connect_supplies
