@@ -2068,7 +2068,7 @@ each macro are therefore held in a placement region over its channel,
 cells may share it, and a spare group that the cover places inside it joins
 it. The C1 regions of section 16.4 are the only other regions. A layout
 whose regions had lost their registers (runs/133) left all 2,048 data
-registers in the edge strips and needed 1,316 cells more, most of them
+registers in the edge strips and needed 1,293 cells more, most of them
 repair buffers on the data wires.
 
 The router, instruction and clock pins stand where release 1.0.1 has them.

@@ -7,14 +7,15 @@ The derivative's top (txe_top_wide) was built with make MEM=wide THREADS=6 to
 nothing and came out the same file for file as a build of release 1.3's
 commit 692eec7 in a clean clone (netlists, DEF, views and GDS, 15 of 15, by
 scripts/compare_builds.py). The final layout is that of the layout scripts
-of commit 3450e2c, which sign-off took in runs/134. It was built twice from
-synthesis, once with a route floor that commit 3450e2c does not hold, and
-the two builds gave the same 18 files.
+of commit ccb836f, which sign-off took in runs/134. The layout of commit
+3450e2c was built twice from synthesis, once with a route floor that the
+commit does not hold, and the two builds gave the same 18 files. Commit
+ccb836f changed its ECO stage alone.
 
 Faults and fixes
 ================
 
-Five layouts were built before the final one. Each fault below was found by
+Six layouts were built before the final one. Each fault below was found by
 a check or a stopped stage, and each fix is in the commit named.
 
 1. Register regions empty (commit 7945cec). The first layout met timing
@@ -58,6 +59,21 @@ a check or a stopped stage, and each fix is in the commit named.
    The floor was lowered for one build and raised again once the final
    layout stood at -1.4 ps there. The two builds are the same file for file.
 
+6. Instruction port hold in flat timing (commit ccb836f). The clean
+   checkout's own checks of the layout of commit 3450e2c (runs/134) found
+   flat timing at FF 0.5 ps short of hold on five paths from ins_data into
+   u_ins.skid_fields, which sign-off gave +5.3 ps::
+
+       FAIL func hold slack at ff -0.5 ps
+       u_ins.skid_fields[33]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  212.6  212.1   -0.5 (VIOLATED)
+
+   The port budgets refer to the mean clock arrival of every register, and
+   flat timing counts the tiles' 14,520 registers in it (182.0 ps at FF,
+   against 187.7 ps for the top's own), so every input path has about 6 ps
+   less hold there than in sign-off, which reads the tile as its view. The
+   ECO stage of the derivative now repairs the instruction port's inputs to
+   10 ps more hold, which took 23 hold buffers.
+
 No release has regions or a failing limit at its global route, and the tile
 of revision B placed and routed to the same databases after each of these
 commits, so release builds are unchanged (runs/134).
@@ -73,13 +89,13 @@ Setup at placement, SS                    +16.4 ps              +12.5 ps
 Ready decision at placement, SS           +206.0 ps             +182.4 ps
 Global route overflow of the flow         21 tracks             6 tracks
 Router violations                         0                     0
-Top cells, final                          24,925                23,609
-Top cell area, utilization                4,127.0 um2, 52.9%    3,991.3 um2, 52.4%
-Setup at SS, hold at FF, final            +9.6, +5.0 ps         +7.0, +5.0 ps
+Top cells, final                          24,925                23,632
+Top cell area, utilization                4,127.0 um2, 52.9%    3,992.6 um2, 52.4%
+Setup at SS, hold at FF, final            +9.6, +5.0 ps         +7.0, +5.1 ps
 Insertion delay and skew at SS            339.0, 86.9 ps        332.2, 69.5 ps
 ========================================  ====================  ====================
 
-Holding the data registers at their pins saved 1,316 cells, most of them
+Holding the data registers at their pins saved 1,293 cells, most of them
 repair buffers on the data wires.
 
 Floorplan
@@ -122,8 +138,9 @@ after its repair, on the receive path from the router's port, which the ECO
 stage mends. The global route overflowed 6 tracks, its repair left -40.8
 and -1.4 ps, and the detailed route no violation. After extraction the route
 stage stood at -30.4 ps and -1.0 ps. The ECO stage delayed the clock of 5
-receive registers and added 55 cells, which left +7.0 ps of setup at SS and
-+5.0 ps of hold at FF. The final clock report gives 332.2 ps of insertion
+receive registers, repaired hold, and repaired the instruction port's inputs
+to 10 ps more hold, adding 78 cells in all (23 for the port), which left
++7.0 ps of setup at SS and +5.1 ps of hold at FF. The final clock report gives 332.2 ps of insertion
 delay and 69.5 ps of skew at SS.
 
 Path groups
@@ -141,13 +158,13 @@ Group                    Placed, setup   Placed, setup   Final, setup    Final, 
 =======================  ==============  ==============  ==============  ==============
 Ready decision           +182.4          +118.0          +148.8, +10.3   +113.5, +8.2
 Register to register     +156.9          +118.0          +152.8, +5.1    +109.9, +5.1
-Receive path             +12.5           +27.0           +7.4, +8.9      +15.7, +9.7
+Receive path             +12.5           +27.0           +7.5, +8.9      +15.7, +9.7
 Into SRAMs               +545.4          +617.6          +541.8, +5.4    +597.8, +7.7
 From SRAMs               +751.7          +718.7          +743.1, +128.8  +740.2, +139.7
 Row buffer to write      +470.2          +423.3          +427.6, +9.1    +120.5, +7.9
 Read data to row         +733.8          +717.7          +686.1, +8.4    +667.2, +6.5
 Read data to slices      +694.3          +692.9          +561.5, +28.7   +645.5, +17.7
-All                      +12.5           +27.0           +7.4, +4.9      +15.7, +5.1
+All                      +12.5           +27.0           +7.5, +5.1      +15.7, +5.1
 =======================  ==============  ==============  ==============  ==============
 
 The ready decision gains 64 ps at placement and 35 ps at the end. The
