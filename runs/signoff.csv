@@ -368,7 +368,7 @@ txe_top_wide,bench_rx_words_per_cycle_queue2,1
 txe_top_wide,bench_vectors_per_cycle,0.98
 txe_top_wide,bench_workload_end_ns,7062.8
 txe_top_wide,bench_workload_start_ns,2599.4
-txe_top_wide,cell_area_um2,3991.29
+txe_top_wide,cell_area_um2,3992.63
 txe_top_wide,core_area_um2,48308.8
 txe_top_wide,die_area_um2,48794.6
 txe_top_wide,excepted_endpoints,832
@@ -377,7 +377,7 @@ txe_top_wide,hold_slack_ns,0.003509
 txe_top_wide,max_delays_ns,11.0667
 txe_top_wide,period_ns,1.0667
 txe_top_wide,power_mw,71.3596
-txe_top_wide,setup_slack_ns,0.01181
+txe_top_wide,setup_slack_ns,0.011809
 txe_top_wide,synth_cells,15727
 txe_top_wide,timed_endpoints,31024
-txe_top_wide,wire_length_um,377789
+txe_top_wide,wire_length_um,377803
