@@ -42,3 +42,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 130_revision_b_top,txe_top_revb,final,15.7,0.0,5.1,27,0,4090.8,24671,revision B top: 122 spare groups (1586 cells); first clock tree stage stopped at ODB-0362 on a spare buffer; 381 flop tie cells fixed by dont_touch tie nets; first cover of 127 groups stopped the global route at GRT-0116 by tiles 4 and 5; overflow 27 (19 for release 1.0.1); every kind within 12.00 um; utilization 53.1%; abstract identical; scan-chains edge-pins lef-pins utilization and spare-figures pass; sign-off in runs/132
 131_metal_only_clamp,txe_top_revb_eco2,eco,15.4,0.0,4.9,-,0,4090.8,24671,metal-only credit clamp on revision B's final database: 21 spares in 7 groups with 2 B2 pins left tied; dont_touch cleared on the 21 alone; 684 clock nets held and unchanged; 48 nets rerouted and no neighbour moved; M1 to M7 and V1 to V6 changed (eco1's 13 wiring and via masks) and no cell layer; returned credit 195.3 to 121.6 ps; same DEF on a second run; sign-off in runs/132
 132_release_1_3,both,sign-off,22.8,0.0,4.5,-,0,-,-,"release 1.3 from clean checkouts: make signoff REV=b SIGNOFF PASS at txe_tile_revb and, after the power record was taken again, txe_top_revb, every own check; make signoff-eco REV=b SIGNOFF PASS at txe_top_revb_eco2 with base_layers kept, 0 cells changed, 48 nets rerouted, every own check after two fixes; --release passes at all three; make signoff of release 1.0.1 SIGNOFF PASS with 29 views identical to run 128; revision B top DRC: 215 windows drawn without a marker, 317 by the stand-in; latch-up script cleared the ten unsettled windows of releases 1.0.1 to 1.2"
+133_wide_memory_top,txe_top_wide,final,7.0,0.0,5.1,6,0,3992.6,23632,"wide-memory derivative top: two fakeram7_256x256 a bank back to back on the centre line, data registers in channel regions and C1 registers in the spine; six faults found by checks and stopped stages (regions lost at the scan swap, bench copy missing, pins one track off release 1.0.1's, spares out of reach, whole-design repair_design stopping the global route, instruction port hold in flat timing); trial route 18 tracks none in pin channels, 0 markers; ready decision +182.4 ps at placement against revision B's +118.0; every kind of spare within 12.27 um; lef-pins equal to release 1.0.1"
+134_release_1_4,both,sign-off,11.8,0.0,3.5,-,0,-,-,"release 1.4 from a clean checkout: make signoff MEM=wide SIGNOFF PASS at txe_tile_revb and txe_top_wide with every own check on the second run (the first failed flat timing by 0.5 ps of hold); --release passes at both; make signoff of release 1.0.1 SIGNOFF PASS with every own check; views of releases 1.0.1, 1.1, both 1.2 tops, revision B and the metal-only clamp identical to a clean build of release 1.3's commit, 151 of 151 files; hand-off of the derivative built and checked; mutant survivors proved on the derivative's RTL"
