@@ -937,8 +937,9 @@ typical-only view, in particular those of the paths to and from the SRAMs, are
 estimates (section 8).
 
 Sign-off's DRC draws 107 of the top's 532 windows a run. On revision B's top
-its run and three further draws reached 215 windows, with no marker, and the
-kit's deck checked the other 317 in the project's stand-in. Of the 22
+its run and six further draws reached 268 windows, with no marker, and the
+kit's deck checked the other 264 in the project's stand-in (runs/132,
+runs/135). Of the 22
 windows that the clamp changed, sign-off's draw reached 11 and the stand-in
 found the other 11 clean. The windows that only the stand-in checked stand
 open in the pending list with what it found (runs/132). After the clamp the

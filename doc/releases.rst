@@ -33,10 +33,14 @@ none                  1.0.1 at 937.5 MHz                           ``build/txe_t
 ``REV=b``             1.3, revision B with spare cells             ``build/txe_tile_revb``,
                                                                    ``build/txe_top_revb``
 ``REV=b ECO=eco2``    1.3, the metal-only clamp on revision B      ``build/txe_top_revb_eco2``
+``MEM=wide``          1.4, the wide-memory derivative on           ``build/txe_tile_revb``,
+                      revision B                                   ``build/txe_top_wide``,
+                                                                   ``build/handoff_wide``
 ====================  ===========================================  ==============================
 
 ``make eco`` and ``make signoff-eco`` set ``ECO`` themselves, to eco1, or to
-eco2 with ``REV=b``. The 1.0 GHz grade stays on revision A.
+eco2 with ``REV=b``. The 1.0 GHz grade stays on revision A. ``MEM=wide`` sets
+``REV=b`` and takes neither ``GRADE`` nor ``ECO``.
 
 1.2 Checks
 ----------
@@ -64,6 +68,10 @@ first checks and leaves the rest to their own sign-off targets, as follows.
   top, sign-off of both levels and every own check with the spare figures),
   and ``make signoff-eco REV=b`` the metal-only clamp (the ECO on revision B's
   routed top, its sign-off with the base_layers table, and its own checks).
+* Wide-memory derivative. CI runs the lock and design checks of
+  txe_top_wide, the memory test and its mutants, and takes the derivative's
+  top through placement with its floorplan checks and early sign-off.
+  ``make signoff MEM=wide`` does the rest (section 6.4).
 
 ========================
 2 Releases 1.0 and 1.0.1
@@ -404,7 +412,160 @@ Throughput                         0.980           0.980           0.980        
 6 Wide-memory derivative (release 1.4)
 ======================================
 
-Release 1.4 is in progress.
+6.1 Design
+----------
+
+Release 1.4 holds the wide-memory derivative, txe_top_wide, for arrays whose
+operand memory is built from the kit's fakeram7_256x256. Each bank holds two
+wide SRAMs in place of four fakeram_256x128, back to back on the memory
+column's centre line with their pins facing the quads, and the read and write
+registers of each SRAM stand in a pin channel on its outer side. The
+derivative is built on revision B and takes the credit clamp of release 1.2
+into its RTL through a copy of txe_txq patched by the clamp's patch. Its tile
+is revision B's txe_tile, unchanged, and its outline, pins, supply straps,
+budgets and abstract are release 1.0.1's (Sparrow-TXE Design Specification,
+section 16). The released RTL, constraints, bench and model do not change:
+the derivative has its own bank module, SRAM wrapper, SRAM model, design
+file, constraints, floorplan script and bench copy.
+
+The make targets of the derivative are given in the following table.
+
+====================================  =================================================
+Target                                Result
+====================================  =================================================
+``make signoff MEM=wide``             revision B's tile and the derivative's top rebuilt,
+                                      signed off and checked, with the memory test
+``make memory-test MEM=wide``         the directed memory test on the RTL and the final
+                                      netlists; ``test-bench-memory`` on its mutants
+``make trial-route MEM=wide``         global and detailed route of the placed top, with
+                                      overflow and markers by region
+``make path-groups MEM=wide``         worst slack of each path group, with the SRAMs'
+                                      own groups
+``make memory-column MEM=wide``       register places and M5 straps over the SRAMs
+``make ir-column MEM=wide``           the memory column's drop map beside revision B's
+``make handoff MEM=wide``             the views in ``build/handoff_wide``, checked
+``make release-views``,               every earlier release rebuilt, and compared file
+``release-compare``                   for file with a reference build
+====================================  =================================================
+
+6.2 Sign-off
+------------
+
+On a clean checkout ``make signoff MEM=wide`` gave SIGNOFF PASS at
+txe_tile_revb and txe_top_wide, and every own check of the derivative
+passed, flat timing, the model comparison, the spare figures and the memory
+test on the final netlists included. The release bars pass at both levels.
+The first such run failed flat timing by 0.5 ps of hold at FF on the
+instruction port's inputs, which sign-off had passed with 5.3 ps, because
+flat timing counts the tiles' registers in the port budgets' mean clock
+arrival. The derivative's ECO stage now repairs those inputs to 10 ps more
+hold, and the second run passed (runs/133, runs/134).
+
+On the same checkout ``make signoff`` rebuilt release 1.0.1 with SIGNOFF
+PASS at both levels and every own check, and ``make release-views`` rebuilt
+the views and hand-off of releases 1.0.1, 1.1, both ECO tops of 1.2,
+revision B and the metal-only clamp, each the same file for file as a build
+of release 1.3's commit 692eec7 in another clean clone (runs/134). The
+builds of the releases' own runs were lost with an earlier machine, so the
+reference is that rebuild, which runs 124, 128 and 132 had each found equal
+to the release runs.
+
+The figures come from run 134. The derivative ran from commit ccb836f,
+pulled forward to 1bfcaf1, which adds its sign-off record, while the top's
+sign-off ran, and release 1.0.1's ``make signoff`` at commit 391ae64. The
+later commits change documents, run records and the pending list alone.
+
+6.3 Figures
+-----------
+
+The derivative against revision B is given in the following table, with the
+run that made each figure. Path groups are those of scripts/path_groups.tcl
+on each final layout, setup at SS and hold at FF.
+
+=================================  ========================  ========================
+Figure                             Revision B                Derivative
+=================================  ========================  ========================
+Sign-off                           PASS (132)                PASS (134)
+Setup at SS, hold at FF, top       +22.8, +4.5 ps (132)      +11.8, +3.5 ps (134)
+Ready decision, setup and hold     +113.5, +8.2 ps (133)     +148.8, +10.3 ps (133)
+Receive path, setup and hold       +15.7, +9.7 ps (133)      +7.5, +8.9 ps (133)
+Into SRAMs, setup and hold         +597.8, +7.7 ps (133)     +541.8, +5.4 ps (133)
+Row buffer to write, setup         +120.5 ps (133)           +427.6 ps (133)
+Read data to row, setup            +667.2 ps (133)           +686.1 ps (133)
+Insertion delay, skew at SS,       300.7, 74.9 ps (130)      309.1, 69.5 ps (133)
+ideal edge
+Top cells, cell area               24,671, 4,090.8 um2       23,632, 3,992.6 um2
+                                   (130)                     (133)
+Utilization, top                   53.1% (130)               52.4% (133)
+Global route overflow              27 tracks (130)           6 tracks (133)
+Wire, sign-off                     388.6 mm (132)            377.8 mm (134)
+Power at TT, workload              82.26 mW (132)            71.36 mW (134)
+Static drop of VDD, top            1.217% (132)              1.216% (134)
+Largest drop in the memory column  7.13 mV (134)             7.21 mV (134)
+M5 VDD straps over the column      93: 46 over SRAMs, 47     93: 46 over SRAMs, 47
+                                   over rows (134)           over rows (134)
+Spare groups, farthest kind        122, 12.00 um (130)       122, 12.27 um (133)
+Throughput                         0.980 (132)               0.980 (134)
+=================================  ========================  ========================
+
+The SRAMs' power is the locked figure of each macro at full rate (4.0 mW for
+a narrow SRAM, 8.0 mW for a wide one), so both totals are estimates. Timing
+into and out of the SRAMs rests on their typical-only views, derated by 10%,
+and is an estimate too.
+
+6.4 Checks
+----------
+
+CI runs the lock and design checks of txe_top_wide, the memory test on the
+derivative's RTL and on each of its five address mutants, and takes
+txe_top_wide through placement on revision B's routed tile, with the
+floorplan check on the placed top and on two faulty copies, and early
+sign-off on the placed DEF. ``make signoff MEM=wide`` does the rest: routing,
+sign-off of both levels with the bench, coverage, mutants, gate-level runs
+and planted faults, and every own check, the memory test on the final
+netlists included.
+
+The mutation check of the derivative leaves the two survivors of the
+releases, fetch_a stuck at 1 in the sequencer and the inverted clock of one
+accumulator entry's gate. make mutant-proofs MEM=wide proved both equal to the
+derivative's RTL at its ports, and make test-mutant-proofs MEM=wide saw each
+proof fail on a mutant that a port can show (runs/134).
+
+6.5 Open items
+--------------
+
+Sign-off's DRC drew 107 of the derivative's 532 windows without a marker.
+The kit's deck in the project's stand-in reached 397 of the other 425, and
+found no marker beyond the stock rules in 324 and only the latch-up rule in
+68, which the latch-up script cleared in the 44 outside the tiles. 28
+windows inside the tiles were not reached, and 24 inside them keep the
+latch-up marker unjudged. The tile is revision B's, which sign-off checks
+whole, so what these leave unchecked is the top's own metal over the tiles.
+The nine undrawn windows that the final ECO stage changed are clean in the
+stand-in (runs/135). The windows stay open in the pending row
+drc-windows-wide.
+
+The stand-in draws each SRAM's LEF pin shapes by the inverse of its
+placement (scripts/drc_stand_in.py takes a parent instance's transformation,
+which is the child's inverse), so on most pin edges it draws none and on
+bank 1's mirrored edge it draws them 1.152 um low. The markers that it gave
+on revision B's windows (15, 0), (15, 2), (15, 4) and (15, 5), left open by
+release 1.3, come from that drawing and from the abstract itself: the LEF
+puts each pin square 24 nm from the macro's own supply stripe, under the
+40 nm of M4.S.2. Sign-off's draws reached (15, 0), (15, 4) and (15, 5) with
+the shapes in place and passed them. The wide macro's pins, twice as dense,
+add no other rule, and no routed wire breaks an M4 rule against the macros'
+shapes in the pin-edge windows cut with the shapes at their own placement.
+That cut was made by a study script kept outside the repository, so it does
+not rebuild from committed files, and the stand-in was not changed: taking
+the child's own placement would give M4.S.2 on every pin-edge window from
+the LEF alone, which the stand-in would then have to tell from the routed
+metal (runs/135).
+
+The other items of this release that are estimates or unchecked are those
+of revision B (section 5): the SRAMs' timing and power rest on their
+typical-only view and the locked figure, and the spare flops are in no scan
+chain.
 
 ==============================
 7 DRC windows and pending rows
@@ -421,8 +582,9 @@ draws and stand-in (runs/125).
 ``signoff/pending`` holds the project's own rows only, each a 'tool:' row
 because sign-off's DRC draws only 107 of a top's 532 windows a run. They list
 the windows of each top that its draws did not reach, 115 for release 1.0.1,
-126 for the grade and 317 for revision B, which only the kit's deck in the
-project's stand-in has checked (runs/118, runs/125, runs/132), and the windows
+126 for the grade, 264 for revision B and 425 for the wide-memory
+derivative, which only the kit's deck in the project's stand-in has checked
+(runs/118, runs/125, runs/132, runs/135), and the windows
 that each ECO changed and sign-off's draw missed (eco-drc, runs/128,
 runs/132). The deck's 3 um wider clip cannot judge the 30 um latch-up rule,
 which the project's latch-up script judges on a 31 um wider clip.
