@@ -530,12 +530,13 @@ No.  Severity   Failing case                          Fix                       
                 MAC read-back is not bit-exact for    16.8).                                                                them, since reads and writes pass
                 subnormals and NaNs.                                                                                        through the same exchange and no
                                                                                                                             access at the ports can tell it.
-33   minor      The derivative changes the Makefile,  The views of releases 1.0.1 and     The release run of 1.4            see runs/134.
-                the patch step, the file lists and    1.1, both tops of release 1.2,      (runs/134), against builds of
-                the floorplan script, which releases  revision B and the metal-only       release 1.3's commit in a clean
-                                                                                          clone.
-                1.1 and 1.2 share, but only releases  clamp are rebuilt and compared
-                1.0.1 and 1.3 were to be rebuilt.     (Design 16.8).
+33   minor      The derivative changes the Makefile,  The views of releases 1.0.1 and     The release run of 1.4            passed. make release-compare found
+                the patch step, the file lists and    1.1, both tops of release 1.2,      (runs/134), against builds of     all nine levels the same, 151 of
+                the floorplan script, which releases  revision B and the metal-only       release 1.3's commit in a clean   151 files, beside release 1.0.1's
+                1.1 and 1.2 share, but only releases  clamp are rebuilt and compared      clone.                            SIGNOFF PASS. The builds of the
+                1.0.1 and 1.3 were to be rebuilt.     (Design 16.8).                                                        release runs themselves were lost,
+                                                                                                                            so the reference is a rebuild of
+                                                                                                                            release 1.3's commit (runs/134).
 34   minor      The read registers can move out by    The wire lengths are derived from   The derivative's placement and    passed. The read registers stand
                 about 17 um, so the longest read      the channel positions, and the      routing records, path groups      at a median x of 94.72 and 174.47
                 wire drops to about 93 um, not 75.    read-register to row-buffer group   beside revision B's.              um against 96.998 and 173.542

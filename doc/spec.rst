@@ -2308,13 +2308,13 @@ Trial route                        every pin is reached, with the overflow and t
 Power grid and IR drop             sign-off's grid and drop checks pass, and the     pass (134)
                                    drop map of the column shows every strap on
                                    macro stripes or row rails
-Project checks of revision B       flat timing, models within 10 ps at SS, TT and    see runs/134
+Project checks of revision B       flat timing, models within 10 ps at SS, TT and    pass (134)
                                    FF in both modes with the clock arcs, LEF pins
                                    equal to release 1.0.1's, insertion delay and
                                    skew, summed IR drop, utilization, abutment
                                    timing, scan chains, the four-state run and the
                                    spare figures
-DRC                                every window of the top is clean in sign-off's    see runs/135
+DRC                                every window of the top is clean in sign-off's    open (135)
                                    draws or in the stand-in, as for revision B
 Earlier releases                   release 1.0.1 rebuilds with SIGNOFF PASS, and     pass (134)
                                    the views of releases 1.0.1, 1.1, both tops of
