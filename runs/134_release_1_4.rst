@@ -185,7 +185,8 @@ CI
 ==
 
 .ci/run in a clean clone of commit 8a27ec3, with an empty HOME, passed its
-14 steps in 529 s beside the other runs. A first run at commit 278ac92
+14 steps in 529 s beside the other runs, and in a clean clone of commit
+e1ac748 in 225 s on an otherwise idle machine. A first run at commit 278ac92
 failed ci-eco, whose view faults needed routed views that CI does not build
 (fixed in commit 1eb1660).
 
