@@ -186,7 +186,9 @@ CI
 
 .ci/run in a clean clone of commit 8a27ec3, with an empty HOME, passed its
 14 steps in 529 s beside the other runs, and in a clean clone of commit
-e1ac748 in 225 s on an otherwise idle machine. A first run at commit 278ac92
+e1ac748 in 225 s on an otherwise idle machine. Its step ci-wide-memory ran
+the memory test on the derivative's RTL and on each of the five address
+mutants of its bank, each of which failed it, as the test requires. A first run at commit 278ac92
 failed ci-eco, whose view faults needed routed views that CI does not build
 (fixed in commit 1eb1660).
 
