@@ -71,7 +71,9 @@ rtr_tx_valid, which are their registers gated by the synchronized core reset,
 and ring_out_data, ring_out_cmd and scan_out, which pass through lock-up
 latches. Every clk output changes only at a rising edge of clk. rtr_tx_data and
 rtr_rx_credit_channel are loaded only with a word or a credit, and hold their
-last values while rtr_tx_valid or rtr_rx_credit is 0.
+last values while rtr_tx_valid or rtr_rx_credit is 0, except between E1 and E2
+of a core reset (section 12.1), where they may show a word or credit that the
+gate holds back.
 
 ring_out_data and ring_out_cmd change only at a falling edge of ring_clk, where
 they take the value that the rising edge before loaded, and the east neighbour
@@ -481,7 +483,15 @@ generators at their last step, while rows are still on their way to memory, and
 moves none of them. The row buffer holds one row. A DRAIN row to an output
 queue, a LOAD row and a STORE row each take its token at issue. A LOAD returns
 it when the row enters the bank's write registers, and a DRAIN or STORE when the
-row's last word is pushed into the output queue. A MACV whose two rows lie in
+row's last word is pushed into the output queue. A DRAIN row that issues in
+cycle t enters the bank's write registers at edge t+10, and a LOAD row whose
+16th word issues in cycle t at edge t+2. A STORE row that issues in cycle t
+pushes its first word into its output queue at edge t+4, and a DRAIN row to a
+queue at edge t+11. The other words follow one per edge while the queue has
+room, and the row token is free from the cycle after the 16th push. A pushed
+word leaves on rtr_tx_valid two cycles after its push at the earliest (the
+first word of a STORE row 6 cycles after the row's issue, of a DRAIN row 13).
+A MACV whose two rows lie in
 one bank reads row A in the first cycle and row B in the second. The tiles see
 one operation, whose accumulator update comes 9 cycles after the second.
 
@@ -674,7 +684,9 @@ while ins_ready is 1 is never lost. The instruction queue holds four
 instructions and a skid buffer one more, and ins_ready falls when they are
 nearly full. The occupancy at which it falls is free, but ins_ready is 1 while
 the core is out of reset and both are empty. An instruction offered in the first
-cycle in which ins_ready is 1 after a reset is accepted.
+cycle in which ins_ready is 1 after a reset is accepted. ins_valid may fall
+before its instruction is taken, and an instruction that is not taken has no
+effect.
 
 ins_idle is 1 when the queue and skid buffer are empty, no instruction is
 executing, and every effect of every accepted instruction is complete. The
@@ -792,7 +804,10 @@ handshake is open at the end of the core reset, the first credit appears on
 rtr_rx_credit within 4 ring_clk cycles plus 8 clk cycles after the core leaves
 reset, or after the ring leaves reset if that is later. A request that was
 still open when a core reset began is completed without a copy and then raised
-again, which can take up to 10 ring_clk cycles plus 8 clk cycles.
+again, which can take up to 10 ring_clk cycles plus 8 clk cycles. A copy counts
+as open from the end of a core reset until 4 ring_clk cycles after its first
+credit. If ring_clk is stopped, the bound counts from its first rising edge
+after it starts again.
 
 The counter snapshot is requested by the ring, continuously. The core copies the
 five counters into a hold register when it sees the request, holds them stable
@@ -877,7 +892,8 @@ no other row changes. ins_idle, which is a register, falls at E2.
 
 The release is the same: if E0' is the first edge at which rst_n is sampled
 high, the synchronized reset ends at E1' and the core acts on its inputs from
-E2'. The ring behaves in the same way on ring_clk with ring_rst_n.
+E2'. The ring behaves in the same way on ring_clk with ring_rst_n. A domain
+leaves reset at E1' of its clock.
 
 rst_n must stay low for at least 3 clk cycles and ring_rst_n for at least 3
 ring_clk cycles, and both clocks must run while their reset is low. A shorter

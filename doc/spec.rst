@@ -231,8 +231,8 @@ streams with others.
 A MAC vector updates entry p mod 8 of every lane, where p counts the MAC vectors
 issued since the last DRAIN or core reset. The count runs on across
 instructions, so dependent updates stay eight issues apart whatever the
-instruction lengths, and the interlock stalls only a DRAIN that follows fewer
-than 3 MAC vectors. Each tile keeps one bit per entry that marks it as holding
+instruction lengths, and the interlock holds a DRAIN's first row until 3 cycles
+after the last MAC vector. Each tile keeps one bit per entry that marks it as holding
 zero, set by reset and by a drain. A MAC on a marked entry adds to +0, so the
 accumulators need no reset of their own and gate-level simulation from any
 start state gives the same results. The C6 read select is registered at the end
@@ -875,7 +875,8 @@ Hold corner                      FF, 5% OCV                                  sig
 Uncertainty                      32 ps setup, 8 ps hold                      sign-off
 Router port budget               693 ps in and out                           sign-off
 Instruction port budget          480 ps in and out                           sign-off
-Ring and scan port budget        4 ns in and out (5 ns in the constraints)   sign-off
+Ring and scan port budget        4 ns in and out (6 ns in and 4 ns out in    sign-off
+                                 the constraints)
 Cells                            16,300 tile (the corrected plan, twice its  sign-off
                                  measured cells), 36,000 top (twice its
                                  planned 18,000), size check at 1.5 times
