@@ -16,8 +16,8 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Functional mode: scan shift is off. This also stops the scan_en to
-# scan_en_out feedthrough from being timed as a port-to-port path.
+# Functional mode: scan shift is off, and scan_en and scan_en_out stay at 0,
+# so the feedthrough between them is timed in the shift mode alone.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

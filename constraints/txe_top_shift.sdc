@@ -4,6 +4,7 @@
 
 source /opt/signoff/sdc.tcl
 source constraints/grade.tcl
+source constraints/scan_enable.tcl
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -17,8 +18,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
 # Mode
 # ------------------------------------------------------------------------------
 # Shift mode: every scan flop takes its scan input and every clock gate is held
-# open by its test enable. scan_en_out then carries a constant.
-set_case_analysis 1 [get_ports scan_en]
+# open by its test enable. scan_en is held at 1 on every load that it reaches
+# off its buffered feedthrough to scan_en_out, and not at the port, so that the
+# feedthrough is timed between the ports (Scan ports, below).
+set_case_analysis 1 [scan_enable_side_loads]
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -60,6 +63,16 @@ set_input_delay  {*}$ring -max 6000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ring -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[8]}]
+
+# scan_en passes through the element to scan_en_out by buffers alone, and
+# along a row of abutted elements each scan_en_out drives the next element's
+# scan_en, so that a change of the enable reaches the whole row within the
+# sum of their feedthroughs. The scan ports' budgets of 4 ns in and 4 ns out
+# leave each feedthrough 2 ns of the shift cycle.
+set_input_delay  {*}$core -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_output_delay {*}$core -max 4000 [get_ports scan_en_out]
+set_output_delay {*}$core -min 0    [get_ports scan_en_out]
 
 # ------------------------------------------------------------------------------
 # Configuration ring

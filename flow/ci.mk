@@ -108,7 +108,7 @@ ci-wide-top:
 # ------------------------------------------------------------------------------
 # Four lanes run side by side, each step on its own with a log. A step that
 # cannot run fails, and a failed step stops the rest of its lane.
-CI_FUNCTION_STEPS := ci-tile-design ci-function
+CI_FUNCTION_STEPS := ci-tile-design ci-function test-scan-enable
 CI_LAYOUT_STEPS   := ci-tile views-tile ci-top ci-top-early
 CI_GRADE_STEPS    := ci-grade-design ci-grade-tile ci-eco ci-revb-design
 CI_WIDE_STEPS     := ci-wide-design ci-wide-memory ci-revb-tile ci-wide-top

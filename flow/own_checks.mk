@@ -230,6 +230,34 @@ abutment-timing:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Scan enable in the shift constraints
+# ------------------------------------------------------------------------------
+# The shift constraints hold scan_en at 1 on its loads off the feedthrough to
+# scan_en_out, which they find by walking back from scan_en_out through
+# buffers. On a small netlist the walk must find exactly the three loads and
+# leave the feedthrough timed and no flop's scan enable, and it must stop with
+# its error on an inverter in the feedthrough and on a feedthrough from
+# another input.
+SCAN_ENABLE_CASES := tests/cases/scan_enable
+SCAN_ENABLE_BUILD := build/scan_enable
+
+# $(call scan_enable_walk,CASE)
+define scan_enable_walk
+	NETLIST=$(SCAN_ENABLE_CASES)/$(1).v EXPECT="gate/SE flop_a/SE flop_b/SE" \
+	    $(PNR) $(PNR_FLAGS) $(SCAN_ENABLE_CASES)/walk.tcl > $(SCAN_ENABLE_BUILD)/$(1).log 2>&1
+endef
+
+.PHONY: test-scan-enable
+test-scan-enable:
+	rm -rf $(SCAN_ENABLE_BUILD) && mkdir -p $(SCAN_ENABLE_BUILD)
+	$(call scan_enable_walk,buffers) || { cat $(SCAN_ENABLE_BUILD)/buffers.log; exit 1; }
+	grep -h "^loads\|^feedthrough\|^WALK" $(SCAN_ENABLE_BUILD)/buffers.log
+	! $(call scan_enable_walk,inverter)
+	$(call own_expect_fail,$(SCAN_ENABLE_BUILD)/inverter.log,"which is neither a buffer nor an element" "WALK FAIL")
+	! $(call scan_enable_walk,other_source)
+	$(call own_expect_fail,$(SCAN_ENABLE_BUILD)/other_source.log,"driven from net d" "WALK FAIL")
+
+# ------------------------------------------------------------------------------
 # Timing models against flat timing
 # ------------------------------------------------------------------------------
 # Each level's Liberty view of each mode and corner is timed in a wrapper of

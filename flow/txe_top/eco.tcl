@@ -146,7 +146,7 @@ if {$to_fix > 0 || [llength $leaves] > 0} {
     # constraints with their earliest arrival moved that much earlier.
     if {[info exists ::env(TXE_ECO_PORT_HOLD_PS)]} {
         set port_hold $::env(TXE_ECO_PORT_HOLD_PS)
-        foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+        foreach {mode sdc} [list func $func_sdc shift [layout_shift_constraints]] {
             set source [open $sdc]
             set text [read $source]
             close $source

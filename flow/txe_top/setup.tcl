@@ -127,9 +127,39 @@ proc keep_port_buffers {} {
     return $kept
 }
 
+# The layout stages of every released top were run with scan_en held at 1 at
+# its port in the shift mode, which leaves its feedthrough to scan_en_out
+# untimed. They keep those constraints, so that each routed database rebuilds
+# as released: any change to the shift constraints, even port delays on the
+# held ports, changes the repairs after the clock tree (runs/136). Their copy
+# of the shift constraints holds scan_en at the port and leaves out the
+# feedthrough's port delays. The final timing, the views, the hand-off
+# constraints, the own checks and sign-off read the shift constraints
+# themselves, which time the feedthrough.
+proc layout_shift_constraints {} {
+    set source [open $::shift_sdc]
+    set text [read $source]
+    close $source
+    set changes [list \
+        {\nset_case_analysis 1 \[scan_enable_side_loads\]\n} \
+        "\nset_case_analysis 1 \[get_ports scan_en\]\n" \
+        {\n(?:#[^\n]*\n)*set_input_delay  \{\*\}\$core -max 4000 \[get_ports scan_en\]\n[^\n]*\n[^\n]*\n[^\n]*scan_en_out\]\n} \
+        ""]
+    foreach {pattern replacement} $changes {
+        if {[regsub $pattern $text $replacement text] != 1} {
+            error "layout_shift_constraints: no single match in $::shift_sdc for $pattern"
+        }
+    }
+    set copy_sdc $::build/layout_shift.sdc
+    set copy [open $copy_sdc w]
+    puts -nonewline $copy $text
+    close $copy
+    return $copy_sdc
+}
+
 proc read_modes {} {
     read_mode_constraints func  $::func_sdc
-    read_mode_constraints shift $::shift_sdc
+    read_mode_constraints shift [layout_shift_constraints]
 }
 
 proc load_top_modes {stage} {
@@ -140,7 +170,7 @@ proc load_top_modes {stage} {
     set_mode shift
     define_scene shift_ss -mode shift -liberty [corner_libraries ss]
     define_scene shift_ff -mode shift -liberty [corner_libraries ff]
-    read_mode_constraints shift $::shift_sdc
+    read_mode_constraints shift [layout_shift_constraints]
     set_mode func
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
