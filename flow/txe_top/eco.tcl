@@ -53,16 +53,49 @@ puts "receive leaf nets to delay: [llength $leaves]"
 set delayed {}
 
 # ------------------------------------------------------------------------------
+# Scan enable port buffer
+# ------------------------------------------------------------------------------
+# scan_en switches in the shift mode, and sign-off wants a buffer between each
+# port that switches and any logic. Placement buffers the other inputs, but
+# not scan_en, which the layout stages hold at 1 (setup.tcl), so where the
+# scan enable's tree left a flop or a tile pin on the port's net, one buffer
+# beside the pin takes over those loads. The tree's own buffers stay on the
+# port.
+set enable_port [$block findBTerm scan_en]
+set enable_loads [lmap iterm [[$enable_port getNet] getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+}]
+set enable_logic [lmap iterm $enable_loads {
+    expr {[[[$iterm getInst] getMaster] getType] eq "CORE" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+          ? [continue] : $iterm}
+}]
+puts "scan_en port net: [llength $enable_loads] loads, [llength $enable_logic] not buffers\
+      ([lmap iterm [lrange $enable_logic 0 3] {[$iterm getInst] getName}])"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Only what fails on the extracted wires is repaired, after the receive
 # leaves are delayed. The fillers make way, the changed nets are routed
 # again, and the rows are filled once more. The rest of the clock tree and
 # the SRAM clock branches stay as they are.
-if {$to_fix > 0 || [llength $leaves] > 0} {
+if {$to_fix > 0 || [llength $leaves] > 0 || [llength $enable_logic] > 0} {
     set cells_before [lindex [logic_cells [list $tap_cell {*}$fill_cells]] 0]
     remove_fillers
     global_route -start_incremental
+
+    if {[llength $enable_logic] > 0} {
+        set pins [lmap iterm $enable_logic {
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set box [$enable_port getBBox]
+        set location [list [expr {double([$box xMax]) / $units + 2.0}] \
+                           [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]]
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+            -location $location -buffer_name scan_en_port_buffer -net_name scan_en_port_net]
+        set_dont_touch $buffer
+        puts "scan_en port buffer at $location drives [llength $pins] loads"
+    }
 
     # Each leaf's registers are moved onto a new net behind a buffer at
     # their centre. Every candidate buffer is timed in turn and the one that
@@ -193,7 +226,7 @@ set out [open $summary w]
 dict for {check count} $found {
     puts $out [format "%-26s %8d" "$check before" $count]
 }
-if {$to_fix == 0 && [llength $leaves] == 0} {
+if {$to_fix == 0 && [llength $leaves] == 0 && [llength $enable_logic] == 0} {
     puts $out "nothing to repair, the routed database is kept as it is"
 } else {
     extract_for_timing $rules
@@ -204,6 +237,9 @@ if {$to_fix == 0 && [llength $leaves] == 0} {
     }
     set cells_after [lindex [logic_cells [list $tap_cell {*}$fill_cells]] 0]
     puts $out [format "%-26s %8d" "receive leaves delayed" [llength $leaves]]
+    if {[llength $enable_logic] > 0} {
+        puts $out [format "%-26s %8d" "scan_en port buffer" 1]
+    }
     puts $out [format "%-26s %8d" "cells added" [expr {$cells_after - $cells_before}]]
     puts $out [format "%-26s %8d" "router violations" $drc_count]
     puts $out [format "%-26s %8.1f ps" "setup wns ss" [worst_slack -max -scene ss]]
