@@ -237,7 +237,9 @@ abutment-timing:
 # buffers. On a small netlist the walk must find exactly the three loads and
 # leave the feedthrough timed and no flop's scan enable, and it must stop with
 # its error on an inverter in the feedthrough and on a feedthrough from
-# another input.
+# another input. The layout stages' copy of each top's shift constraints
+# must hold scan_en at the port, and the copy must stop with its error on
+# constraints that lack the loads' line.
 SCAN_ENABLE_CASES := tests/cases/scan_enable
 SCAN_ENABLE_BUILD := build/scan_enable
 
@@ -256,6 +258,17 @@ test-scan-enable:
 	$(call own_expect_fail,$(SCAN_ENABLE_BUILD)/inverter.log,"which is neither a buffer nor an element" "WALK FAIL")
 	! $(call scan_enable_walk,other_source)
 	$(call own_expect_fail,$(SCAN_ENABLE_BUILD)/other_source.log,"driven from net d" "WALK FAIL")
+	sed -n '/^proc layout_shift_constraints/,/^}/p' flow/txe_top/setup.tcl > $(SCAN_ENABLE_BUILD)/procs.tcl
+	for sdc in constraints/txe_top_shift.sdc constraints/txe_top_wide_shift.sdc; do \
+	    PROCS=$(SCAN_ENABLE_BUILD)/procs.tcl SHIFT_SDC=$$sdc WORK=$(SCAN_ENABLE_BUILD) \
+	        $(PNR) $(PNR_FLAGS) $(SCAN_ENABLE_CASES)/layout_copy.tcl > $(SCAN_ENABLE_BUILD)/copy.log 2>&1 \
+	        || { cat $(SCAN_ENABLE_BUILD)/copy.log; exit 1; }; \
+	    grep -h "^COPY" $(SCAN_ENABLE_BUILD)/copy.log; \
+	done
+	grep -v 'scan_enable_side_loads' constraints/txe_top_shift.sdc > $(SCAN_ENABLE_BUILD)/no_loads.sdc
+	! PROCS=$(SCAN_ENABLE_BUILD)/procs.tcl SHIFT_SDC=$(SCAN_ENABLE_BUILD)/no_loads.sdc WORK=$(SCAN_ENABLE_BUILD) \
+	    $(PNR) $(PNR_FLAGS) $(SCAN_ENABLE_CASES)/layout_copy.tcl > $(SCAN_ENABLE_BUILD)/no_loads.log 2>&1
+	$(call own_expect_fail,$(SCAN_ENABLE_BUILD)/no_loads.log,"no single match" "COPY FAIL")
 
 # ------------------------------------------------------------------------------
 # Timing models against flat timing
