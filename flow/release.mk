@@ -33,3 +33,35 @@ release-compare:
 	    $(PYTHON) scripts/compare_builds.py --gds $(RELEASE_REFERENCE)/$$level build/$$level | tail -n 1 || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# DRC of what changed since a reference build
+# ------------------------------------------------------------------------------
+# The top's windows that hold a cell added or a net routed otherwise than in
+# the same level of RELEASE_REFERENCE, and that sign-off's DRC did not draw,
+# go through the kit's deck in the stand-in, as an ECO's changed windows do
+# (make eco-drc). The latch-up rule is judged again on the wider clip where it
+# is the only marker beyond the stock rules.
+RELEASE_DRC            := $(DRC_DRAWS)/release_windows
+RELEASE_DRC_WIDE_RULES ?= ACTIVE.LUP.1
+RELEASE_DRC_JOBS       ?= 1
+
+.PHONY: release-drc
+release-drc:
+	test -n "$(RELEASE_REFERENCE)" || { echo "FAIL give RELEASE_REFERENCE, a build folder to compare with"; exit 1; }
+	$(call own_need,$(RELEASE_REFERENCE)/$(TOP_NAME)/9_final.def $(TOP_BUILD)/9_final.def $(TOP_BUILD)/9_final.gds \
+	    $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
+	$(call own_signed_layout,$(TOP_NAME),$(TOP_BUILD)/9_final.def)
+	rm -rf $(RELEASE_DRC) && mkdir -p $(RELEASE_DRC)
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py --jobs $(THREADS) --missing $(RELEASE_DRC)/not_drawn.txt \
+	    $(OWN_SIGNOFF)/$(TOP_NAME)/drc > $(RELEASE_DRC)/draws.log 2>&1 || { tail -5 $(RELEASE_DRC)/draws.log; exit 1; }
+	$(PYTHON) $(ECO_DIR)/eco_windows.py --base $(RELEASE_REFERENCE)/$(TOP_NAME)/9_final.def --eco $(TOP_BUILD)/9_final.def \
+	    $(addprefix --lef ,$(OWN_KIT_LEFS)) --not-drawn $(RELEASE_DRC)/not_drawn.txt --output $(RELEASE_DRC)/windows.txt
+	if [ -s $(RELEASE_DRC)/windows.txt ]; then \
+	    $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(TOP_BUILD)/9_final.gds --windows $(RELEASE_DRC)/windows.txt \
+	        --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box $(SRAM_MACRO) --black-box-lef $(SRAM_LEF) \
+	        --wide-rules $(RELEASE_DRC_WIDE_RULES) $(if $(RELEASE_DRC_WIDE_RULES),--wide-latchup) --jobs $(RELEASE_DRC_JOBS) \
+	        --work $(RELEASE_DRC)/stand_in; \
+	else \
+	    echo "every changed window was drawn by sign-off's DRC"; \
+	fi
