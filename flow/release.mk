@@ -65,3 +65,22 @@ release-drc:
 	else \
 	    echo "every changed window was drawn by sign-off's DRC"; \
 	fi
+
+# The stand-in of release-drc must fail on a copy of the top's GDS with a
+# sliver planted in the first window that release-drc listed.
+RELEASE_DRC_TEST := $(DRC_DRAWS)/test_release_windows
+
+.PHONY: test-release-drc
+test-release-drc:
+	$(call own_need,$(RELEASE_DRC)/windows.txt $(TOP_BUILD)/9_final.gds $(OWN_SIGNOFF)/$(TOP_NAME)/report.json)
+	rm -rf $(RELEASE_DRC_TEST) && mkdir -p $(RELEASE_DRC_TEST)
+	head -1 $(RELEASE_DRC)/windows.txt > $(RELEASE_DRC_TEST)/window.txt
+	test -s $(RELEASE_DRC_TEST)/window.txt || { echo "FAIL release-drc listed no window"; exit 1; }
+	read column row < $(RELEASE_DRC_TEST)/window.txt; \
+	$(PYTHON_KLAYOUT) tests/cases/drc_planted_fault.py --gds $(TOP_BUILD)/9_final.gds --column $$column --row $$row \
+	    --output $(RELEASE_DRC_TEST)/sliver.gds
+	! $(PYTHON_KLAYOUT) scripts/drc_stand_in.py --gds $(RELEASE_DRC_TEST)/sliver.gds --windows $(RELEASE_DRC_TEST)/window.txt \
+	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box $(SRAM_MACRO) --black-box-lef $(SRAM_LEF) \
+	    --jobs 1 --work $(RELEASE_DRC_TEST)/stand_in > $(RELEASE_DRC_TEST)/stand_in.log 2>&1
+	read column row < $(RELEASE_DRC_TEST)/window.txt; \
+	$(call own_expect_fail,$(RELEASE_DRC_TEST)/stand_in.log,"FAIL window $$column $$row: M2" "DRC STAND-IN FAIL")
