@@ -83,4 +83,4 @@ test-release-drc:
 	    --deck $(DRC_DECK) --stock-run $(OWN_SIGNOFF)/$(TOP_NAME) --black-box $(SRAM_MACRO) --black-box-lef $(SRAM_LEF) \
 	    --jobs 1 --work $(RELEASE_DRC_TEST)/stand_in > $(RELEASE_DRC_TEST)/stand_in.log 2>&1
 	read column row < $(RELEASE_DRC_TEST)/window.txt; \
-	$(call own_expect_fail,$(RELEASE_DRC_TEST)/stand_in.log,"FAIL window $$column $$row: M2" "DRC STAND-IN FAIL")
+	$(call own_expect_fail,$(RELEASE_DRC_TEST)/stand_in.log,"FAIL window $$column $$row:" "M2.W.1" "DRC STAND-IN FAIL")
