@@ -45,3 +45,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 133_wide_memory_top,txe_top_wide,final,7.0,0.0,5.1,6,0,3992.6,23632,"wide-memory derivative top: two fakeram7_256x256 a bank back to back on the centre line, data registers in channel regions and C1 registers in the spine; six faults found by checks and stopped stages (regions lost at the scan swap, bench copy missing, pins one track off release 1.0.1's, spares out of reach, whole-design repair_design stopping the global route, instruction port hold in flat timing); trial route 18 tracks none in pin channels, 0 markers; ready decision +182.4 ps at placement against revision B's +118.0; every kind of spare within 12.27 um; lef-pins equal to release 1.0.1"
 134_release_1_4,both,sign-off,11.8,0.0,3.5,-,0,-,-,"release 1.4 from a clean checkout: make signoff MEM=wide SIGNOFF PASS at txe_tile_revb and txe_top_wide with every own check on the second run (the first failed flat timing by 0.5 ps of hold); --release passes at both; make signoff of release 1.0.1 SIGNOFF PASS with every own check; views of releases 1.0.1, 1.1, both 1.2 tops, revision B and the metal-only clamp identical to a clean build of release 1.3's commit, 151 of 151 files; hand-off of the derivative built and checked; mutant survivors proved on the derivative's RTL"
 135_drc_revb_and_wide,both,drc,-,-,-,-,0,-,-,"DRC: the stand-in's M4.S.2 and M4.W.5 markers on revision B's SRAM pin edge come from its drawing of the LEF pin shapes, placed by the inverse of each SRAM's placement, and from the abstract's own 24 nm pin-to-stripe space; seeds 5, 6 and 10 of revision B drew (15, 0), (15, 4) and (15, 5) without a marker, 268 of 532 windows drawn; derivative: sign-off's draw 107 windows clean, the stand-in reached 397 of the other 425 (324 clean, 68 latch-up only, 44 of them cleared by the latch-up script, 5 on W1's pin edge), 28 inside the tiles not reached; the 9 undrawn windows of the final ECO change clean"
+136_scan_enable_feedthrough,all tops,sign-off,25.7,0.0,3.5,-,0,-,-,"scan_en to scan_en_out timed in the shift constraints (4 ns in and out, 2 ns left): layout stages keep the port held, since any change to the constraints they read changed the repairs after the tree; SIGNOFF PASS at all seven tops and three tiles; feedthrough 692 to 1037 ps at SS, slack +931 ps or more; shift models' arc within 2.0 ps of flat; first round failed electrical port_buffers on scan_en at txe_top_1ghz, fixed by a port buffer in the ECO stage on 1.1, 1.2 at 1.0 GHz and 1.4; other layouts byte-identical to the commit before; changed undrawn windows clean in make release-drc; figures of release 1.0.1"

@@ -139,7 +139,7 @@ txe_top,period_ns,1.0667
 txe_top,power_mw,81.6558
 txe_top,setup_slack_ns,0.025711
 txe_top,synth_cells,15469
-txe_top,timed_endpoints,31104
+txe_top,timed_endpoints,31105
 txe_top,wire_length_um,396421
 txe_top_1ghz,bench_gap_length0_pair,2
 txe_top_1ghz,bench_gap_nop,1
@@ -168,7 +168,7 @@ txe_top_1ghz,bench_rx_words_per_cycle_queue2,1
 txe_top_1ghz,bench_vectors_per_cycle,0.98
 txe_top_1ghz,bench_workload_end_ns,6631.5
 txe_top_1ghz,bench_workload_start_ns,2444.5
-txe_top_1ghz,cell_area_um2,4030.26
+txe_top_1ghz,cell_area_um2,4030.36
 txe_top_1ghz,core_area_um2,48308.8
 txe_top_1ghz,die_area_um2,48794.6
 txe_top_1ghz,excepted_endpoints,832
@@ -176,11 +176,11 @@ txe_top_1ghz,exceptions,16
 txe_top_1ghz,hold_slack_ns,0.004194
 txe_top_1ghz,max_delays_ns,11
 txe_top_1ghz,period_ns,1
-txe_top_1ghz,power_mw,87.0944
+txe_top_1ghz,power_mw,87.0945
 txe_top_1ghz,setup_slack_ns,0.02235
 txe_top_1ghz,synth_cells,15754
-txe_top_1ghz,timed_endpoints,31104
-txe_top_1ghz,wire_length_um,392964
+txe_top_1ghz,timed_endpoints,31105
+txe_top_1ghz,wire_length_um,392981
 txe_top_1ghz_eco1,bench_gap_length0_pair,2
 txe_top_1ghz_eco1,bench_gap_nop,1
 txe_top_1ghz_eco1,bench_gap_setdesc_a_in_use,3
@@ -208,7 +208,7 @@ txe_top_1ghz_eco1,bench_rx_words_per_cycle_queue2,1
 txe_top_1ghz_eco1,bench_vectors_per_cycle,0.98
 txe_top_1ghz_eco1,bench_workload_end_ns,6631.5
 txe_top_1ghz_eco1,bench_workload_start_ns,2444.5
-txe_top_1ghz_eco1,cell_area_um2,4032.08
+txe_top_1ghz_eco1,cell_area_um2,4032.19
 txe_top_1ghz_eco1,core_area_um2,48308.8
 txe_top_1ghz_eco1,die_area_um2,48794.6
 txe_top_1ghz_eco1,excepted_endpoints,832
@@ -216,11 +216,11 @@ txe_top_1ghz_eco1,exceptions,16
 txe_top_1ghz_eco1,hold_slack_ns,0.004204
 txe_top_1ghz_eco1,max_delays_ns,11
 txe_top_1ghz_eco1,period_ns,1
-txe_top_1ghz_eco1,power_mw,87.0948
+txe_top_1ghz_eco1,power_mw,87.0949
 txe_top_1ghz_eco1,setup_slack_ns,0.023093
 txe_top_1ghz_eco1,synth_cells,15423
-txe_top_1ghz_eco1,timed_endpoints,31104
-txe_top_1ghz_eco1,wire_length_um,393152
+txe_top_1ghz_eco1,timed_endpoints,31105
+txe_top_1ghz_eco1,wire_length_um,393168
 txe_top_eco1,bench_gap_length0_pair,2
 txe_top_eco1,bench_gap_nop,1
 txe_top_eco1,bench_gap_setdesc_a_in_use,3
@@ -259,7 +259,7 @@ txe_top_eco1,period_ns,1.0667
 txe_top_eco1,power_mw,81.6559
 txe_top_eco1,setup_slack_ns,0.025711
 txe_top_eco1,synth_cells,15726
-txe_top_eco1,timed_endpoints,31104
+txe_top_eco1,timed_endpoints,31105
 txe_top_eco1,wire_length_um,396587
 txe_top_revb,bench_gap_length0_pair,2
 txe_top_revb,bench_gap_nop,1
@@ -299,7 +299,7 @@ txe_top_revb,period_ns,1.0667
 txe_top_revb,power_mw,82.257
 txe_top_revb,setup_slack_ns,0.022783
 txe_top_revb,synth_cells,15700
-txe_top_revb,timed_endpoints,31104
+txe_top_revb,timed_endpoints,31105
 txe_top_revb,wire_length_um,388635
 txe_top_revb_eco2,bench_gap_length0_pair,2
 txe_top_revb_eco2,bench_gap_nop,1
@@ -339,7 +339,7 @@ txe_top_revb_eco2,period_ns,1.0667
 txe_top_revb_eco2,power_mw,82.2585
 txe_top_revb_eco2,setup_slack_ns,0.023789
 txe_top_revb_eco2,synth_cells,15478
-txe_top_revb_eco2,timed_endpoints,31104
+txe_top_revb_eco2,timed_endpoints,31105
 txe_top_revb_eco2,wire_length_um,389284
 txe_top_wide,bench_gap_length0_pair,2
 txe_top_wide,bench_gap_nop,1
@@ -368,7 +368,7 @@ txe_top_wide,bench_rx_words_per_cycle_queue2,1
 txe_top_wide,bench_vectors_per_cycle,0.98
 txe_top_wide,bench_workload_end_ns,7062.8
 txe_top_wide,bench_workload_start_ns,2599.4
-txe_top_wide,cell_area_um2,3992.63
+txe_top_wide,cell_area_um2,3992.73
 txe_top_wide,core_area_um2,48308.8
 txe_top_wide,die_area_um2,48794.6
 txe_top_wide,excepted_endpoints,832
@@ -376,8 +376,8 @@ txe_top_wide,exceptions,16
 txe_top_wide,hold_slack_ns,0.003509
 txe_top_wide,max_delays_ns,11.0667
 txe_top_wide,period_ns,1.0667
-txe_top_wide,power_mw,71.3596
-txe_top_wide,setup_slack_ns,0.011809
+txe_top_wide,power_mw,71.3597
+txe_top_wide,setup_slack_ns,0.011806
 txe_top_wide,synth_cells,15727
-txe_top_wide,timed_endpoints,31024
-txe_top_wide,wire_length_um,377803
+txe_top_wide,timed_endpoints,31025
+txe_top_wide,wire_length_um,377814
