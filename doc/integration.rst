@@ -108,13 +108,14 @@ ring_in_data[i]      ring_out_data[i]     86.352 + 0.320 i  ring_clk
 ring_in_cmd[j]       ring_out_cmd[j]      88.912 + 0.320 j  ring_clk
 scan_in[k]           scan_out[k]          91.152 + 0.320 k  clk for k = 0 to 7,
                                                             ring_clk for k = 8
-scan_en              scan_en_out          94.032            none
+scan_en              scan_en_out          94.032            none (section 6.3)
 ===================  ===================  ================  =========================
 
 The ten ring pins lie below the M6 supply pair in the channel between the tile
-rows, and the ten scan pins above it. scan_en passes to scan_en_out through a
-buffer, so a row carries scan_en along itself. The array drives the west pins
-of the first element of a row and takes the east pins of the last.
+rows, and the ten scan pins above it. scan_en passes to scan_en_out through
+buffers, so a row carries scan_en along itself (section 6.3). The array
+drives the west pins of the first element of a row and takes the east pins
+of the last.
 
 2.4 Scan chains
 ---------------
@@ -424,21 +425,24 @@ ring_in_data, ring_in_cmd (in), ring_out_data,     ring_clk  6,000    4,000     
 ring_out_cmd (out)
 scan_in[7:0] (in), scan_out[7:0] (out)             clk       533      200       6,000     4,000
 scan_in[8] (in), scan_out[8] (out)                 ring_clk  6,000    4,000     6,000     4,000
+scan_en (in), scan_en_out (out)                    clk       held     held      4,000     4,000
 =================================================  ========  =======  ========  ========  =========
 
 rst_n is bounded to one period of clk and ring_rst_n to one period of
 ring_clk, each without a hold check, because their synchronizers absorb both
-edges. scan_en is held at 0 in the functional mode and at 1 in shift, so its
-path to scan_en_out is not timed. The ring inputs, and the scan inputs in
-shift, take 6 ns of outside delay, which is tighter than the 4 ns that the
-requirements give, so that an abutted pair fits one cycle (section 4.3).
+edges. scan_en is held at 0 in the functional mode. In shift it is held at 1
+on every load inside the macro but not on its feedthrough to scan_en_out,
+which is timed between the two ports (section 6.3). The ring inputs, and
+scan_in in shift, take 6 ns of outside delay, which is tighter than the 4 ns
+that the requirements give, so that an abutted pair fits one cycle (section
+4.3).
 ins_data[18:0] and ins_data[47] are not read.
 
 The array times these budgets with the Liberty models of the same mode
 (section 6.2). Sign-off met every budget at SS, TT and FF in both modes. The
 worst setup slack is +25.7 ps at SS in the functional mode, on the router
 receive path from rtr_rx_data[35], and the worst hold slack +3.5 ps at FF
-(runs/121).
+(runs/121), and the same again with the feedthrough timed (runs/136).
 
 6.2 Liberty models
 ------------------
@@ -457,10 +461,12 @@ Each data input that is read has setup and hold arcs to the rising edge of its
 clock, clk or ring_clk, and each output but scan_en_out a clock-to-output arc,
 measured from the clock pin with the macro's tree inside the arc. The outputs
 behind lock-up latches (ring_out_data, ring_out_cmd and scan_out) have
-falling-edge arcs. scan_en is constant in each mode and has no arc. The two
-modes have the same arcs, because the functional constraints time the scan
-ports too, and differ only in their values. The models hold no outside delay,
-so the budgets of section 6.1 stay in the array's constraints.
+falling-edge arcs. The shift models have a combinational arc from scan_en to
+scan_en_out as well, and the functional models have no arc from scan_en,
+which is held at 0 in that mode. Apart from that arc the two modes have the
+same arcs, because the functional constraints time the scan ports too, and
+differ only in their values. The models hold no outside delay, so the
+budgets of section 6.1 stay in the array's constraints.
 
 The 5% derates of the constraints are inside the models' setup and hold values
 and not in their delay arcs. The array therefore derates the macro's delay arcs
@@ -495,7 +501,8 @@ Every arc of each model was compared with flat extracted timing of the routed
 top and tile under the same constraints, at six clock slews from 5 to 160 ps,
 and the data arcs at six combinations of data slew and load for each. The
 largest differences at the top, model less flat, are given in the following
-table in ps (runs/121). The two modes agreed within 0.1 ps of each other.
+table in ps (runs/121; runs/136 for the feedthrough, which only the shift
+models carry). The two modes agreed within 0.1 ps of each other.
 
 ==========================================  ==============  ==============  ==============  =======
 Arcs                                        SS              TT              FF              Allowed
@@ -503,6 +510,7 @@ Arcs                                        SS              TT              FF  
 Input setup                                 +2.17           +2.19           +2.22           10
 Input hold                                  -0.69           -0.42           -0.32           10
 Clock to output                             -1.11           -0.87           -0.60           10
+scan_en to scan_en_out, shift (runs/136)    -1.27           -0.98           -0.52           10
 Clock tree paths                            -0.01           -0.01           +0.00           10
 Minimum pulse width                         +0.42           -0.01           +0.01           10
 Minimum pulse width, flat with the credit   +10.2 to +30.2  +7.7 to +21.2   +6.6 to +12.7   -10
@@ -515,6 +523,50 @@ because flat timing credits the reconvergence pessimism of the tree and the
 models do not, which errs on the safe side. The tile's models, functional and
 shift, agreed with flat timing within 0.5 ps on every arc at SS, TT and FF,
 and within 0.31 ps on the minimum period.
+
+6.3 Scan enable feedthrough
+---------------------------
+
+scan_en reaches scan_en_out through buffers of the scan enable's tree, which
+spans the die from the west pin to the east pin (16 buffers in release
+1.0.1). Along a row each element's scan_en_out drives the next element's
+scan_en, so a change of the enable reaches element n after the sum of n
+feedthroughs, and the array's scan test must allow that sum before a capture
+and before the first shift after it. The shift constraints hold scan_en at 1
+on every load inside the macro but not on the feedthrough, and time the
+feedthrough between the ports with 4 ns of input and 4 ns of output delay
+against clk, which leave it 2 ns of the 10 ns cycle. The functional
+constraints hold scan_en at 0, so the feedthrough has no functional figure.
+The shift models carry it as a combinational arc, and the model comparison
+held that arc within 2.0 ps of flat timing at SS, TT and FF for every
+released top (runs/136).
+
+The feedthrough's delay on sign-off's paths, with the BUFx4 driver, the 5 fF
+load and the 5% derates of the constraints, is given in the following table
+in ps, latest at each corner and earliest at SS and FF, with sign-off's
+slack against the 2 ns (runs/136).
+
+====================  =======  ======  ======  ======  ======  ======  ===========  ==========
+Top                   Release  SS      TT      FF      SS      FF      Setup        Hold
+                               latest  latest  latest  early   early   slack, SS    slack, FF
+====================  =======  ======  ======  ======  ======  ======  ===========  ==========
+txe_top               1.0.1    953     656     500     766     419     +1,015       +411
+txe_top_1ghz          1.1      920     642     501     745     418     +1,048       +410
+txe_top_eco1          1.2      953     656     500     766     419     +1,015       +411
+txe_top_1ghz_eco1     1.2      920     642     501     745     418     +1,048       +410
+txe_top_revb          1.3      1,037   721     553     855     466     +931         +458
+txe_top_revb_eco2     1.3      1,037   721     553     855     466     +931         +458
+txe_top_wide          1.4      692     483     378     559     314     +1,276       +306
+====================  =======  ======  ======  ======  ======  ======  ===========  ==========
+
+Each ECO top keeps its base's feedthrough. A row of n elements of one
+release needs about n times its SS figure for the enable to settle at the
+last element's scan_en_out, which the array's scan test must allow; no
+bound on the row is set here.
+
+In releases 1.1 and 1.4 and the 1.0 GHz ECO of release 1.2 a buffer beside
+the scan_en pin drives the tile pin or flop that the tree left on the port's
+net, so that the port drives buffers alone (Release Notes, section 8).
 
 =======
 7 Views
@@ -537,7 +589,8 @@ Netlist             ``9_final.v`` and                       make final-top  sign
 SRAM model          ``rtl/macros/fakeram_256x128.v``        committed       the testbench and the gate-level runs, in
                                                                             which a write replaces the row
 Liberty             ``views/txe_top_ss.lib``,               make views-top  model comparison in both modes within 10 ps,
-                    ``_tt.lib``, ``_ff.lib``, and the                       clock arcs included (runs/121), and the
+                    ``_tt.lib``, ``_ff.lib``, and the                       clock arcs included (runs/121), the shift
+                                                                            models' feedthrough arc too (runs/136), and the
                     shift models                                            hand-off check, by which each of the six must
                     ``views/txe_top_shift_ss.lib``,                         parse, hold one cell txe_top and have exactly
                     ``_tt.lib``, ``_ff.lib``                                the LEF's signal pins and directions (runs/121)

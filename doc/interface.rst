@@ -59,7 +59,7 @@ ring_out_cmd            out  2      ring_clk  IDLE        ring command to the ea
 scan_in                 in   9                            chain k on bit k
 scan_en                 in   1                            0 in func, 1 in shift
 scan_out                out  9                            chain k on bit k
-scan_en_out             out  1                            scan_en through a buffer
+scan_en_out             out  1                            scan_en through buffers
 ======================  ===  =====  ========  ==========  ============================
 
 A transfer on the instruction port takes place at a rising edge of clk at which

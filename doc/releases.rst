@@ -601,3 +601,62 @@ Target                                Result
 ``make drc-latchup``                  the latch-up rule on 31 um wider clips of listed
                                       windows; ``test-latchup`` on a bad input
 ====================================  =================================================
+
+===========================
+8 Scan enable feedthrough
+===========================
+
+The shift constraints of every top hold scan_en at 1 on its loads off the
+feedthrough to scan_en_out, and time the feedthrough between the ports with
+the scan ports' 4 ns in and 4 ns out (Integration Datasheet, section 6.3).
+The functional constraints hold scan_en at 0 at the port. The derivative's
+constraints, which are its own, do the same. Every top's shift Liberty
+models carry the feedthrough's arc and its hand-off shift constraints time
+it, so these views differ from those handed off with releases 1.0.1 to 1.4.
+
+The layout stages read the shift constraints with scan_en held at the port
+(Design Specification, section 8.7), so the layouts of releases 1.0.1, 1.2
+at 937.5 MHz and 1.3 are those released: their netlist, DEF, GDS, LEF,
+functional Liberty models and SPEF rebuild byte for byte (runs/136). A port
+that switches must drive buffers alone, so where the scan enable's tree left
+a tile pin (release 1.1) or a flop (release 1.4) on the scan_en port's net,
+the ECO stage puts a buffer beside the pin in front of it. The layouts of
+releases 1.1 and 1.4 and of the 1.0 GHz ECO of release 1.2, which is built
+on release 1.1's routed top, therefore hold one buffer more than those
+released. Their LEF abstracts are the same.
+
+Sign-off ran again at every released level at commit 9355347, and flat
+timing, the abutment check and the comparison of the shift models with flat
+timing at every top (runs/136). The results are given in the following
+table, setup at SS and hold at FF, and the feedthrough's latest delay at SS
+with its slack against the 2 ns.
+
+=================  =======  ========  ==============  ===============  ==================
+Top                Release  Sign-off  Setup, hold     Feedthrough,     Layout against
+                                      (ps)            slack (ps)       the release
+=================  =======  ========  ==============  ===============  ==================
+txe_top            1.0.1    PASS      +25.7, +3.5     953, +1,015      identical
+txe_top_1ghz       1.1      PASS      +22.4, +4.2     920, +1,048      port buffer added
+txe_top_eco1       1.2      PASS      +25.7, +3.6     953, +1,015      identical
+txe_top_1ghz_eco1  1.2      PASS      +23.1, +4.2     920, +1,048      port buffer added
+txe_top_revb       1.3      PASS      +22.8, +4.5     1,037, +931      identical
+txe_top_revb_eco2  1.3      PASS      +23.8, +4.5     1,037, +931      identical
+txe_top_wide       1.4      PASS      +11.8, +3.5     692, +1,276      port buffer added
+=================  =======  ========  ==============  ===============  ==================
+
+The three tiles, unchanged, passed sign-off again. Every slack and sign-off
+figure of the tops is the release's, but for one more timed endpoint, and,
+where the buffer was added, 0.10 um2 of cell area and up to 17 um of wire.
+The shift models' new arc agreed with flat timing within 2.0 ps at SS, TT and
+FF on every top. Sign-off's DRC did not draw 10 of the 35 windows that the
+buffer and the repairs after it changed on the 1.0 GHz top and its ECO, nor
+11 of the 41 on the derivative; make release-drc ran the kit's deck on them,
+with no marker beyond the stock rules and no latch-up marker on the wider
+clip. On the three tops with the buffer every own check ran again and passed:
+make own-checks GRADE=1ghz and MEM=wide (scan chains, four-state runs, flat
+timing, summed IR drop, abutment, both levels' models in both modes against
+flat timing, utilization, threshold share, edge and LEF pins, the long
+bench, and the derivative's spare figures and memory test) and make
+eco-own-checks GRADE=1ghz ECO=eco1, whose eco-drc found the clamp's 7
+undrawn windows clean. The other four tops' layouts are unchanged, so only
+the checks that read the shift constraints ran again there.

@@ -553,7 +553,7 @@ Scan flops have no asynchronous reset, so every core and ring register has a
 synchronous reset from its synchronized reset, except the accumulators, which
 have none. The two reset synchronizers are plain two-register synchronizers,
 and like the other synchronizers their two stages sit next to each other in a
-chain. The clock gates take scan_en as their test enable. scan_en passes through a buffer
+chain. The clock gates take scan_en as their test enable. scan_en passes through buffers
 to scan_en_out at the same offset, so the array can chain it along a row.
 
 The RTL ties scan_out to 0. The flow swaps flops for their SDFH twins after the
@@ -785,8 +785,17 @@ only the two sides' hold uncertainty, 16 ps. The project's abutment check times
 an element against a copy of itself and reports the offset that each pin pair
 tolerates (section 11). In func the scan ports carry no function: their inputs
 keep half of the core period and their outputs, launched at the falling edge,
-the rest of the cycle. scan_en is constant in each mode (0 in func, 1 in shift),
-so its path to scan_en_out is not a timed path in either mode.
+the rest of the cycle. scan_en is held at 0 in func. In shift it is held at 1
+on every load inside the element, but not along its buffered feedthrough to
+scan_en_out, which carries the enable along a row of abutted elements and is
+timed between the two ports with the scan ports' 4 ns in and 4 ns out, which
+leave it 2 ns of the cycle. The layout stages read the shift constraints with
+scan_en held at its port, as every released top was laid out, so that each
+routed database rebuilds as released; the feedthrough meets its bound without
+repair (Integration Datasheet, section 6.3). Since scan_en switches in shift,
+it must drive buffers alone: where the scan enable's tree leaves a tile pin or
+a flop on the port's net, the ECO stage puts a buffer beside the pin in front
+of them (releases 1.1 and 1.4, and the 1.0 GHz ECO of release 1.2).
 
 8.8 Resets and crossings
 ------------------------
@@ -876,7 +885,8 @@ Uncertainty                      32 ps setup, 8 ps hold                      sig
 Router port budget               693 ps in and out                           sign-off
 Instruction port budget          480 ps in and out                           sign-off
 Ring and scan port budget        4 ns in and out (6 ns in and 4 ns out in    sign-off
-                                 the constraints)
+                                 the constraints, 4 ns in and out on the
+                                 scan_en feedthrough)
 Cells                            16,300 tile (the corrected plan, twice its  sign-off
                                  measured cells), 36,000 top (twice its
                                  planned 18,000), size check at 1.5 times
