@@ -644,7 +644,8 @@ txe_top_revb_eco2  1.3      PASS      +23.8, +4.5     1,037, +931      identical
 txe_top_wide       1.4      PASS      +11.8, +3.5     692, +1,276      port buffer added
 =================  =======  ========  ==============  ===============  ==================
 
-The three tiles, unchanged, passed sign-off again. Every slack and sign-off
+The release bars (signoff run --release) pass at every top. The three
+tiles, unchanged, passed sign-off again. Every slack and sign-off
 figure of the tops is the release's, but for one more timed endpoint, and,
 where the buffer was added, 0.10 um2 of cell area and up to 17 um of wire.
 The shift models' new arc agreed with flat timing within 2.0 ps at SS, TT and

@@ -215,6 +215,21 @@ touched, 7 not drawn, all clean. On the other four tops the layouts are
 byte-identical to the reference's, so the checks that do not read the shift
 constraints were not run again.
 
+signoff run --release (the release bars, nothing open) then ran at every top
+on the same clone, at the code of c5baea5 with the documents of 82ad957::
+
+    SIGNOFF PASS txe_top: 30 passed
+    SIGNOFF PASS txe_top_1ghz: 30 passed
+    SIGNOFF PASS txe_top_revb: 30 passed
+    SIGNOFF PASS txe_top_wide: 31 passed
+    SIGNOFF PASS txe_top_eco1: 31 passed
+    SIGNOFF PASS txe_top_1ghz_eco1: 31 passed
+    SIGNOFF PASS txe_top_revb_eco2: 31 passed
+
+make test-own-checks passed there too (every own check failed on its bad
+input), and .ci/run on a clean clone of 82ad957 with an empty HOME passed its
+15 steps in 210 s.
+
 6 DRC of the changed windows
 ============================
 
